@@ -375,17 +375,23 @@ need at most one line per mip, at any rate that the port accepts, with
 ``req_ready`` high.
 
 A lane can fall behind this schedule when ``req_ready`` is low or when a
-pixel needs more than one line per mip. Its tile then stops its pipeline and
-withholds beat credits until its queue is back on schedule, so the block
-accepts fewer beats for a while. Beats in flight at that time may exceed the
+pixel needs more than one line per mip. A tile counts as behind when, after
+an edge, its queue holds more than three requests not yet shown, counting
+the pixel written at that edge. It then stops its pipeline and withholds
+beat credits until its queue is back on schedule, so the block accepts
+fewer beats for a while. Beats in flight at that time may exceed the
 bound. Every beat accepted 64 or more cycles after the last such event, with
 the conditions of the previous paragraph holding since, meets it.
 
 7.3 Tile timing
 ---------------
 
-A tile that samples ``pix_valid`` at edge *e* and is not held shows the
-pixel's first request in its request register from edge *e* + 20. The
+A tile that samples ``pix_valid`` at edge *e*, with its picker idle and not
+held, shows the pixel's first request in its request register from edge
+*e* + 20. A pixel that reaches the queue while the picker still works on an
+earlier pixel waits for it. The credit loop admits beats in pairs on
+consecutive edges, so the second pixel of a pair normally shows its first
+request from edge *e* + 21, and its block latency is 23 cycles. The
 request leaves at the first edge at which ``req_valid`` and ``req_accept``
 are both high. ``pix_credit`` pulses for one cycle for each ingress entry
 freed. The tile holds two ingress entries, and the block never sends a

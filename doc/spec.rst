@@ -1,0 +1,613 @@
+.. ============================================================================
+.. spec.rst : specification of the cube-array texel address generator
+.. ============================================================================
+
+==========================
+Maracaibo-TA Specification
+==========================
+
+1. Design
+=========
+
+Maracaibo-TA turns the cube-array texture coordinates of 16 shader lanes
+into 128-byte line requests for the texture cache. Each lane is handled by
+its own tile, which selects the cube face, projects the direction, rounds
+the array layer, finds the bilinear footprint in two mip levels, moves taps
+that fall past a face edge onto the adjacent face, and merges the eight
+texel addresses into line requests. One block serves one compute unit.
+
+The block runs on the memory fabric clock of 1.125 GHz (888.889 ps), which
+is the 18 Gb/s GDDR6 pin rate divided by 16, so requests reach the cache
+without a clock crossing. It is built in ASAP7 and closed at SS, 0.63 V and
+100 C, with hold also closed at FF.
+
+The design has two levels. The lane tile is hardened once and placed 16
+times in one row. The top holds the port registers, the packet decoder, the
+descriptor chain driver, the input credit counters, the request quad stage,
+reset control and the scan ports. The ports, the arithmetic of a lane and
+the transfer rules are specified in Maracaibo-TA Interface and Function.
+Port budgets and timing exceptions are given in Maracaibo-TA Constraints.
+
+The names below are fixed, because the locked sign-off limits refer to them.
+
+======================  ===================================================
+Item                    Name
+======================  ===================================================
+Top module              ``maracaibo_ta``
+Tile module             ``ta_tile``
+Clock                   ``clk``, the only clock
+Reset                   ``rst_n``, active low, synchronous to ``clk``
+Modes                   ``func`` (888.889 ps), ``shift`` (10 ns)
+Clock gate wrapper      ``ta_clock_gate``
+Shader port prefix      ``issue_``
+Cache port prefix       ``req_``
+======================  ===================================================
+
+2. Units
+========
+
+The RTL is SystemVerilog with one module per file. The clock gate is the
+only cell wrapper, and the design contains no SRAM and no synchronizer. The
+units of each level are listed below.
+
+=====  ========================  ==============================================
+Level  Unit                      Function
+=====  ========================  ==============================================
+top    issue port stage          registers the issue inputs below their pins
+                                 and drives ``issue_ready``
+top    packet decoder            holds a descriptor packet in a 512-bit
+                                 buffer and sequences its load
+top    chain driver              sends eight 64-bit words to tile 0 and takes
+                                 them back from tile 15
+top    credit counters           one per tile, gate the forwarding of beats
+top    request quad stage        main and skid register for each lane, one
+                                 skid-empty flop per quad
+top    reset control             ``rst_n`` pipeline and hold of the top control
+top    scan ports                8 top chains, ends of the tile row chains
+tile   ingress FIFO              two entries, returns ``pix_credit``
+tile   descriptor store          two slots of the 396 descriptor bits read
+tile   major-axis select         magnitude compare, face, sc, tc and ma,
+                                 special values
+tile   reciprocal                512-entry seed table and one Newton step
+tile   projection                sc and tc times r1, face coordinates S and T
+tile   layer and LOD split       layer rounding and clamp, mip pair, layer
+                                 product
+tile   texel coordinates         U and V with 8 fraction bits in both mips
+tile   taps and seam remap       eight taps, edge flags, adjacent face,
+                                 vertex repeat
+tile   address generation        tile index, Morton offset, 42-bit address
+tile   line merge                28 pairwise line compares, request count
+tile   pixel queue and picker    pixels waiting to send, next line each cycle
+tile   request egress            request register, ``slot_busy``, pipeline
+                                 enable
+=====  ========================  ==============================================
+
+The descriptor store and the queue entries keep only the bits that are read
+later, because the tile's flop count is bounded by its scan chains
+(Section 9).
+
+3. Pipeline
+===========
+
+A beat is accepted into the issue port register at edge 0. The stages below
+place the first request of every lane on ``req_data`` after edge 22, which
+is two cycles inside the bound of Maracaibo-TA Interface and Function,
+Section 7.2.
+
+========  ======================================================  =====
+Edge      Stage                                                   Level
+========  ======================================================  =====
+0         issue port register                                     top
+1         ingress FIFO write, after a full cycle of wire          tile
+2 to 3    magnitude compare, major axis, face, layer, LOD split   tile
+4 to 9    seed table, then the Newton step in three truncated     tile
+          products
+10 to 11  sc and tc times r1                                      tile
+12        face coordinates S and T                                tile
+13 to 14  texel coordinates in both mips                          tile
+15        taps and edge flags                                     tile
+16        seam remap and vertex repeat                            tile
+17 to 19  tile index, Morton offset and 42-bit address adds       tile
+20        pairwise line compare and queue write                   tile
+21        line picker into the tile request register              tile
+22        quad main register at the pins                          top
+========  ======================================================  =====
+
+The layer product (6L + f) x ``face_stride`` is formed in edges 4 to 9,
+beside the reciprocal. The line merge stage stores a 28-bit equality matrix
+and the number of requests with each pixel. The picker then works only on
+the 8-bit mask of taps still to send and that matrix, so choosing the next
+line and clearing the taps it covers is one short loop that closes in a
+cycle.
+
+A pixel with *k* lines occupies its picker for *k* cycles. Two lines per
+pixel give one pixel per lane every two cycles, 8 pixels per cycle for the
+block. In a full-rate stream a beat can wait one cycle in the ingress FIFO
+or the queue, which the two spare cycles absorb.
+
+4. Flow Control
+===============
+
+4.1 Input credits
+-----------------
+
+The top keeps a credit counter for each tile, loaded with the ingress FIFO
+depth of 2 at reset. A beat is forwarded to the tiles only when every
+counter is above zero, and forwarding takes one credit from each. A tile
+pulses ``pix_credit`` when it pops its FIFO. An entry popped at one edge
+can be written again three edges later, so each entry carries a beat at
+most every fourth cycle and two entries carry one beat every two cycles,
+the planned rate. A third entry would let beats wait behind the picker and
+push a full-rate stream past 24 cycles, so the depth is fixed at 2.
+
+``issue_ready`` is a register. Its next value is computed from the counters
+as they will stand after this cycle's forward and returns, from the decoder
+state, and from the item offered in this cycle, so the item that the port
+register takes at the next edge can always move on. The path from
+``issue_valid`` has only about 350 ps after the 445 ps input delay. The
+per-tile credit terms are therefore reduced a cycle early, and the
+``issue_ready`` flop is placed at the control pins.
+
+The compute pipeline of a tile advances under one registered enable, which
+drives the stage clock gates. The queue raises its almost-full flag one
+entry early to cover the register.
+
+4.2 Output quad stage
+---------------------
+
+Each lane has a main register at its ``req_data`` pins and a skid register
+beside it. The main registers of quad *q* load when they are empty or when
+``req_ready[q]`` is high. ``req_ready[q]`` reaches the enables of the quad's
+640 main and skid flops through clock gates.
+
+The skid-empty flop of quad *q* drives ``req_accept`` of its four tiles. A
+request leaves a tile at an edge at which the tile's ``req_valid`` and
+``req_accept`` are both high, and at that edge the tile advances its picker
+and the top loads the request into the main or the skid register. Because
+both sides act on the same flop in the same cycle, one skid entry per lane
+is enough for a stall of any length. The tile uses ``req_accept`` without a
+register, so the path from the skid-empty flop to the tile's request
+register enable is one cycle across up to about 420 um of wire.
+
+4.3 Descriptor loads
+--------------------
+
+A descriptor packet is accepted only while the decoder buffer is free. It
+takes no credit and moves from the port register into the buffer at the
+next edge, which frees the port.
+
+The decoder then waits until no tile asserts ``slot_busy`` for the
+packet's slot. It disregards ``slot_busy`` for 4 cycles after the last beat
+of that slot was forwarded, because the forward, the FIFO write and the
+busy register take 3 cycles to show the beat, and one cycle is kept as
+margin. It then sends the eight 64-bit words down the chain, one per cycle.
+Each tile registers the chain once and writes each word into the slot as
+it passes. The output of tile 15 returns to the decoder, which frees the
+buffer when the last word has arrived, about 24 cycles after the first
+word left.
+
+Beats for the other slot flow on during a load. While a load is pending,
+``issue_ready`` is raised only for an item that has been offered for a
+cycle and can proceed, and it is lowered after each transfer. A beat for
+the slot being loaded is therefore not accepted before the load ends, and
+its latency is counted from its acceptance. Taking it into the port
+register early would cost it about 47 cycles.
+
+4.4 Recovery from a backlog
+---------------------------
+
+A lane falls behind its schedule when ``req_ready`` is low or when a pixel
+needs more than one line per mip. Without correction, the lag persists as
+long as input continues at the full rate, and beats accepted much later
+exceed 24 cycles.
+
+Each tile counts the requests still to be taken from its queue. In the
+planned pipeline an undisturbed stream of two-line pixels leaves at most
+three after an edge. The tile is behind schedule while the count is above three. In
+every cycle after such an edge the pipeline enable is low, so the compute
+stages hold and the ingress FIFO is not popped. No credit returns, and the
+top accepts fewer beats until the queue has drained. Each held cycle delays
+later pixels by one cycle, which is the cost of one extra line or of one
+cycle of ``req_ready`` low. The bound is stated for beats accepted 64 or
+more cycles after the last such event.
+
+4.5 Reset
+---------
+
+The ``issue_ready`` and ``req_valid`` registers take ``rst_n`` directly
+from the pin, so no port accepts a transfer while logic behind it is in
+reset. ``rst_n`` is also registered twice at the north edge and once more
+at each tile's north edge. The top control stays in reset until the last
+tile reset stage has acted, and it ignores credits, busy flags and requests
+from the tiles for one cycle after that, so nothing from before the reset
+survives.
+
+Every functional clock-gate enable is ORed with the reset of its level,
+and valid bits are on ungated clocks. A synchronous reset cannot reach a
+flop whose clock gate is shut. Reset clears every valid bit, the credit
+counters to 2, the FIFOs, the queues, the decoder with its buffer, the
+chain, both descriptor slots and the pixel tags. The shortest pulse and the
+cycle at which ``issue_ready`` rises are given in Maracaibo-TA Interface
+and Function, Section 9.
+
+5. Floorplan
+============
+
+5.1 Sizes
+---------
+
+A tile is about seven times as tall as wide at 58% utilization. With the
+tile's placed cell area *A*, its width and height are
+
+    w = sqrt(A / (0.58 x 7)), h = 7w
+
+The block holds 16 tiles with a gap *g* between neighbours and a margin *e*
+at the west and east ends, and its aspect ratio is 2.7:
+
+    W = 16w + 15g + 2e, H = W / 2.7
+
+The height left above and below the tiles, H - 7w, is divided between a
+south strip *S* and a north strip *N*.
+
+The first estimate counts 6,100 flops of 0.36 um2 and 22,000 logic cells of
+0.07 um2, about 3,740 um2, and adds 12% for buffers and the clock tree,
+about 4,200 um2. It is rounded up to A = 4,400 um2. The planned sizes
+follow from it with g = e = 10 um. Each figure is planned, and will be
+replaced when trial synthesis gives the measured tile cell area.
+
+=====================  ===========  ==========================================
+Size                   Planned      Derivation
+=====================  ===========  ==========================================
+Tile cell area A       4,400 um2    first estimate
+Tile width w           33 um        sqrt(4,400 / 4.06) = 32.9
+Tile height            231 um       7 x 33
+Gap g, margin e        10 um        at most 10 um apart
+Block width W          698 um       16 x 33 + 15 x 10 + 2 x 10
+Block height H         258 um       698 / 2.7 = 258.5
+South strip S          20 um        port, skid and quad registers
+North strip N          7 um         258 - 231 - 20
+Die area               180,000 um2  698 x 258
+=====================  ===========  ==========================================
+
+Tile width and height are snapped to the placement site and row grid of the
+kit.
+
+5.2 Placement
+-------------
+
+Tiles stand in one row, all in R0, with tile *k* west of tile *k* + 1. The
+regions of the planned die are listed below, with x from the west edge and
+y from the south edge.
+
+===================  =====================  ===========  ====================
+Region               x (um)                 y (um)       Contents
+===================  =====================  ===========  ====================
+south strip          0 to 698               0 to 20      port, skid, credit,
+                                                         quad, decoder
+tile *k*             10 + 43k to 43 + 43k   20 to 251    lane *k*
+gap after tile *k*   43 + 43k to 53 + 43k   20 to 251    repeaters, clock
+                                                         buffers, straps
+north strip          0 to 698               251 to 258   clock trunk, reset
+                                                         pipeline
+===================  =====================  ===========  ====================
+
+In the south strip each port register stands below its own pin and each
+skid register beside its main register. The credit and quad logic sits at
+the middle, next to the handshake pins. The decoder and chain driver sit at
+the west end, under the pins that carry the descriptor. The gap between
+tiles 7 and 8 (x from 344 to 354 um) carries the clock branch to the south
+strip. Gap cells have their own rails.
+
+Inside a tile, data enters at the south edge, flows north through the
+compute stages and returns south through address generation and the queue.
+The descriptor store sits at mid-height, where its fields are read.
+
+5.3 Routing
+-----------
+
+Tiles route on M1 to M5 and obstruct only those layers. The top routes on
+M1 to M7, and M8 and M9 carry power only. The lane nets run from the port
+registers over the tiles on M6 with M7 jogs, up to about 690 um each, and
+are buffered only in the strips and gaps.
+
+The bit-major pin order spreads every lane across the south edge. At the
+middle of the block about 1,800 lane nets cross one north-south cut, and at
+the 64 nm M6 pitch they need about 116 um of track height. The tiles and
+the south strip offer 251 um, and the power via stacks and the M7 jogs
+take part of the rest.
+
+6. Pin Plan
+===========
+
+6.1 Block pins
+--------------
+
+The block pins are placed as below. The order of the south edge is given in
+Maracaibo-TA Integration Notes, Section 3.
+
+=====  =======================  =====  ======  ================================
+Edge   Ports                    Pins   Layer   Placement
+=====  =======================  =====  ======  ================================
+south  ``issue_*``, ``req_*``   3,532  M5, M7  0.192 um pitch from x = 10.0 to
+                                               688.0 um, layers alternate
+north  ``clk``                  1      M7      middle of the edge, x = 349 um
+north  ``rst_n``, ``scan_en``   2      M7      beside ``clk``
+north  ``scan_in[7:0]``,        16     M7      beside ``clk``
+       ``scan_out[7:0]``
+north  ``scan_in[15:8]``        8      M7      above tile 0
+north  ``scan_out[15:8]``       8      M7      above tile 15
+=====  =======================  =====  ======  ================================
+
+The pitch of 0.192 um is four M5 tracks or three M7 tracks, and the south
+pins span exactly the tile row. Alternating layers leave 0.384 um between
+pins on each layer. The east and west edges carry no pins.
+
+6.2 Tile pins
+-------------
+
+The tile pins are placed as below. West and east pins stand at matching
+offsets on the same layer, so the pins of tile *k* + 1 face those of tile
+*k* across the gap.
+
+=====  =================================  ====  ======  ============================
+Edge   Ports                              Pins  Layer   Placement
+=====  =================================  ====  ======  ============================
+south  ``pix_valid``, ``pix_slot``,       227   M3, M5  spread between the power
+       ``pix_data``, ``pix_credit``,                    straps in this order,
+       ``slot_busy``, ``req_valid``,                    layers alternate
+       ``req_accept``, ``req_data``
+north  ``clk``, ``rst_n``, ``scan_en``    3     M5      ``clk`` at the middle, the
+                                                        others 2 um to either side
+west   ``cfg_in_*``                       69    M4      0.192 um pitch, centred at
+                                                        mid-height
+west   ``scan_in[k]``                     8     M4      middle of band *k* of eight
+                                                        equal bands of the height
+east   ``cfg_out_*``, ``scan_out``        77    M4      as the west pins
+=====  =================================  ====  ======  ============================
+
+The south pins follow the grouping of the block's south edge and are
+spread evenly over the stretches of the edge that the power straps leave
+free.
+
+7. Clock Plan
+=============
+
+The clock enters at the middle of the north edge. The top tree runs a trunk
+along the north strip to the ``clk`` pin of each tile, at the middle of its
+north edge, and one branch down the gap between tiles 7 and 8 to an H-tree
+along the south strip. Each tile builds a trunk down its centre on M5 with
+local trees off it. The tile trunk uses LVT clock cells, because RVT cells
+come to about 210 ps at SS over the 231 um height. The top's own registers
+are balanced to the tile flops, so paths between the levels see only the
+block skew.
+
+The budgets below are planned figures for the insertion delay and limits
+for the rest. The measured values replace the planned ones after clock tree
+synthesis.
+
+=================================  =======  =======
+Budget                             Planned  Limit
+=================================  =======  =======
+block ``clk`` pin to tile ``clk``  350 ps
+tile ``clk`` pin to tile flop      200 ps   200 ps
+block ``clk`` pin to any flop      550 ps   590 ps
+skew across the block                       100 ps
+skew inside a tile                          80 ps
+=================================  =======  =======
+
+Clock gates are instances of ``ta_clock_gate``. In the tile they gate the
+pipeline stages under the pipeline enable, and in the top they gate the
+quad stage under ``req_ready``. Every functional enable is ORed with the
+level's reset (Section 4.5), and ``scan_en`` drives the test enable. The
+``shift`` mode uses the same tree at 10 ns.
+
+8. Power Plan
+=============
+
+The static drop of a tile adds to that of the top, so the 2% limit per rail
+is split between the levels as below.
+
+=====  =========  ===================================  ======================
+Level  IR drop    Grid                                 Fed at
+=====  =========  ===================================  ======================
+tile   0.8%       M1 and M2 rails, M5 straps           the M5 straps, which
+                                                       are its power pins
+top    1.2%       M8 and M9 mesh, via stacks down to   bump sites on a 50 um
+                  the tile straps, strip rails and     pitch for each rail
+                  gap straps
+=====  =========  ===================================  ======================
+
+The mesh is placed on a coarse pitch, so its via stacks leave most M6 and
+M7 tracks to the lane nets. Each gap carries a VDD and VSS strap pair tied
+to the mesh, which supplies the repeaters and clock buffers there. The bump
+sites are given to sign-off as the power sources of the top, about 70 for
+each rail on the planned die. The strap pitches are set in the grid scripts
+and held by the drop checks of each level.
+
+9. Scan Plan
+============
+
+Every flop is a scan flop, and the chains are stitched after synthesis.
+``scan_en`` forces every clock gate open, and shift runs at 100 MHz. The
+chains are listed below, with the planned lengths to be replaced by the
+counts of the stitched netlists.
+
+===========  ======  ==============================  =======  ======
+Chain        Count   Path                            Planned  Limit
+===========  ======  ==============================  =======  ======
+tile         8       ``scan_in`` on the west edge    763      800
+                     to ``scan_out`` on the east
+tile row     8       ``scan_in[15:8]``, tiles 0 to   12,200   12,800
+                     15, ``scan_out[15:8]``
+top          8       ``scan_in[7:0]`` to             700      800
+                     ``scan_out[7:0]``
+===========  ======  ==============================  =======  ======
+
+A tile row chain joins the same chain of every tile, and each of its 16
+segments is held to the 800-flop limit. A tile therefore holds at most
+6,400 flops, which bounds the pixel queue depth (Section 10).
+
+10. Budgets
+===========
+
+The budgets that the RTL and floorplan must hold are listed below. Clock
+and supply budgets are in Sections 7 and 8, and port budgets in
+Maracaibo-TA Interface and Function, Section 10. A planned figure is
+replaced by the measured value from the run named in the last column.
+
+=============================  ===================  ============  ===================
+Budget                         Limit                Planned       Measured at
+=============================  ===================  ============  ===================
+tile cells                                          28,000        trial synthesis
+tile flops                     6,400                6,100         trial synthesis
+pixel queue depth              2 to 4, 5 with 400   4             trial synthesis
+                               flops spare
+tile utilization                                    58%           tile placement
+top cells                                           16,000        first placement
+top flops                      6,400                5,600         synthesis
+block cells                                         460,000       first placement
+setup, hold uncertainty        27 ps, 8 ps                        sign-off
+on-chip variation              5%                                 sign-off
+top register to tile register  one cycle            690 um wire   top routing
+SLVT share                     25% of cells, per                  each level
+                               level
+tile south pins                                     227 on 33 um  tile floorplan
+block south pins                                    3,532 on      block floorplan
+                                                    678 um
+first request latency          24 cycles            22 cycles     workload run
+=============================  ===================  ============  ===================
+
+The top may reach about 20,000 cells with repeaters, which is counted at
+first placement.
+
+11. Verification
+================
+
+11.1 Benches
+------------
+
+The specification and a bit-exact reference model come before the RTL. The
+model is untimed SystemVerilog and serves the benches as their scoreboard.
+The tile has its own bench. The top bench is written from the
+specification by an author other than the RTL's, and its runs are listed
+below. Together they must finish within 40 seconds, because gate-level
+simulation and the mutant runs repeat them.
+
+=====================  =====================================================
+Run                    Stimulus and checks
+=====================  =====================================================
+``+test=workload``     sustained single-line footprints with the cache
+                       ready, prints ``FIGURE pixels_per_cycle`` (steady
+                       state) and ``FIGURE first_request_cycles`` (largest
+                       over every beat), gives the activity for power
+``+test=seams``        directions at face edges and cube vertices on all
+                       six faces, and the special values
+``+test=reload``       a packet followed in the next cycle by a beat of the
+                       same and of the other slot, back-to-back packets, a
+                       packet right after a beat of its slot, a reload of
+                       slot 1 in a slot 0 stream with the cycles lost, and
+                       24 cycles for a beat of the slot being loaded
+``+test=stalls``       ``req_ready`` low on one quad for 1, 2, 3 and 30
+                       cycles, every request once and in order
+``+test=reset_mid``    reset in mid-traffic, a transfer offered in every
+                       cycle around reset and in the first cycle after
+                       ``issue_ready`` rises
+``+test=reset_stall``  reset during a 30-cycle stall, no request from
+                       before the reset appears
+``+test=reset_short``  a one-cycle reset, then an access in the first
+                       cycle allowed
+``+test=crossing``     footprints that need more than one line per mip,
+                       one cycle per extra line
+``+test=backlog``      three pixels with an extra line and one four-cycle
+                       ``req_ready`` low in a full-rate stream, 24 cycles
+                       for beats accepted 64 or more cycles later
+``+test=random``       random directions, indices, LODs, descriptors,
+                       slots and ``req_ready``
+=====================  =====================================================
+
+11.2 Project scripts
+--------------------
+
+The sign-off command does not judge flat timing, the tile Liberty against
+its layout, or the insertion delay of each tile instance. The project's own
+scripts cover these and the other targets that the command does not
+measure. Each is listed below with its pass rule.
+
+================================  ==========================================
+Script                            Pass rule
+================================  ==========================================
+scan shift simulation             a pattern shifted through each of the 16
+                                  block chains on the final netlist returns
+                                  intact after its chain length
+four-state reset simulation       ``issue_ready`` and ``req_valid`` are
+                                  known from the first edge with ``rst_n``
+                                  sampled low, from an unknown start
+flat timing                       the final netlists of both levels linked
+                                  with their parasitics meet setup and hold
+                                  in both modes at SS and FF
+insertion and skew                each tile instance within 590 ps from the
+                                  block pin and 200 ps inside, skew within
+                                  100 ps and 80 ps
+west-east pin match               every west tile pin has its east partner
+                                  at the same offset and layer
+tile Liberty                      top timing with the SS, TT and FF models
+                                  within 10 ps of flat timing at every tile
+                                  port
+SLVT share                        cells of the ``_SL`` flavour at most 25%
+                                  of each level
+floorplan and scan check          utilization, keep-outs, pin sides, tile
+                                  orientation, chains and routing layers
+                                  as specified
+================================  ==========================================
+
+The tile Liberty views are written with one corner per timing session and
+without a driving cell on ``clk``, because the model writer otherwise adds
+the clock driver's delay to every arc and the slow clock-to-output to
+every view. Until sign-off, each miss stands in ``signoff/pending`` with
+its figure, under a key without a colon for a project script.
+
+11.3 Continuous integration
+---------------------------
+
+Every landing runs the lock, design and bench checks, the mutants from the
+first landing whose bench passes, and coverage from RTL freeze on. The flow
+then runs the tile through global placement and fails on an unconstrained
+endpoint, a constraint that matches nothing or an unconnected supply, and
+an equivalence check proves the netlist of that flow equal to the RTL. The
+early sign-off run holds the tile's placed database and the top's
+synthesized netlist to their constraints. The floorplan and scan check
+closes the list. The aim is 20 minutes.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
+the sign-off command and the project scripts. The design is signed off when
+one such run passes at both levels with the scripts passing.
+
+11.4 Sign-off checks
+--------------------
+
+Each level has its own sign-off configuration, which includes its locked
+limits. The tile is run first, then the top. The checks apply as below.
+
+==========================================  =====  =====  ======================
+Check                                       Tile   Top    Note
+==========================================  =====  =====  ======================
+lock, design, bench, coverage, mutants      yes    yes    tile with its own
+                                                          bench
+gatesim, size, equiv, rtl, structure        yes    yes
+crossings                                   yes    yes    none listed, one
+                                                          clock
+placement, grid, routing, power, ir         yes    yes    drop 0.8% tile,
+                                                          1.2% top
+macros                                      n/a    yes    the 16 tile instances
+drc, lvs                                    yes    yes
+corners, parasitics, slack, clocks,         yes    yes    both modes
+electrical, sdc, constrained, exceptions
+levels                                      n/a    yes    tile run must pass
+goals                                       n/a    yes    8 pixels per cycle,
+                                                          24 cycles
+record                                      yes    yes
+antenna                                     n/a    n/a    no antenna rules in
+                                                          the kit
+frozen, rebuilt, faults                     n/a    n/a    no ECO, no committed
+                                                          view, no fault listed
+==========================================  =====  =====  ======================
