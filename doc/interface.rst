@@ -188,7 +188,8 @@ layer 0; a NaN with the sign clear gives layer 0; +infinity gives
 -----------------------
 
 Magnitudes are compared as the 31-bit unsigned integers formed by the
-exponent and fraction fields. Z is the major axis if \|z\| >= \|x\| and
+exponent and fraction fields. A denormal can decide the order only when all
+three components read as zero, and that direction is replaced. Z is the major axis if \|z\| >= \|x\| and
 \|z\| >= \|y\|; otherwise Y if \|y\| >= \|x\|; otherwise X. Ties thus go to
 Z, then Y. The face and the coordinates sc, tc and ma follow the table
 below.
@@ -222,7 +223,9 @@ m r0    P = floor(M x R0 / 2^12)                    P x 2^-23
 r1      R1 = floor(R0 x D / 2^11)                   R1 x 2^-24
 ======  ==========================================  =========================
 
-The seed table has 512 entries of 12 bits. R1 is below 2^24 for every M.
+The seed table has 512 entries of 12 bits. Over every M, P lies between
+8,378,736 and 8,396,783, so D fits in 24 bits, and R1 is at most
+16,777,200.
 
 6.4 Projection
 --------------
@@ -348,7 +351,7 @@ Bits       Field        Value
 [28:21]    v fraction   V[7:0] of the request's mip
 [20:13]    LOD          LOD fraction (Section 6.6)
 [12:6]     offset       byte offset of tap *i* in the line
-[5:2]      tag          pixel tag: the lane's beat count since reset, mod 16
+[5:2]      tag          beats before this one since reset, mod 16
 [1]        mip          0 when tap *i* < 4, else 1
 [0]        last         the pixel has no further request
 =========  ===========  =====================================================
