@@ -235,7 +235,8 @@ quotient with 24 fraction bits is
 
     Q = min(floor(Ms x R1 / 2^(23 + E - Es)), 2^24)
 
-with Q = 0 when sc reads as zero. The face coordinate with 24 fraction bits,
+with Q = 0 when sc reads as zero. The limit is reached: when \|sc\| equals
+ma, the product comes to 2^24 + 1 for many significands. The face coordinate with 24 fraction bits,
 in [0, 1], is
 
     S = (2^24 + Q) >> 1 when sc is positive, and S = (2^24 - Q) >> 1 when it
