@@ -379,19 +379,18 @@ need at most one line per mip, at any rate that the port accepts, with
 ``req_ready`` high.
 
 A lane can fall behind this schedule when ``req_ready`` is low or when a
-pixel needs more than one line per mip. A tile counts as behind when, after
-an edge, its queue holds more than three requests not yet shown, counting
-the pixel written at that edge. It then stops its pipeline and withholds
-beat credits until its queue is back on schedule, so the block accepts
-fewer beats for a while. Beats in flight at that time may exceed the
+pixel needs more than one line per mip. While a pixel waits in its ingress
+FIFO and its queue holds a pixel that waits behind one not yet started, or
+three pixels, the tile stops its pipeline. That withholds beat credits, so
+the block accepts fewer beats until the queue has drained. Beats in flight at that time may exceed the
 bound. Every beat accepted 64 or more cycles after the last such event, with
 the conditions of the previous paragraph holding since, meets it.
 
 7.3 Tile timing
 ---------------
 
-A tile that samples ``pix_valid`` at edge *e*, with its picker idle and not
-held, shows the pixel's first request in its request register from edge
+A tile that samples ``pix_valid`` at edge *e*, with its picker idle and its
+pipeline not stopped, shows the pixel's first request in its request register from edge
 *e* + 20. A pixel that reaches the queue while the picker still works on an
 earlier pixel waits for it. The credit loop admits beats in pairs on
 consecutive edges, so the second pixel of a pair normally shows its first
@@ -405,7 +404,7 @@ beat to a tile without a free entry.
 slot *s* until the edge after that pixel's last request leaves. The tile
 registers the descriptor chain once: a word sampled on ``cfg_in_*`` at edge
 *e* appears on ``cfg_out_*`` from edge *e*, and is written into the slot at
-that edge.
+edge *e* + 1.
 
 8. Shared Resources
 ===================

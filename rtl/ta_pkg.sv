@@ -18,7 +18,7 @@ package ta_pkg;
   localparam int ADDR_BITS    = 42;
   localparam int COORD_BITS   = 25;
   localparam int FIFO_DEPTH   = 2;
-  localparam int QUEUE_DEPTH  = 4;
+  localparam int QUEUE_DEPTH  = 3;
 
   // --------------------------------------------------------------------------
   // Descriptor fields kept by a tile
