@@ -1,0 +1,33 @@
+# ============================================================================
+# tools.mk : tool names, options and recipes of the flow
+# ============================================================================
+
+THREADS ?= 8
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The constraints source the port-budget procedures from the sign-off folder.
+
+SDC_SOURCE_DIR := /opt/signoff
+export SDC_SOURCE_DIR
+
+SYNTH_RUN = $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# $(call equiv_run,DESIGN,RTL files,netlist,stages,folder)
+
+equiv_run = tools/equiv.sh $(1) "$(2)" $(3) $(4) $(5)
