@@ -20,6 +20,53 @@ name = "shift"
 sdc  = ["constraints/ta_tile.sdc"]
 vars = { MODE = "shift" }
 
+# ============================================================================
+# Port budgets of the tile
+# ============================================================================
+# Derived in the constraints document from the block's floorplan.
+
+# Lane inputs from the block's port registers, up to 690 um of repeated wire
+[[timing.port]]
+name = ["pix_valid", "pix_slot", "pix_data*", "rst_n", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.533]
+
+# Skid-empty flop of the block, read unregistered by the request register
+[[timing.port]]
+name = ["req_accept"]
+modes = ["func"]
+input_ns = [0.0, 0.267]
+
+# Lane outputs to the block's registers, up to 690 um of repeated wire
+[[timing.port]]
+name = ["pix_credit", "slot_busy*", "req_valid", "req_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.489]
+
+# Descriptor and scan chains to the neighbour tile across the gap
+[[timing.port]]
+name = ["cfg_in_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["cfg_out_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.444]
+
+# Every port in scan shift, at half the 10 ns period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -1,0 +1,114 @@
+# ============================================================================
+# top.mk : synthesis, floorplan and placement of the block top
+# ============================================================================
+
+TOP     := maracaibo_ta
+TOP_DIR := build/$(TOP)
+TOP_SDC := constraints/$(TOP).sdc
+
+TOP_UNITS := ta_reset_ctrl ta_credit_ctrl ta_issue_port ta_packet_decoder ta_quad_stage
+TOP_RTL   := rtl/ta_pkg.sv rtl/ta_clock_gate.sv $(TOP_UNITS:%=rtl/%.sv) rtl/$(TOP).sv
+
+# ============================================================================
+# Tile views
+# ============================================================================
+# The handed-over abstract and slow Liberty of the tile are used once they
+# exist. Until then the abstract is written from the tile's own floorplan,
+# which carries its final pins and straps, and the tile has no timing arcs.
+
+TILE_VIEW_LEF := views/$(TILE).lef
+TILE_VIEW_LIB := views/$(TILE)_ss.lib
+TILE_LEF      := $(if $(wildcard $(TILE_VIEW_LEF)),$(TILE_VIEW_LEF),$(TOP_DIR)/tile/$(TILE).lef)
+TILE_LIB      := $(wildcard $(TILE_VIEW_LIB))
+TOP_LIB_FILES := $(LIB_FILES) $(TILE_LIB)
+TOP_LEFS      := $(CELL_LEFS) $(TILE_LEF)
+
+# The tile floorplan is named by its full path, so that this rule takes it
+# as it stands and never starts a tile build.
+TILE_FLOORPLAN := $(abspath $(TILE_DIR)/floorplan.odb)
+
+$(TOP_DIR)/tile/$(TILE).lef: $(TILE_FLOORPLAN) flow/top/tile_abstract.tcl
+	mkdir -p $(@D) $(TOP_DIR)/logs
+	STAGE_IN=$< LEF_OUT=$@ \
+	    $(PNR_RUN) flow/top/tile_abstract.tcl 2>&1 | tee $(TOP_DIR)/logs/tile_abstract.log
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The tile enters as a port-only black box, or as its Liberty cell. The
+# setup margin (ps) covers the scan swap only, since port and tile paths are
+# budgeted in the constraints.
+
+TOP_SYNTH_MARGIN := 20
+TOP_SYNTH_EFFORT := high
+
+.PHONY: synth-top floorplan-top place-top
+
+synth-top: $(TOP_DIR)/synth/$(TOP).v
+
+$(TOP_DIR)/synth/$(TILE)_box.sv: rtl/$(TILE).sv flow/top/tile_stub.py
+	mkdir -p $(@D)
+	python3 flow/top/tile_stub.py $< $@
+
+$(TOP_DIR)/synth/$(TOP).v: $(TOP_RTL) $(TOP_DIR)/synth/$(TILE)_box.sv $(TOP_SDC) tools/synth.tcl $(TILE_LIB)
+	mkdir -p $(@D) $(TOP_DIR)/logs
+	rm -rf $(@D)/stages
+	TOP=$(TOP) SYNTH_OUT=$(@D) SDC=$(TOP_SDC) LIB_FILES="$(TOP_LIB_FILES)" \
+	    SYNTH_MARGIN=$(TOP_SYNTH_MARGIN) SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
+	    RTL_FILES="$(TOP_RTL) $(TOP_DIR)/synth/$(TILE)_box.sv" \
+	    $(SYNTH_RUN) 2>&1 | tee $(TOP_DIR)/logs/synth.log
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+floorplan-top: $(TOP_DIR)/floorplan.odb
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(TILE_LEF) $(TOP_SDC) \
+                          flow/top/floorplan.tcl flow/top/pins.tcl flow/top/power.tcl \
+                          flow/top/ports.tcl flow/top/settings.tcl flow/common/scan.tcl \
+                          flow/common/settings.tcl
+	DESIGN=$(TOP) NETLIST=$< SDC=$(TOP_SDC) STAGE_OUT=$@ \
+	    LIB_FILES="$(TOP_LIB_FILES)" TILE_LEF=$(TILE_LEF) \
+	    $(PNR_RUN) flow/top/floorplan.tcl 2>&1 | tee $(TOP_DIR)/logs/floorplan.log
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+place-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/reports/placed.func.txt \
+           $(TOP_DIR)/reports/placed.shift.txt $(TOP_DIR)/reports/regions.txt \
+           $(TOP_DIR)/placed.png
+
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/top/scan.tcl \
+                       flow/common/scan.tcl
+	MODE=func SDC=$(TOP_SDC) STAGE_IN=$< STAGE_OUT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
+	    $(PNR_RUN) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/logs/place.log
+
+$(TOP_DIR)/reports/placed.%.txt: $(TOP_DIR)/placed.odb flow/common/report.tcl
+	mkdir -p $(@D)
+	MODE=$* SDC=$(TOP_SDC) STAGE_IN=$< REPORT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
+	    $(PNR_RUN) flow/common/report.tcl 2>&1 | tee $(TOP_DIR)/logs/report.$*.log
+
+$(TOP_DIR)/reports/regions.txt: $(TOP_DIR)/placed.odb flow/top/regions.tcl
+	mkdir -p $(@D)
+	STAGE_IN=$< REPORT=$@ \
+	    $(PNR_RUN) flow/top/regions.tcl 2>&1 | tee $(TOP_DIR)/logs/regions.log
+
+$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP_DIR)/placed.def IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture.tcl \
+	    2>&1 | tee $(TOP_DIR)/logs/picture.log
+
+# ============================================================================
+# Trial global route
+# ============================================================================
+
+.PHONY: congestion-top
+
+congestion-top: $(TOP_DIR)/reports/congestion.txt
+
+$(TOP_DIR)/reports/congestion.txt: $(TOP_DIR)/placed.odb flow/top/congestion.tcl
+	mkdir -p $(@D)
+	MODE=func SDC=$(TOP_SDC) STAGE_IN=$< REPORT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
+	    $(PNR_RUN) flow/top/congestion.tcl 2>&1 | tee $(TOP_DIR)/logs/congestion.log
