@@ -79,6 +79,18 @@ $(TILE_DIR)/equiv/passed: $(TILE_DIR)/placed.odb
 	    2>&1 | tee $(TILE_DIR)/logs/equiv.log
 	touch $@
 
+# Floorplan and scan targets of the placed tile
+check-floorplan-tile: $(TILE_DIR)/placed.odb scripts/check_floorplan.tcl
+	LEVEL=$(TILE) DEF=$(TILE_DIR)/placed.def \
+	    $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(TILE_DIR)/logs/check_floorplan.log
+
+# Constraints and taps of the placed tile against its limits
+early-tile: $(TILE_DIR)/placed.odb
+	signoff run signoff/$(TILE).toml -j $(THREADS) --early $(TILE_DIR)/placed.def \
+	    --out build/signoff/$(TILE).early
+
+.PHONY: check-floorplan-tile early-tile
+
 # ============================================================================
 # Block
 # ============================================================================

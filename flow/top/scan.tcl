@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.tcl : tile row chains and removal of the scan ties
+# scan.tcl : block and tile row scan chains
 # ============================================================================
 
 # Join chain j of every tile in lane order, from scan_in[first + j] through

@@ -68,6 +68,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(TILE_LEF) $(TOP_SDC) \
                           flow/top/floorplan.tcl flow/top/pins.tcl flow/top/power.tcl \
                           flow/top/ports.tcl flow/top/settings.tcl flow/common/scan.tcl \
                           flow/common/settings.tcl
+	mkdir -p $(TOP_DIR)/logs
 	DESIGN=$(TOP) NETLIST=$< SDC=$(TOP_SDC) STAGE_OUT=$@ \
 	    LIB_FILES="$(TOP_LIB_FILES)" TILE_LEF=$(TILE_LEF) \
 	    $(PNR_RUN) flow/top/floorplan.tcl 2>&1 | tee $(TOP_DIR)/logs/floorplan.log
@@ -81,7 +82,7 @@ place-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/reports/placed.func.txt \
            $(TOP_DIR)/placed.png
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/top/scan.tcl \
-                       flow/common/scan.tcl
+                       flow/top/settings.tcl flow/common/scan.tcl flow/common/open.tcl
 	MODE=func SDC=$(TOP_SDC) STAGE_IN=$< STAGE_OUT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
 	    $(PNR_RUN) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/logs/place.log
 

@@ -1,0 +1,447 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+# Reads LEVEL (ta_tile or maracaibo_ta), DEF, TECH_LEF, CELL_LEFS and, at the
+# top, MACRO_LEFS. Every failed rule is printed as FAIL and the script exits
+# non-zero, as it does when a rule finds nothing to judge.
+
+set level $::env(LEVEL)
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+if {[info exists ::env(MACRO_LEFS)]} {
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+}
+read_def $::env(DEF)
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set die_w  [expr {double([$die dx]) / $micron}]
+set die_h  [expr {double([$die dy]) / $micron}]
+set failed 0
+set judged 0
+
+proc rule {name ok detail} {
+    incr ::judged
+    if {$ok} {
+        puts [format "PASS  %-28s %s" $name $detail]
+    } else {
+        puts [format "FAIL  %-28s %s" $name $detail]
+        incr ::failed
+    }
+}
+
+proc um {value} {
+    return [expr {double($value) / $::micron}]
+}
+
+# Layer number of a routing layer name such as M5
+proc layer_number {name} {
+    if {![regexp {^M(\d+)$} $name -> number]} {
+        return 99
+    }
+    return $number
+}
+
+# Edge a pin shape touches: south, north, west or east
+proc pin_edge {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set die $::die
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    return inside
+}
+
+proc pin_layer {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [[$box getTechLayer] getName]
+}
+
+proc pin_offset {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_base {name} {
+    regsub {\[\d+\]$} $name {} base
+    return $base
+}
+
+# ============================================================================
+# Pin sides and layers
+# ============================================================================
+
+if {$level eq "ta_tile"} {
+    set sides {
+        clk north rst_n north scan_en north
+        scan_in west cfg_in_valid west cfg_in_slot west cfg_in_word west cfg_in_data west
+        scan_out east cfg_out_valid east cfg_out_slot east cfg_out_word east cfg_out_data east
+        pix_valid south pix_slot south pix_data south pix_credit south slot_busy south
+        req_valid south req_data south req_accept south
+    }
+    set top_pin_layer 5
+} else {
+    set sides {
+        clk north rst_n north scan_en north scan_in north scan_out north
+        issue_valid south issue_ready south issue_kind south issue_slot south issue_data south
+        req_valid south req_ready south req_data south
+    }
+    set top_pin_layer 7
+}
+
+set wrong_side {}
+set high_layer {}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![llength [$bterm getBPins]]} {
+        lappend unplaced $name
+        continue
+    }
+    set base [port_base $name]
+    if {![dict exists $sides $base]} {
+        lappend wrong_side "$name (no planned side)"
+        continue
+    }
+    set edge [pin_edge $bterm]
+    if {$edge ne [dict get $sides $base]} {
+        lappend wrong_side "$name on $edge"
+    }
+    if {[layer_number [pin_layer $bterm]] > $top_pin_layer} {
+        lappend high_layer "$name on [pin_layer $bterm]"
+    }
+}
+rule pins_placed [expr {![llength $unplaced]}] "[llength $unplaced] without a shape [lrange $unplaced 0 4]"
+rule pin_sides [expr {![llength $wrong_side]}] "[llength $wrong_side] off their side [lrange $wrong_side 0 4]"
+rule pin_layers [expr {![llength $high_layer]}] "[llength $high_layer] above M$top_pin_layer [lrange $high_layer 0 4]"
+
+# ============================================================================
+# Tile outline, utilization and west-east match
+# ============================================================================
+
+if {$level eq "ta_tile"} {
+    set aspect [expr {$die_h / $die_w}]
+    rule aspect [expr {abs($aspect - 7.0) <= 0.7}] [format "%.2f (7 +- 0.7), %.3f x %.3f um" $aspect $die_w $die_h]
+
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_WELLTAP" || [string match "TAPCELL*" [$master getName]]} {
+            continue
+        }
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set core [$block getCoreArea]
+    set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
+    rule utilization [expr {$utilization >= 50.0 && $utilization <= 66.0}] \
+        [format "%.1f%% of the core (58%% planned at the floorplan, 66%% at most after repair)" $utilization]
+
+    set mismatched {}
+    set pairs 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regsub {^(cfg|scan)_in} $name {\1_out} partner]} {
+            continue
+        }
+        incr pairs
+        set other [$block findBTerm $partner]
+        if {$other eq "NULL"} {
+            lappend mismatched "$name has no $partner"
+            continue
+        }
+        if {[pin_offset $bterm] != [pin_offset $other] || [pin_layer $bterm] ne [pin_layer $other]} {
+            lappend mismatched "$name [pin_layer $bterm] [um [pin_offset $bterm]] against [pin_layer $other] [um [pin_offset $other]]"
+        }
+    }
+    rule west_east_match [expr {$pairs == 77 && ![llength $mismatched]}] \
+        "$pairs west pins, [llength $mismatched] unmatched [lrange $mismatched 0 2]"
+}
+
+# ============================================================================
+# Block outline, tile row and keep-outs
+# ============================================================================
+
+if {$level eq "maracaibo_ta"} {
+    set aspect [expr {$die_w / $die_h}]
+    rule aspect [expr {abs($aspect - 2.7) <= 0.27}] [format "%.2f (2.7 +- 0.27), %.3f x %.3f um" $aspect $die_w $die_h]
+
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "ta_tile"} {
+            lappend tiles [list [um [lindex [$inst getLocation] 0]] $inst]
+        }
+    }
+    set tiles [lsort -real -index 0 $tiles]
+    rule tile_count [expr {[llength $tiles] == 16}] "[llength $tiles] tiles"
+
+    set bad_orient {}
+    set bad_gap {}
+    set previous ""
+    foreach entry $tiles {
+        set inst [lindex $entry 1]
+        if {[$inst getOrient] ne "R0"} {
+            lappend bad_orient "[$inst getName] [$inst getOrient]"
+        }
+        if {![string match "*FIRM*" [$inst getPlacementStatus]] && [$inst getPlacementStatus] ne "LOCKED"} {
+            lappend bad_orient "[$inst getName] [$inst getPlacementStatus]"
+        }
+        set box [$inst getBBox]
+        if {$previous ne ""} {
+            set gap [um [expr {[$box xMin] - [$previous xMax]}]]
+            if {$gap < 0.0 || $gap > 10.0} {
+                lappend bad_gap [format "%s %.3f um" [$inst getName] $gap]
+            }
+            if {[$box yMin] != [$previous yMin]} {
+                lappend bad_gap "[$inst getName] off the row"
+            }
+        }
+        set previous $box
+    }
+    rule tile_orientation [expr {[llength $tiles] && ![llength $bad_orient]}] "[llength $bad_orient] not R0 and fixed [lrange $bad_orient 0 2]"
+    rule tile_gaps [expr {[llength $tiles] && ![llength $bad_gap]}] "[llength $bad_gap] gaps outside 0 to 10 um [lrange $bad_gap 0 2]"
+
+    set covered 0
+    foreach entry $tiles {
+        set box [[lindex $entry 1] getBBox]
+        foreach blockage [$block getBlockages] {
+            set keep [$blockage getBBox]
+            if {[$keep xMin] <= [$box xMin] && [$keep xMax] >= [$box xMax] &&
+                [$keep yMin] <= [$box yMin] && [$keep yMax] >= [$box yMax]} {
+                incr covered
+                break
+            }
+        }
+    }
+    set inside 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach entry $tiles {
+            set box [[lindex $entry 1] getBBox]
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                incr inside
+                break
+            }
+        }
+    }
+    rule tile_keepouts [expr {$covered == 16 && $inside == 0}] "$covered of 16 tiles under a blockage, $inside cells over a tile"
+}
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set limit [expr {$level eq "ta_tile" ? 5 : 7}]
+set high_wires {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [layer_number [[$shape getTechLayer] getName]] > $limit} {
+            lappend high_wires [$net getName]
+            break
+        }
+    }
+}
+set settings [expr {$level eq "ta_tile" ? "flow/tile/settings.tcl" : "flow/top/settings.tcl"}]
+set channel [open $settings]
+set text [read $channel]
+close $channel
+set layers {}
+regexp {signal_layers\s+M\d+-M(\d+)} $text -> layers
+rule routing_layers [expr {$layers ne "" && $layers <= $limit && ![llength $high_wires]}] \
+    "flow top layer M$layers, [llength $high_wires] signal nets above M$limit"
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# A chain runs from scan_in[k] through SI and QN of each scan flop to
+# scan_out[k]. Plain flops left behind, and flops on no chain, both fail.
+
+set chains 8
+set scan_flops {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match "SDF*" $master]} {
+        dict set scan_flops [$inst getName] 0
+    } elseif {[string match "DFF*" $master]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+rule all_scan_flops [expr {[dict size $scan_flops] && ![llength $plain_flops]}] \
+    "[dict size $scan_flops] scan flops, [llength $plain_flops] plain flops"
+
+# Scan flop whose SI the net reaches, through repair buffers and inverters
+proc next_scan_input {net} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [$iterm getInst]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Whether the net reaches the port, through repair buffers and inverters
+proc reaches_port {net name} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $name} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Tile on a net's scan input pin, with the pin's bit
+proc next_tile {net} {
+    foreach iterm [$net getITerms] {
+        if {[regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+            return [list [$iterm getInst] $bit]
+        }
+    }
+    return ""
+}
+
+
+set chain_report {}
+set chain_faults {}
+set longest 0
+
+# Tile row chains at the top: tile 0 to tile 15, west to east
+if {$level eq "maracaibo_ta"} {
+    set order [lmap entry $tiles { [lindex $entry 1] getName }]
+    for {set k 8} {$k < 16} {incr k} {
+        set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+        set visited {}
+        while {$net ne "NULL"} {
+            if {[reaches_port $net "scan_out\[$k\]"]} {
+                break
+            }
+            set hop [next_tile $net]
+            if {$hop eq ""} {
+                lappend chain_faults "row chain $k stops after [llength $visited] tiles"
+                break
+            }
+            lassign $hop tile bit
+            if {$bit != $k - 8} {
+                lappend chain_faults "row chain $k enters [$tile getName] at bit $bit"
+            }
+            lappend visited [$tile getName]
+            set net [[$tile findITerm "scan_out\[$bit\]"] getNet]
+        }
+        if {$visited ne $order} {
+            lappend chain_faults "row chain $k visits [llength $visited] tiles out of order"
+        }
+    }
+}
+
+for {set k 0} {$k < $chains} {incr k} {
+    set source [$block findBTerm "scan_in\[$k\]"]
+    if {$source eq "NULL"} {
+        lappend chain_faults "scan_in\[$k\] missing"
+        continue
+    }
+    set net [$source getNet]
+    set count 0
+    set ended 0
+    while {$net ne "NULL" && $count <= 100000} {
+        if {[reaches_port $net "scan_out\[$k\]"]} {
+            set ended 1
+            break
+        }
+        set inst [next_scan_input $net]
+        if {$inst eq ""} {
+            break
+        }
+        if {[dict exists $scan_flops [$inst getName]]} {
+            dict incr scan_flops [$inst getName]
+            incr count
+        }
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {!$ended} {
+        lappend chain_faults "chain $k stops after $count flops"
+    }
+    if {$count > 800} {
+        lappend chain_faults "chain $k holds $count flops"
+    }
+    set longest [expr {max($longest, $count)}]
+    lappend chain_report $count
+}
+set orphans 0
+set repeated 0
+dict for {name seen} $scan_flops {
+    if {$seen == 0} { incr orphans }
+    if {$seen > 1} { incr repeated }
+}
+rule scan_chains [expr {![llength $chain_faults] && $orphans == 0 && $repeated == 0}] \
+    "lengths $chain_report, $orphans flops on no chain, $repeated on several [lrange $chain_faults 0 2]"
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if {$judged == 0} {
+    puts "FAIL  nothing judged"
+    exit 1
+}
+puts "check_floorplan $level: [expr {$judged - $failed}] passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
