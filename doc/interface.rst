@@ -52,8 +52,9 @@ Port               Dir   Width  Description
 --------------
 
 The tile ``ta_tile`` serves one lane. Its ports are listed below. Every
-input except ``req_accept`` is registered at the tile edge, and every output
-is driven by a register.
+input except ``req_accept`` and ``rst_n`` is registered at the tile edge,
+and every output is driven by a register. ``rst_n`` clears the tile's
+registers directly, and comes from a register of the block.
 
 =====================  ====  =====  ===========================================
 Port                   Dir   Width  Description
@@ -107,6 +108,14 @@ The block accepts items under these rules:
 * While a packet is being loaded, ``issue_ready`` is raised only after the
   offered item has been seen in an earlier cycle, and falls again after each
   transfer. Beats for the other slot therefore pass at one every two cycles.
+
+A packet's load starts once no beat for its slot has been forwarded to the
+tiles in the last four cycles and no tile reports the slot busy. Its eight
+words then pass once along the row of tiles, and the load is complete two
+edges after tile 15 has written the last word. With the tiles idle, a beat
+for the loaded slot offered right after the packet is accepted 28 cycles
+after the packet. A beat for the other slot offered right after the packet
+is accepted 2 cycles after it.
 
 A beat always uses the descriptor of the last packet accepted before it for
 its slot. A slot that has not been written since reset reads as all zeros.
