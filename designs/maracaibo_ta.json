@@ -50,7 +50,16 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=seams +seed=2",
+   "+test=reload +seed=3",
+   "+test=stalls +seed=4",
+   "+test=reset_mid +seed=5",
+   "+test=reset_stall +seed=6",
+   "+test=reset_short +seed=7",
+   "+test=crossing +seed=8",
+   "+test=backlog +seed=9",
+   "+test=random +seed=10"
   ]
  },
  "spec": "doc/interface.rst",

@@ -44,7 +44,13 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=basic"
+   "+test=basic",
+   "+test=stream +seed=2",
+   "+test=stalls +seed=3",
+   "+test=seams +seed=4",
+   "+test=reset +seed=5",
+   "+test=crossing +seed=6",
+   "+test=random +seed=7"
   ]
  },
  "spec": "doc/interface.rst",
