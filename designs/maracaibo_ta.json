@@ -64,7 +64,9 @@
  },
  "spec": "doc/interface.rst",
  "model": "model/ta_model_pkg.sv",
- "macros": [],
+ "macros": [
+  "ta_tile"
+ ],
  "platform": "asap7",
  "flow": {
   "config": "Makefile",

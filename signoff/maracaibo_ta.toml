@@ -27,6 +27,14 @@ lef  = "views/ta_tile.lef"
 gds  = "build/ta_tile/final/ta_tile.gds"
 lib  = { slow = "views/ta_tile_ss.lib", typical = "views/ta_tile_tt.lib", fast = "views/ta_tile_ff.lib" }
 
+# Scan ports in the functional mode, where they are held still; timed as
+# distant inputs and outputs, like the shader port
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -197,7 +197,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic string show_request(logic [REQ_BITS-1:0] request);
-    /*verilator no_inline_task*/
     return $sformatf("line %h map %b u %h v %h lod %h offset %h tag %0d mip %0d last %0d",
                      request[79:45], request[44:37], request[36:29], request[28:21],
                      request[20:13], request[12:6], request[5:2], request[1], request[0]);
@@ -240,7 +239,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic logic [31:0] to_binary32(real value);
-    /*verilator no_inline_task*/
     logic [63:0] bits;
     int          exponent;
     bits     = $realtobits(value);
@@ -259,7 +257,6 @@ module maracaibo_ta_tb;
   // Face coordinates s and t in [-1, 1] follow the face table, so that
   // a value of 1 puts the direction on the edge with the next face.
   function automatic logic [95:0] face_direction(int face, real s, real t, real scale);
-    /*verilator no_inline_task*/
     real x;
     real y;
     real z;
@@ -283,7 +280,6 @@ module maracaibo_ta_tb;
 
   function automatic logic [DESC_BITS-1:0] make_desc(int size_log2, int last_mip,
                                                      int bpp_log2, int last_layer);
-    /*verilator no_inline_task*/
     logic [DESC_BITS-1:0] desc;
     for (int word = 0; word < DESC_BITS / 32; word++)
       desc[32*word +: 32] = $urandom;
@@ -295,7 +291,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic logic [DESC_BITS-1:0] random_desc();
-    /*verilator no_inline_task*/
     logic [DESC_BITS-1:0] desc;
     desc = make_desc(rand_below(16), rand_below(16), rand_below(8), rand_below(2048));
     if (rand_below(3) == 0)
@@ -316,7 +311,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic logic [31:0] layer_index(logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     real value;
     value = real'(rand_below(desc_last_layer(desc) + 1)) + rand_range(-0.49, 0.49);
     if (value < 0.0)
@@ -325,7 +319,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic logic [11:0] pick_lod(logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     int level;
     level = rand_below(desc_last_mip(desc) + 2);
     return {4'(level), 8'($urandom)};
@@ -337,7 +330,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic logic [LANE_BITS-1:0] interior_lane(logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     return make_lane(face_direction(rand_below(6), rand_range(-0.95, 0.95),
                                     rand_range(-0.95, 0.95), rand_scale()),
                      layer_index(desc), pick_lod(desc));
@@ -346,7 +338,6 @@ module maracaibo_ta_tb;
   // Edge distance is drawn in texels of the larger mip, so that the
   // footprint straddles the edge about half the time.
   function automatic logic [LANE_BITS-1:0] edge_lane(logic [DESC_BITS-1:0] desc, int kind);
-    /*verilator no_inline_task*/
     logic [11:0] lod;
     int          width_log2;
     real         reach;
@@ -379,12 +370,10 @@ module maracaibo_ta_tb;
   // once.
   function automatic ta_model_result_t model_pixel(logic [DESC_BITS-1:0] desc,
                                                    logic [LANE_BITS-1:0] lane, logic [3:0] tag);
-    /*verilator no_inline_task*/
     return ta_model_pixel(desc, lane, tag);
   endfunction
 
   function automatic bit is_narrow(ta_model_result_t result);
-    /*verilator no_inline_task*/
     int low_lines;
     int high_lines;
     low_lines  = 0;
@@ -401,7 +390,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic logic [LANE_BITS-1:0] narrow_lane(logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     logic [LANE_BITS-1:0] lane;
     for (int attempt = 0; attempt < 200; attempt++) begin
       lane = interior_lane(desc);
@@ -414,7 +402,6 @@ module maracaibo_ta_tb;
   // Lines are counted by the model, so a lane that needs exactly the
   // requested number of lines is found by search.
   function automatic logic [LANE_BITS-1:0] lane_with_lines(logic [DESC_BITS-1:0] desc, int lines);
-    /*verilator no_inline_task*/
     logic [LANE_BITS-1:0] lane;
     for (int attempt = 0; attempt < 300; attempt++) begin
       lane = (attempt % 2 == 0) ? interior_lane(desc) : edge_lane(desc, rand_below(4));
@@ -425,7 +412,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic logic [LANE_BITS-1:0] random_component_lane();
-    /*verilator no_inline_task*/
     logic [31:0] part [3];
     logic [31:0] index;
     for (int axis = 0; axis < 3; axis++) begin
@@ -454,7 +440,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic item_t packet_item(bit slot, logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     item_t item;
     item           = '{default: 0};
     item.kind      = 1'b1;
@@ -467,7 +452,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic item_t empty_beat(bit slot);
-    /*verilator no_inline_task*/
     item_t item;
     item      = '{default: 0};
     item.kind = 1'b0;
@@ -476,7 +460,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic item_t narrow_beat_for(bit slot, logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     item_t item;
     item = empty_beat(slot);
     for (int lane = 0; lane < LANES; lane++)
@@ -485,7 +468,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic item_t lines_beat_for(bit slot, logic [DESC_BITS-1:0] desc, int low, int high);
-    /*verilator no_inline_task*/
     item_t item;
     item = empty_beat(slot);
     for (int lane = 0; lane < LANES; lane++)
@@ -495,7 +477,6 @@ module maracaibo_ta_tb;
   endfunction
 
   function automatic item_t random_beat_for(bit slot, logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     item_t item;
     item = empty_beat(slot);
     for (int lane = 0; lane < LANES; lane++) begin

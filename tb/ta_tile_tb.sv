@@ -263,7 +263,6 @@ module ta_tile_tb;
   endfunction
 
   function automatic logic [31:0] to_binary32(real value);
-    /*verilator no_inline_task*/
     logic [63:0] bits;
     int          exponent;
     bits     = $realtobits(value);
@@ -282,7 +281,6 @@ module ta_tile_tb;
   // Face coordinates s and t in [-1, 1] follow the face table, so that
   // a value of 1 puts the direction on the edge with the next face.
   function automatic logic [95:0] face_direction(int face, real s, real t, real scale);
-    /*verilator no_inline_task*/
     real x;
     real y;
     real z;
@@ -306,7 +304,6 @@ module ta_tile_tb;
 
   function automatic logic [DESC_BITS-1:0] make_desc(int size_log2, int last_mip,
                                                      int bpp_log2, int last_layer);
-    /*verilator no_inline_task*/
     logic [DESC_BITS-1:0] desc;
     for (int word = 0; word < DESC_BITS / 32; word++)
       desc[32*word +: 32] = $urandom;
@@ -318,7 +315,6 @@ module ta_tile_tb;
   endfunction
 
   function automatic logic [DESC_BITS-1:0] random_desc();
-    /*verilator no_inline_task*/
     logic [DESC_BITS-1:0] desc;
     desc = make_desc(rand_below(16), rand_below(16), rand_below(8), rand_below(2048));
     if (rand_below(3) == 0)
@@ -339,7 +335,6 @@ module ta_tile_tb;
   endfunction
 
   function automatic logic [31:0] layer_index(logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     real value;
     value = real'(rand_below(desc_last_layer(desc) + 1)) + rand_range(-0.49, 0.49);
     if (value < 0.0)
@@ -348,7 +343,6 @@ module ta_tile_tb;
   endfunction
 
   function automatic logic [11:0] pick_lod(logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     int level;
     level = rand_below(desc_last_mip(desc) + 2);
     return {4'(level), 8'($urandom)};
@@ -360,7 +354,6 @@ module ta_tile_tb;
   endfunction
 
   function automatic logic [LANE_BITS-1:0] interior_lane(logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     return make_lane(face_direction(rand_below(6), rand_range(-0.95, 0.95),
                                     rand_range(-0.95, 0.95), rand_scale()),
                      layer_index(desc), pick_lod(desc));
@@ -369,7 +362,6 @@ module ta_tile_tb;
   // Edge distance is drawn in texels of the larger mip, so that the
   // footprint straddles the edge about half the time.
   function automatic logic [LANE_BITS-1:0] edge_lane(logic [DESC_BITS-1:0] desc, int kind);
-    /*verilator no_inline_task*/
     logic [11:0] lod;
     int          width_log2;
     real         reach;
@@ -402,12 +394,10 @@ module ta_tile_tb;
   // once.
   function automatic ta_model_result_t model_pixel(logic [DESC_BITS-1:0] desc,
                                                    logic [LANE_BITS-1:0] lane, logic [3:0] tag);
-    /*verilator no_inline_task*/
     return ta_model_pixel(desc, lane, tag);
   endfunction
 
   function automatic bit is_narrow(ta_model_result_t result);
-    /*verilator no_inline_task*/
     int low_lines;
     int high_lines;
     low_lines  = 0;
@@ -424,7 +414,6 @@ module ta_tile_tb;
   endfunction
 
   function automatic logic [LANE_BITS-1:0] narrow_lane(logic [DESC_BITS-1:0] desc);
-    /*verilator no_inline_task*/
     logic [LANE_BITS-1:0] lane;
     for (int attempt = 0; attempt < 200; attempt++) begin
       lane = interior_lane(desc);
@@ -437,7 +426,6 @@ module ta_tile_tb;
   // Lines are counted by the model, so a lane that needs exactly the
   // requested number of lines is found by search.
   function automatic logic [LANE_BITS-1:0] lane_with_lines(logic [DESC_BITS-1:0] desc, int lines);
-    /*verilator no_inline_task*/
     logic [LANE_BITS-1:0] lane;
     for (int attempt = 0; attempt < 300; attempt++) begin
       lane = (attempt % 2 == 0) ? interior_lane(desc) : edge_lane(desc, rand_below(4));
@@ -448,7 +436,6 @@ module ta_tile_tb;
   endfunction
 
   function automatic logic [LANE_BITS-1:0] random_component_lane();
-    /*verilator no_inline_task*/
     logic [31:0] part [3];
     logic [31:0] index;
     for (int axis = 0; axis < 3; axis++) begin
@@ -480,7 +467,6 @@ module ta_tile_tb;
   // Work items
   // ==========================================================================
   function automatic work_t pixel_work(bit slot, logic [LANE_BITS-1:0] data);
-    /*verilator no_inline_task*/
     work_t item;
     item      = '{default: 0};
     item.slot = slot;
