@@ -1,0 +1,137 @@
+# ============================================================================
+# checks.mk : project checks beside the sign-off command
+# ============================================================================
+
+CHECK_DIR     ?= build/checks
+CHECK_THREADS ?= 2
+CHECK_SIM     := tools/check_sim.sh
+
+# ============================================================================
+# Inputs
+# ============================================================================
+# Scan and reset runs take the handed-over netlists. Timing takes the netlist
+# and parasitics of a whole sign-off run of each level, which match.
+
+CHECK_TILE          ?= ta_tile
+CHECK_TOP           ?= maracaibo_ta
+CHECK_TILE_NETLIST  ?= build/$(CHECK_TILE)/final/$(CHECK_TILE).v
+CHECK_TOP_NETLIST   ?= build/$(CHECK_TOP)/final/$(CHECK_TOP).v
+CHECK_TILE_DEF      ?= build/$(CHECK_TILE)/final/$(CHECK_TILE).def
+CHECK_TOP_DEF       ?= build/$(CHECK_TOP)/final/$(CHECK_TOP).def
+CHECK_TILE_SYNTH    ?= build/$(CHECK_TILE)/synth/$(CHECK_TILE).v
+CHECK_TILE_SIGNOFF  ?= build/signoff/$(CHECK_TILE)
+CHECK_TOP_SIGNOFF   ?= build/signoff/$(CHECK_TOP)
+CHECK_TILE_TIMING   ?= $(CHECK_TILE_SIGNOFF)/layout/final.v
+CHECK_TOP_TIMING    ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+CHECK_TILE_LEF      ?= views/$(CHECK_TILE).lef
+CHECK_TILE_LIB       = views/$(CHECK_TILE)_$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1)))).lib
+
+# Every threshold flavour is read, so that no cell of a netlist goes unknown
+CHECK_VTS       := LVT RVT SLVT
+CHECK_CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CHECK_LIBS       = $(foreach vt,$(CHECK_VTS),$(foreach group,$(LIB_GROUPS), \
+                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst _SS_,_$(1)_,$(subst @,$(vt),$(group)))))
+
+# ============================================================================
+# Cell models
+# ============================================================================
+# Behavioural models of the kit cells from their Liberty functions. Clock
+# gates have no function there, so every size takes the project's model of
+# the one gate, and fill, decap and tap cells get empty modules.
+
+CHECK_MODELS := $(CHECK_DIR)/cells/liberty.v $(CHECK_DIR)/cells/extra.v tb/cells/icg_cell.sv
+
+$(CHECK_DIR)/cells/liberty.v:
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log \
+	    -p '$(foreach lib,$(call CHECK_LIBS,SS),read_liberty -ignore_miss_func $(lib); ) write_verilog -noattr $@'
+
+$(CHECK_DIR)/cells/extra.v: tb/cells/icg_cell.sv
+	mkdir -p $(@D)
+	for cell in $$(zcat -f $(call CHECK_LIBS,SS) | sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9_]*\) *).*/\1/p' | sort -u); do \
+	    [ $$cell = ICGx1_ASAP7_75t_R ] && continue; \
+	    printf 'module %s (output GCLK, input ENA, input SE, input CLK);\n' $$cell; \
+	    printf '  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));\nendmodule\n'; \
+	done > $@.tmp
+	for cell in $$(sed -n 's/^MACRO \(\(DECAP\|FILLER\|TAPCELL\)[A-Za-z0-9_]*\).*/\1/p' $(CHECK_CELL_LEFS) | sort -u); do \
+	    printf 'module %s;\nendmodule\n' $$cell; \
+	done >> $@.tmp
+	mv $@.tmp $@
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+.PHONY: check-scan-tile check-scan-top
+
+check-scan-tile: $(CHECK_MODELS)
+	THREADS=$(CHECK_THREADS) CHECK_SIM=$(CHECK_SIM) python3 scripts/scan_shift.py \
+	    --top $(CHECK_TILE) --netlist $(CHECK_TILE_NETLIST) --models $(CHECK_MODELS) \
+	    --chains 8 --work $(CHECK_DIR)/scan_tile
+
+check-scan-top: $(CHECK_MODELS)
+	THREADS=$(CHECK_THREADS) CHECK_SIM=$(CHECK_SIM) python3 scripts/scan_shift.py \
+	    --top $(CHECK_TOP) --netlist $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
+	    --models $(CHECK_MODELS) --chains 16 --row-chains 8 --tiles 16 --work $(CHECK_DIR)/scan_top
+
+# ============================================================================
+# Four-state reset
+# ============================================================================
+# RESET_STAGES=rtl leaves out the final netlist, until the block has one.
+
+RESET_STAGES ?= rtl netlist
+
+.PHONY: check-reset
+
+check-reset: $(CHECK_MODELS)
+	THREADS=$(CHECK_THREADS) CHECK_SIM=$(CHECK_SIM) python3 scripts/reset_xcheck.py \
+	    --design designs/$(CHECK_TOP).json --cells tb/cells/icg_cell.sv \
+	    $(if $(filter netlist,$(RESET_STAGES)),--netlist $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
+	        --models $(CHECK_MODELS)) \
+	    --work $(CHECK_DIR)/reset
+
+# ============================================================================
+# Flat timing, insertion and tile models
+# ============================================================================
+# One layout tool run for each mode and corner, as sign-off times them.
+
+CHECK_RUNS = THREADS=$(CHECK_THREADS) CHECK_PNR="$(PNR_RUN)" scripts/check_runs
+CHECK_DESIGN   = TILE=$(CHECK_TILE) TOP=$(CHECK_TOP) SDC=constraints/$(CHECK_TOP).sdc \
+                 TILE_NETLIST=$(CHECK_TILE_TIMING) TOP_NETLIST=$(CHECK_TOP_TIMING)
+check_corner   = CORNER=$(1) CORNER_LIBS="$(call CHECK_LIBS,$(1))" \
+                 TILE_SPEF=$(CHECK_TILE_SIGNOFF)/parasitics/$(1).spef \
+                 TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef
+
+.PHONY: check-flat check-insertion check-liberty
+
+check-flat check-insertion check-liberty check-slvt: THREADS = $(CHECK_THREADS)
+
+check-flat:
+	$(CHECK_RUNS) flat_timing scripts/flat_timing.tcl $(CHECK_DIR)/flat \
+	    $(CHECK_DESIGN) REPORTS=$(CHECK_DIR)/flat \
+	    -- MODE=func $(call check_corner,SS) -- MODE=func $(call check_corner,FF) \
+	    -- MODE=shift $(call check_corner,SS) -- MODE=shift $(call check_corner,FF)
+
+check-insertion:
+	$(CHECK_RUNS) clock_insertion scripts/clock_insertion.tcl $(CHECK_DIR)/insertion \
+	    $(CHECK_DESIGN) MODE=func $(call check_corner,SS)
+
+check-liberty:
+	$(CHECK_RUNS) liberty_vs_flat scripts/liberty_vs_flat.tcl $(CHECK_DIR)/liberty \
+	    $(CHECK_DESIGN) MODE=func \
+	    $(foreach corner,SS TT FF, \
+	        -- VIEW=flat $(call check_corner,$(corner)) TABLE=$(CHECK_DIR)/liberty/$(corner).tsv \
+	        -- VIEW=model $(call check_corner,$(corner)) TABLE=$(CHECK_DIR)/liberty/$(corner).tsv \
+	           TILE_LIB=$(call CHECK_TILE_LIB,$(corner)))
+
+# ============================================================================
+# SLVT share and outlines
+# ============================================================================
+
+.PHONY: check-slvt
+
+check-slvt:
+	$(CHECK_RUNS) slvt_share scripts/slvt_share.tcl $(CHECK_DIR)/slvt \
+	    TILE=$(CHECK_TILE) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CHECK_CELL_LEFS)" \
+	    -- LEVEL=$(CHECK_TILE) INPUT=$(CHECK_TILE_DEF) SYNTH=$(CHECK_TILE_SYNTH) \
+	    -- LEVEL=$(CHECK_TOP) INPUT=$(CHECK_TOP_DEF) MACRO_LEFS=$(CHECK_TILE_LEF)
