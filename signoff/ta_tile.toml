@@ -67,6 +67,15 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Hand-off views, written by the flow from the routed tile
+[[rebuilt]]
+committed = "views/ta_tile.lef"
+built     = "build/ta_tile/views/ta_tile.lef"
+
+[[rebuilt]]
+committed = "views/ta_tile_*.lib"
+built     = "build/ta_tile/views/ta_tile_*.lib"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -1,0 +1,47 @@
+# ============================================================================
+# scenes.tcl : a saved stage in both modes at two corners
+# ============================================================================
+
+# ============================================================================
+# Libraries
+# ============================================================================
+# settings.tcl reads each library once, without a corner. Here every read is
+# taken for the slow corner and repeated with the fast twin of the file, so
+# that the cell choices stay in settings.tcl alone.
+
+define_corners slow fast
+
+set fast_twin [dict create]
+foreach slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES) {
+    dict set fast_twin $slow $fast
+}
+
+rename read_liberty read_liberty_once
+proc read_liberty {file} {
+    read_liberty_once -corner slow $file
+    read_liberty_once -corner fast [dict get $::fast_twin $file]
+}
+source flow/common/settings.tcl
+rename read_liberty {}
+rename read_liberty_once read_liberty
+
+read_db $::env(STAGE_IN)
+
+# ============================================================================
+# Modes
+# ============================================================================
+# The functional mode holds the two corners above. Scan shift gets two scenes
+# of its own, since only that mode times the hold of the scan inputs.
+
+proc read_modes {} {
+    foreach mode {func shift} {
+        set ::MODE $mode
+        read_sdc -mode $mode $::env(SDC)
+    }
+    set ::MODE func
+}
+
+read_modes
+define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+source flow/common/wires.tcl

@@ -1,0 +1,38 @@
+# ============================================================================
+# stream.py : GDS of a routed design with its cells' layouts
+# ============================================================================
+
+import os
+import sys
+
+import klayout.db as db
+
+technology = db.Technology()
+technology.load(os.environ["LAYER_TECH"])
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
+config.paths_relative_to_cwd = True
+
+# Cells take their drawn layouts, never the LEF abstracts
+cells = db.Layout()
+for path in os.environ["CELL_GDS"].split():
+    cells.read(path)
+config.macro_layouts = [cells]
+config.macro_resolution_mode = 2
+
+layout = db.Layout()
+layout.dbu = cells.dbu
+layout.read(os.environ["DEF_IN"], options)
+top = layout.top_cell()
+
+# A cell that no GDS holds would come out empty and pass unseen
+empty = sorted({layout.cell(instance.cell_index).name
+                for instance in top.each_inst()
+                if layout.cell(instance.cell_index).is_empty()})
+if empty:
+    print(f"stream: no layout for {len(empty)} cells, such as {', '.join(empty[:5])}", file=sys.stderr)
+    sys.exit(1)
+
+layout.write(os.environ["GDS_OUT"])
+print(f"stream: {top.name} with {top.child_instances()} instances, unit {layout.dbu} um")

@@ -1,0 +1,282 @@
+# ============================================================================
+# cts.tcl : tile clock trunk, gate copies and timing repair
+# ============================================================================
+
+source flow/common/scenes.tcl
+source flow/tile/settings.tcl
+
+# The kit's hold buffers give more delay for their area than plain buffers,
+# so the hold repairs may use them.
+unset_dont_use $tile_hold_cells
+set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
+set_wire_rc -clock -layer $tile_trunk_layer
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+# Input pins that a clock net drives
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Mean location of the cells of some pins, in database units
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Halve a set of sinks across its longer side until every part holds at
+# most limit pins and spans at most reach database units
+proc split_sinks {sinks limit reach} {
+    set keyed {}
+    foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        lappend keyed [list [$box xCenter] [$box yCenter] [[$iterm getInst] getName] $iterm]
+    }
+    set xs   [lmap entry $keyed {lindex $entry 0}]
+    set ys   [lmap entry $keyed {lindex $entry 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $limit && max($wide, $tall) <= $reach} {
+        return [list $sinks]
+    }
+    set axis   [expr {$wide >= $tall ? 0 : 1}]
+    set sorted [lsort -integer -index $axis [lsort -index 2 $keyed]]
+
+    set parts [expr {max(2, ($limit + [llength $sinks] - 1) / $limit)}]
+    set cut   [expr {(($parts + 1) / 2) * [llength $sinks] / $parts}]
+    set low   [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 3}]
+    set high  [lmap entry [lrange $sorted $cut end] {lindex $entry 3}]
+    return [concat [split_sinks $low $limit $reach] [split_sinks $high $limit $reach]]
+}
+
+# Corner of a cell centred on a point, on the nearest row and site
+proc snapped {master x y} {
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    set step [$site getWidth]
+    set row  [$site getHeight]
+    return [list [expr {round(double($x - [$master getWidth] / 2) / $step) * $step}] \
+                 [expr {round(double($y - $row / 2) / $row) * $row}]]
+}
+
+# New clock cell centred on a point
+proc place_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setLocation {*}[snapped $master $x $y]
+    $inst setPlacementStatus PLACED
+    lappend ::tree $inst
+    return $inst
+}
+
+# Move sinks onto a new net driven by the given output pin
+proc drive_sinks {output name sinks} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    $output connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $net
+}
+
+# ============================================================================
+# Gate copies
+# ============================================================================
+# Every stage clock gate feeds registers along much of the tile's height.
+# Each gate is copied so that every copy drives one compact cluster of at
+# most tile_clock_leaf_sinks registers, with no buffer behind it. All copies
+# share the enable, so they gate exactly as the original does.
+
+set gate_master [$db findMaster $tile_clock_gate_cell]
+set leaf_master [$db findMaster $tile_clock_leaf_cell]
+set clock_net   [[$block findBTerm clk] getNet]
+set reach       [expr {round($tile_clock_leaf_reach * $micron)}]
+set leaves      {}
+set tree        {}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        lappend gates $inst
+    }
+}
+
+foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
+                    [split_sinks [clock_sinks [$output getNet]] $tile_clock_leaf_sinks $reach]]
+    $gate swapMaster $gate_master
+
+    set index 0
+    foreach group $groups {
+        lassign [centroid $group] x y
+        if {$index == 0} {
+            $gate setLocation {*}[snapped $gate_master $x $y]
+            lappend tree $gate
+            lappend leaves $gate
+        } else {
+            set copy [place_cell $gate_master "[$gate getName]_copy$index" $x $y]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            drive_sinks [$copy findITerm GCLK] "[$copy getName]_gclk" $group
+            lappend leaves $copy
+        }
+        incr index
+    }
+}
+
+# Registers on the free-running clock get leaf buffers in the same clusters
+set free {}
+foreach iterm [clock_sinks $clock_net] {
+    if {[[$iterm getInst] findITerm GCLK] eq "NULL"} {
+        lappend free $iterm
+    }
+}
+set index 0
+foreach group [split_sinks $free $tile_clock_leaf_sinks $reach] {
+    lassign [centroid $group] x y
+    set leaf [place_cell $leaf_master "clock_leaf_$index" $x $y]
+    [$leaf findITerm A] connect $clock_net
+    drive_sinks [$leaf findITerm Y] "clock_free_$index" $group
+    lappend leaves $leaf
+    incr index
+}
+puts "cts: [llength $gates] gates in [expr {[llength $leaves] - $index}] copies, $index leaf buffers"
+
+# ============================================================================
+# Trunk and branches
+# ============================================================================
+# The root stands under the clk pin and drives the feed down the middle of
+# the tile to four spine buffers at half height. Each spine buffer drives
+# one quarter of the trunk, so the long wires to the ends of the tile carry
+# only the branches of the outer quarters. Branch buffers sit on the trunk
+# at equal steps, and each drives the nearest cluster of gate copies and
+# leaf buffers. All of it runs on M5 at the least width, since sign-off
+# extracts a wider wire with the resistance of the least width.
+
+set root_master   [$db findMaster $tile_clock_root_cell]
+set spine_master  [$db findMaster $tile_clock_spine_cell]
+set branch_master [$db findMaster $tile_clock_branch_cell]
+set pin_box       [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set middle        [expr {([$die yMin] + [$die yMax]) / 2}]
+
+set root [place_cell $root_master clock_root $centre [expr {[$pin_box yMin] - [$root_master getHeight]}]]
+[$root findITerm A] connect $clock_net
+set feed [drive_sinks [$root findITerm Y] clock_feed {}]
+
+set parts  {south_outer south_inner north_inner north_outer}
+set trunks {}
+foreach part $parts {
+    set spine [place_cell $spine_master clock_spine_$part $centre $middle]
+    [$spine findITerm A] connect $feed
+    dict set trunks $part [drive_sinks [$spine findITerm Y] clock_trunk_$part {}]
+}
+
+set step  [expr {double([$die dy]) / $tile_clock_branches}]
+set loads [dict create]
+foreach leaf $leaves {
+    set y [[$leaf getBBox] yCenter]
+    set k [expr {min($tile_clock_branches - 1, int(($y - [$die yMin]) / $step))}]
+    dict lappend loads $k [$leaf findITerm [expr {[$leaf findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+}
+set count 0
+foreach k [lsort -integer [dict keys $loads]] {
+    set y     [expr {round([$die yMin] + ($k + 0.5) * $step)}]
+    set trunk [dict get $trunks [lindex $parts [expr {4 * $k / $tile_clock_branches}]]]
+    foreach group [split_sinks [dict get $loads $k] $tile_clock_branch_loads [$die dx]] {
+        set branch [place_cell $branch_master clock_branch_$count $centre $y]
+        [$branch findITerm A] connect $trunk
+        drive_sinks [$branch findITerm Y] clock_band_$count $group
+        incr count
+    }
+}
+puts "cts: $count branch buffers on the trunk"
+
+# ============================================================================
+# Legalize and keep
+# ============================================================================
+# The repairs to come must leave the hand-built tree as it stands.
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+foreach inst $tree {
+    set output [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]]
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[$output getNet] getName]]
+}
+puts "cts: [llength $tree] clock cells kept"
+
+# ============================================================================
+# Constraints after the tree
+# ============================================================================
+# The port budgets now count from the mean arrival at the registers.
+
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+foreach scene {slow fast} {
+    report_clock_latency -scenes $scene -digits 1
+    report_clock_skew -scenes $scene -digits 1
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Setup is repaired at the slow corner and hold at the fast one, in both
+# modes. Hold keeps a margin, because flat timing at the top reads hold
+# some picoseconds worse than the tile alone.
+
+# scan_en is constant under case analysis in both modes, so the design rule
+# repair would pass over its nets, which now reach every gate copy. The
+# case analysis is lifted for that repair and read back after it.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+repair_design
+read_modes
+
+repair_timing -setup -setup_margin $tile_setup_margin
+repair_timing -hold -hold_margin $tile_hold_margin
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Results
+# ============================================================================
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+write_db      $::env(STAGE_OUT)
+write_def     [file rootname $::env(STAGE_OUT)].def
+write_verilog -remove_cells {TAPCELL*} [file rootname $::env(STAGE_OUT)].v
