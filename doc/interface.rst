@@ -53,8 +53,11 @@ Port               Dir   Width  Description
 
 The tile ``ta_tile`` serves one lane. Its ports are listed below. Every
 input except ``req_accept`` and ``rst_n`` is registered at the tile edge,
-and every output is driven by a register. ``rst_n`` clears the tile's
-registers directly, and comes from a register of the block.
+and every output is driven by a register. ``rst_n`` comes from a register
+of the block and is registered once more at the tile's edge, so the tile's
+registers are cleared from the second edge at which ``rst_n`` is sampled
+low, and the tile takes a pixel again from the edge after the first at which
+``rst_n`` is sampled high.
 
 =====================  ====  =====  ===========================================
 Port                   Dir   Width  Description

@@ -97,10 +97,20 @@ module ta_tile
   logic [3:0]                    head_tag;
   logic                          head_slot;
 
+  logic                          reset_n;
   logic                          pop;
   logic                          head_unstarted;
   logic                          leave_last;
   logic                          leave_slot;
+
+  // --------------------------------------------------------------------------
+  // Reset register
+  // --------------------------------------------------------------------------
+  // The block's reset register sits in the north strip, so the reset is
+  // registered once at the tile's edge and given a whole cycle to fan out.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
@@ -110,13 +120,13 @@ module ta_tile
   // --------------------------------------------------------------------------
   ta_clock_gate u_chain_gate (
     .clk         (clk),
-    .enable      (cfg_in_valid | ~rst_n),
+    .enable      (cfg_in_valid | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (chain_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cfg_out_valid <= 1'b0;
     end else begin
       cfg_out_valid <= cfg_in_valid;
@@ -134,7 +144,7 @@ module ta_tile
   // --------------------------------------------------------------------------
   ta_front u_front (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .pix_valid   (pix_valid),
     .pix_slot    (pix_slot),
@@ -162,7 +172,7 @@ module ta_tile
   // --------------------------------------------------------------------------
   ta_taps u_taps (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .advance      (advance),
     .in_valid     (front_valid),
@@ -194,7 +204,7 @@ module ta_tile
   // --------------------------------------------------------------------------
   ta_layer_base u_layer_base (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .advance      (advance),
     .stage_valid  ({remap_valid, taps_valid, front_valid}),
@@ -210,7 +220,7 @@ module ta_tile
   // --------------------------------------------------------------------------
   ta_seam_remap u_seam_remap (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .advance        (advance),
     .in_valid       (taps_valid),
@@ -245,7 +255,7 @@ module ta_tile
   // --------------------------------------------------------------------------
   ta_addr_gen u_addr_gen (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .advance        (advance),
     .in_valid       (remap_valid),
@@ -283,7 +293,7 @@ module ta_tile
 
   ta_pixel_queue u_queue (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .write          (queue_write),
     .in_line        (address_line),
@@ -312,7 +322,7 @@ module ta_tile
   // --------------------------------------------------------------------------
   ta_line_picker u_picker (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_line      (head_line),
@@ -337,7 +347,7 @@ module ta_tile
   // --------------------------------------------------------------------------
   ta_tile_ctrl u_ctrl (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .pix_valid       (pix_valid),
     .pix_slot        (pix_slot),
     .merge_valid     (address_valid),
