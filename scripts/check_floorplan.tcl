@@ -319,7 +319,8 @@ proc next_scan_input {net} {
     return ""
 }
 
-# Whether the net reaches the port, through repair buffers and inverters
+# Whether the net reaches the port, through repair buffers and inverters and
+# the gate that holds the scan output low outside shift
 proc reaches_port {net name} {
     set queue [list $net]
     set seen {}
@@ -337,7 +338,7 @@ proc reaches_port {net name} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![string match scan_out_gate_* [$inst getName]]} {
                 continue
             }
             foreach out [$inst getITerms] {

@@ -340,7 +340,8 @@ class Tracer:
                         found.append(("tile", (position, pin), inverted))
                 elif pin == "SI":
                     found.append(("flop", position, inverted))
-                elif BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell):
+                elif BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell) or name.startswith("scan_out_gate_"):
+                    # The output gate passes the chain while scan_en is high
                     flip = 1 if INVERTER_CELL.match(cell) else 0
                     for out_pin in self.cell_outputs(cell):
                         out_net = outputs.get((position, out_pin))

@@ -64,6 +64,33 @@ proc scan_output_net {iterm} {
     return $net
 }
 
+# Drive a scan output through an AND with scan_en, placed on the chain's last
+# flop. The last flop may have no reset, and the output must be known once
+# reset has acted, so the output is held low outside shift.
+proc gate_scan_output {port source last k} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+        error "scan: no AND2x2_ASAP7_75t_R for the scan output gates"
+    }
+    set gate [odb::dbInst_create $block $master "scan_out_gate_$k"]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set gated [odb::dbNet_create $block "scan_out_gated_$k"]
+    [$gate findITerm Y] connect $gated
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+
+    # A port is driven by a buffer, never by logic
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$k"]
+    [$buffer findITerm A] connect $gated
+    set driven [odb::dbNet_create $block "scan_out_driven_$k"]
+    [$buffer findITerm Y] connect $driven
+    $port connect $driven
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
 # Stitch the scan flops into chains between scan_in[k] and scan_out[k].
 # Flops are split by height into one band per chain, south to north, and
 # each band is walked in columns from west to east, up and down in turn,
@@ -79,6 +106,7 @@ proc stitch_scan_chains {chains column_width limit} {
     }
     set count [llength $flops]
     set length [expr {($count + $chains - 1) / $chains}]
+
     if {$length > $limit} {
         error "scan: $count flops need chains of $length, over the limit of $limit"
     }
@@ -126,7 +154,7 @@ proc stitch_scan_chains {chains column_width limit} {
                 }
             }
         }
-        $port connect $source
+        gate_scan_output $port $source [lindex $order end 4] $k
 
         set longest [expr {max($longest, [llength $order])}]
         puts "scan: chain $k holds [llength $order] flops"

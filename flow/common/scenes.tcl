@@ -45,3 +45,17 @@ read_modes
 define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 source flow/common/wires.tcl
+
+# Design rule repair over every net. scan_en is constant under case analysis
+# in both modes, so the repair would pass over its nets, which reach every
+# clock gate and scan flop: the case analysis is lifted for the repair and
+# read back after it.
+proc repair_design_all_nets {slew_margin} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
+    repair_design -slew_margin $slew_margin
+    read_modes
+}

@@ -250,16 +250,7 @@ foreach scene {slow fast} {
 # modes. Hold keeps a margin, because flat timing at the top reads hold
 # some picoseconds worse than the tile alone.
 
-# scan_en is constant under case analysis in both modes, so the design rule
-# repair would pass over its nets, which now reach every gate copy. The
-# case analysis is lifted for that repair and read back after it.
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-}
-set_mode func
-repair_design
-read_modes
+repair_design_all_nets $tile_slew_margin
 
 repair_timing -setup -setup_margin $tile_setup_margin
 repair_timing -hold -hold_margin $tile_hold_margin

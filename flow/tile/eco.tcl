@@ -40,11 +40,16 @@ report_tns -min -digits 1
 
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-if {$setup_slack < $tile_setup_margin || $hold_slack < $tile_hold_margin} {
+set slew_faults [sta::max_slew_violation_count]
+if {$setup_slack < $tile_setup_margin || $hold_slack < $tile_hold_margin || $slew_faults > 0} {
     global_route -start_incremental
-    repair_design
+    repair_design_all_nets $tile_slew_margin
     repair_timing -setup -setup_margin $tile_setup_margin
     repair_timing -hold -hold_margin $tile_hold_margin
+
+    # Hold repair can leave a small buffer driving a whole bus, so the slew
+    # limits are repaired once more after it.
+    repair_design_all_nets $tile_slew_margin
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
@@ -58,7 +63,7 @@ if {$setup_slack < $tile_setup_margin || $hold_slack < $tile_hold_margin} {
     write_spef $spef
     read_spef  $spef
 } else {
-    puts [format "eco: setup %.1f ps and hold %.1f ps meet their margins, nothing to repair" \
+    puts [format "eco: setup %.1f ps and hold %.1f ps meet their margins, no slew fault, nothing to repair" \
         $setup_slack $hold_slack]
 }
 

@@ -33,9 +33,10 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
-repair_design
+repair_design_all_nets $tile_slew_margin
 repair_timing -setup -setup_margin $tile_setup_margin
 repair_timing -hold -hold_margin $tile_hold_margin
+repair_design_all_nets $tile_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing

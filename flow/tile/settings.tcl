@@ -46,6 +46,10 @@ set tile_setup_margin       0
 set tile_hold_margin        5
 set tile_hold_cells         {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
+# Slew repair stops 10% short of the limit, since sign-off's extraction read
+# six pins 0.4 ps over a limit that the flow saw as met
+set tile_slew_margin        10
+
 # Fill, largest first
 set tile_fill_cells {
     DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L

@@ -152,7 +152,7 @@ proc stitch_block_chains {chains limit} {
             if {[$port getNet] ne "NULL"} {
                 $port disconnect
             }
-            $port connect $source
+            gate_scan_output $port $source [lindex $order end 3] $k
 
             set longest [expr {max($longest, [llength $order])}]
             puts "scan: chain $k holds [llength $order] flops"
