@@ -149,7 +149,7 @@ module ta_tile_tb;
 
   // values driven in the last cycle and outputs seen after the last edge
   bit                   drv_rst_n       = 1'b0;
-  bit                   drv_rst_before  = 1'b0;
+  bit                   drv_rst_before  = 1'b1;
   bit                   drv_pix_valid   = 1'b0;
   work_t                drv_pixel;
   bit                   drv_accept      = 1'b0;
@@ -208,6 +208,7 @@ module ta_tile_tb;
   int      pixels_bounded   = 0;
   int      requests_checked = 0;
   int      words_echoed     = 0;
+  int      credits_total    = 0;
 
   // generator descriptors, as the tile will hold them when a pixel arrives
   logic [DESC_BITS-1:0] plan_desc [2];
@@ -735,6 +736,7 @@ module ta_tile_tb;
 
     // credits
     if (pix_credit === 1'b1) begin
+      credits_total++;
       credit_at.push_back(now + credit_delay);
       if (credit_at.size() > INGRESS_DEPTH) begin
         fail("pix_credit pulse with no ingress entry in use");
@@ -1073,6 +1075,32 @@ module ta_tile_tb;
     run_for(100);
     work.delete();
     drain();
+
+    // queue of two behind a held request
+    // The first pixel has a single request, which stays in the request
+    // register, so the queue holds a head not yet started and one pixel
+    // behind it. The next pixel must then wait in the ingress FIFO.
+    load(0, make_desc(6, 0, 0, 3), 1'b0);
+    drain();
+    for (int round = 0; round < 3; round++) begin
+      int credits_before;
+      stall_from = now + 1;
+      stall_to   = now + MAX_CYCLES;
+      spacing    = 3 + round;
+      push_lines(1'b0, 1);
+      push_narrow(1'b0);
+      push_narrow(1'b0);
+      run_work();
+      run_for(IDLE_LATENCY + 10);
+      credits_before = credits_total;
+      push_narrow(1'b0);
+      run_work();
+      run_for(IDLE_LATENCY + 10);
+      if (credits_total != credits_before)
+        fail("ingress entry freed while the queue held a pixel behind one not yet started");
+      stall_to = now + 1;
+      drain();
+    end
   endtask
 
   // Edges and vertices of the cube, on faces of 1, 2 and many texels.
