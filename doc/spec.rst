@@ -201,11 +201,13 @@ needs more than one line per mip. Without correction, the lag persists as
 long as input continues at the full rate, and beats accepted much later
 exceed 24 cycles.
 
-Each tile counts the requests still to be taken from its queue. In the
-planned pipeline an undisturbed stream of two-line pixels leaves at most
-three after an edge. The tile is behind schedule while the count is above three. In
-every cycle after such an edge the pipeline enable is low, so the compute
-stages hold and the ingress FIFO is not popped. No credit returns, and the
+The credit loop admits beats in pairs on consecutive edges, so the queue
+of a tile on schedule can hold two pixels, the second waiting one cycle
+for the first. A tile is behind schedule when, after the next edge, a
+queued pixel would wait behind one that the picker has not started, or the
+queue would hold three pixels. While it is behind and a pixel waits in its
+ingress FIFO, the pipeline enable is low, so the compute stages hold and
+the FIFO is not popped. No credit returns, and the
 top accepts fewer beats until the queue has drained. Each held cycle delays
 later pixels by one cycle, which is the cost of one extra line or of one
 cycle of ``req_ready`` low. The bound is stated for beats accepted 64 or
@@ -270,7 +272,22 @@ Die area               180,000 um2  698 x 258
 =====================  ===========  ==========================================
 
 Tile width and height are snapped to the placement site and row grid of the
-kit.
+kit. The measured sizes are listed below, each with the run that gave it.
+
+=====================  ===================  ======  ================================
+Size                   Measured             Run     Note
+=====================  ===================  ======  ================================
+Tile cell area A       4,454 um2            T02     synthesized, flops as scan flops
+Tile outline           33.102 x 231.930 um  T04     64.0% after the clock tree and
+                                                    repair
+Tile pitch, gap g      42.768 um, 9.612 um  B01     on the tracks of M3 and M5
+Block outline          694.548 x 266.490    B01     aspect 2.61
+South strip S          30.24 um             B01     global routing closed from 30 um
+North strip N          4.05 um              B01     clock trunk and reset pipeline
+=====================  ===================  ======  ================================
+
+The block is 2.61 times as wide as tall, not 2.7, because the south strip
+needed 30 um for the repeaters of the lane nets (run B01).
 
 5.2 Placement
 -------------
@@ -608,6 +625,15 @@ goals                                       n/a    yes    8 pixels per cycle,
 record                                      yes    yes
 antenna                                     n/a    n/a    no antenna rules in
                                                           the kit
-frozen, rebuilt, faults                     n/a    n/a    no ECO, no committed
-                                                          view, no fault listed
+rebuilt                                     yes    n/a    tile LEF and Liberty
+frozen, faults                              n/a    n/a    no ECO, no fault listed
 ==========================================  =====  =====  ======================
+
+12. Status
+==========
+
+The RTL was frozen at the commit that registers rst_n at the tile edge,
+after the first pass to GDS. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The tile is signed
+off (run T04). The block is placed and its routing does not yet close, and
+the open items stand in the pending lists with their figures.

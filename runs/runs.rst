@@ -1,0 +1,32 @@
+.. ============================================================================
+.. runs.rst : table of the decisive runs
+.. ============================================================================
+
+==================
+Maracaibo-TA Runs
+==================
+
+1. Run Table
+============
+
+Each decisive run of either level is listed below, with a record of its
+own beside this table. Slack is at the slow corner (setup) and the fast
+corner (hold) with 5% OCV and the specification's uncertainties. Figures
+marked (est) come from placement estimates with ideal clocks, and the
+others from extracted parasitics. DRC counts are the router's and the
+sign-off deck's markers.
+
+=====  ==========  ===============  ========  =========  ========  ==========  =======  ==========
+Run    Level       Stage reached    WNS ps    TNS ps     Hold ps   Overflow    DRC      Area um2
+=====  ==========  ===============  ========  =========  ========  ==========  =======  ==========
+T01    tile        synthesis        n/a       n/a        n/a       n/a         n/a      4,010
+T02    tile        placement        -35.4     -388       +6.2      n/a         n/a      4,653
+T03    tile        sign-off         +0.7      0          +5.2      0           0        4,840
+T04    tile        sign-off         +23.4     0          +7.4      0           0        4,849
+B01    block       placement        +39.3     0          +7.6      0           n/a      127,191
+B02    block       detailed route   -524.0    -200,031   n/a       0           5,509    n/a
+=====  ==========  ===============  ========  =========  ========  ==========  =======  ==========
+
+T04 is the tile that is handed over. Its whole sign-off run gave SIGNOFF
+PASS. B01's slack was read with the tile as a black box, and B02 was stopped
+in detailed routing.

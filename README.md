@@ -1,62 +1,81 @@
 # Maracaibo-TA
 
 Maracaibo-TA is the cube-array texel address generator of a console GPU's
-texture processor. Each cycle it can take a beat of 16 shader lanes (a
-direction, an array index and a LOD per lane), and every lane's tile picks
-the cube face, projects the direction through a table-and-Newton
-reciprocal, finds the bilinear footprint in two mip levels, moves taps that
-fall past a face edge onto the adjacent face, and merges its eight texel
-addresses into 128-byte line requests for the texture cache. The block is
-built in ASAP7 for 1.125 GHz: a top `maracaibo_ta` that places 16 copies of
-one hardened lane tile `ta_tile` in a row.
+texture processor. It takes a beat of 16 shader lanes (a direction, an
+array index and a LOD per lane), and each lane's tile picks the cube face,
+projects the direction through a table-and-Newton reciprocal, finds the
+bilinear footprint in two mip levels, moves taps that fall past a face edge
+onto the adjacent face, and merges its eight texel addresses into 128-byte
+line requests for the texture cache. The block is built in ASAP7 for
+1.125 GHz: a top `maracaibo_ta` places 16 copies of one hardened lane tile
+`ta_tile` in a row.
 
-![Placed block](doc/images/maracaibo_ta_placed.png)
+![Routed tile](doc/images/ta_tile_final.png)
 
-The design is **not signed off**. The tables below give its status.
+**The block is not signed off.** The tile passes its whole sign-off run.
+The block top is placed on its floorplan, but its routing does not close
+yet; `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
-Each figure names the run that gave it; the run records are in `runs/`.
+Each figure names the run that gave it. The records are in `runs/`, and
+excerpts of the sign-off logs in `runs/excerpts/`. Figures of the tile come
+from commit 2fa7759 unless marked.
 
-| Target                                   | Limit              | Measured                          | Run      |
-|------------------------------------------|--------------------|-----------------------------------|----------|
-| Sustained throughput (workload run)      | at least 8.0 px/cycle | 8.000                          | bench workload |
-| First request after a beat               | at most 24 cycles  | 23 (largest over every beat)      | bench workload |
-| Tile cells                               | about 28,000       | 26,362 synthesized (5.9% under)   | T01      |
-| Tile flops                               | at most 6,400 (8 x 800) | 6,085, longest chain 761     | T01, T02 |
-| Tile outline                             | 7:1 at 58%         | 33.156 x 232.200 um, 57.9%        | T02      |
-| Tile placed setup slack, SS, 5% OCV      | at least -44 ps at placement | -35.4 ps                | T02      |
-| Block cells (synthesized)                | about 16,000       | 12,449, 5,456 flops               | B01      |
-| Block outline                            | about 2.7:1        | 694.548 x 266.490 um, 2.61        | B01      |
+| Target                                  | Limit                  | Measured                            | Run |
+|-----------------------------------------|------------------------|-------------------------------------|-----|
+| Throughput, workload run                | at least 8.0 px/cycle  | 8.000                               | bench workload |
+| First request after a beat              | at most 24 cycles      | 23, largest over every beat         | bench workload |
+| Tile sign-off                           | SIGNOFF PASS           | SIGNOFF PASS, 27 checks             | T04 |
+| Tile setup / hold slack                 | at least 0             | +23.4 ps (SS) / +7.4 ps (FF)        | T04 |
+| Tile clock insertion                    | at most 200 ps         | mean 213 ps, latest flop 223 ps: **missed** | T03, T04 |
+| Tile clock skew                         | at most 80 ps          | 60 ps                               | T04 |
+| Tile cells                              | about 28,000           | 26,525 synthesized (5.3% under)     | T04 |
+| Tile flops, scan chains                 | 8 chains of at most 800 | 6,086 flops, longest chain 761     | T04 |
+| Tile outline, utilization               | about 7:1, 58%         | 33.102 x 231.930 um, 57.9% placed, 64.0% final | T02, T04 |
+| Tile static IR drop                     | at most 0.8%           | 0.48%                               | T04 |
+| Tile coverage, lines / branches         | at least 90%           | 99.8% / 99.4%                       | T04 |
+| Tile mutants, all / control             | 26 of 30 / 14 of 20    | 96.7% / 100%                        | T04 |
+| SLVT share, tile and block              | at most 25%            | 0% and 0%                           | own check |
+| Block cells, synthesized                | about 16,000           | 12,449, 5,456 flops                 | B01 |
+| Block outline                           | about 2.7:1            | 694.548 x 266.490 um, 2.61          | B01 |
+| Block setup slack after routing         | at least 0             | -524 ps on global routes: **missed** | B02 |
 
 ## Status
 
-The specification, reference model, RTL of both levels and both benches
-have landed, and both levels are placed on their designed floorplans. What
-is open is listed in `signoff/pending` and `tb/pending`, each with its
-figure.
+The specification, reference model, RTL, benches, constraints and the tile's
+whole flow have landed. The RTL was frozen at commit 8c03f05; a later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
+
+Open, with their figures in `signoff/pending`: the block's routing and
+timing (B02), the block's whole sign-off run, the checks that need a routed
+block (flat timing, block insertion and skew, tile views against flat
+timing, scan shift and four-state reset on the block netlist), and the
+tile's 200 ps insertion limit.
 
 ## Use
 
 The project needs the sign-off command `signoff`, a synthesis tool, a
 place-and-route tool that takes OpenROAD's commands, a simulator and an
-equivalence checker. `tools/README.rst` names the tools, their versions and
-the step each runs.
+equivalence checker, all as `tools/README.rst` names them with their
+versions and steps.
 
-| Command               | What it does                                             |
-|-----------------------|----------------------------------------------------------|
-| `bash scripts/ci`     | the test command: benches, mutants, the tile through placement, equivalence, floorplan rules and early sign-off at both levels |
-| `make place-tile`     | tile from RTL to a placed database                       |
-| `make place-top`      | block top through global placement                       |
-| `scripts/bench`       | both benches in the simulator, outside sign-off          |
+| Command                | What it does                                           |
+|------------------------|--------------------------------------------------------|
+| `bash scripts/ci`      | the test command that CI runs: benches, coverage and mutants at both levels, the tile through placement with its equivalence proof and floorplan rules, and early sign-off at both levels |
+| `make signoff-tile`    | tile from RTL to GDS and views, then its whole sign-off |
+| `make place-top`       | block top through global placement                     |
+| `make check-slvt` and the other `check-*` targets | the project's own checks beside sign-off |
+| `scripts/bench`        | both benches in the simulator, outside sign-off        |
 
 ## Documents
 
-| Document                         | Contents                                           |
-|----------------------------------|----------------------------------------------------|
-| `doc/spec.rst`                   | specification, floorplan, clocking, power, scan     |
-| `doc/interface.rst`              | ports, transfers and the exact arithmetic           |
-| `doc/constraints.rst`            | port budgets and exceptions                          |
-| `doc/design_review.rst`          | review findings and their covers                     |
-| `doc/integration.rst`            | hand-off views and integration requirements          |
-| `runs/`                          | run table and records                               |
+| Document                   | Contents                                      |
+|----------------------------|-----------------------------------------------|
+| `doc/spec.rst`             | specification, floorplan, clocking, power, scan |
+| `doc/interface.rst`        | ports, transfers and the exact arithmetic      |
+| `doc/constraints.rst`      | port budgets and exceptions                    |
+| `doc/design_review.rst`    | review findings and their covers               |
+| `doc/integration.rst`      | hand-off views and integration requirements    |
+| `runs/runs.rst`            | run table and records                          |
