@@ -288,8 +288,9 @@ foreach inst [$block getInsts] {
 rule all_scan_flops [expr {[dict size $scan_flops] && ![llength $plain_flops]}] \
     "[dict size $scan_flops] scan flops, [llength $plain_flops] plain flops"
 
-# Scan flop whose SI the net reaches, through repair buffers and inverters
-proc next_scan_input {net} {
+# Nets that a net reaches through repair buffers and inverters, and through
+# the gate that holds a scan output low outside shift
+proc reached_nets {net} {
     set queue [list $net]
     set seen {}
     while {[llength $queue]} {
@@ -298,15 +299,13 @@ proc next_scan_input {net} {
         if {[dict exists $seen [$net getName]]} {
             continue
         }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return [$iterm getInst]
-            }
-        }
+        dict set seen [$net getName] $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![string match scan_out_gate_* [$inst getName]]} {
                 continue
             }
             foreach out [$inst getITerms] {
@@ -316,35 +315,27 @@ proc next_scan_input {net} {
             }
         }
     }
+    return [dict values $seen]
+}
+
+# Scan flop whose SI the net reaches
+proc next_scan_input {net} {
+    foreach reached [reached_nets $net] {
+        foreach iterm [$reached getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return [$iterm getInst]
+            }
+        }
+    }
     return ""
 }
 
-# Whether the net reaches the port, through repair buffers and inverters and
-# the gate that holds the scan output low outside shift
+# Whether the net reaches the port
 proc reaches_port {net name} {
-    set queue [list $net]
-    set seen {}
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach bterm [$net getBTerms] {
+    foreach reached [reached_nets $net] {
+        foreach bterm [$reached getBTerms] {
             if {[$bterm getName] eq $name} {
                 return 1
-            }
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![string match scan_out_gate_* [$inst getName]]} {
-                continue
-            }
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend queue [$out getNet]
-                }
             }
         }
     }
