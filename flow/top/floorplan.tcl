@@ -124,6 +124,42 @@ foreach inst $tiles {
 # shorter than the tap step, and its two end caps serve as its taps.
 
 lassign $top_tile_halo halo_x halo_y
+
+# No row stands in a band of the south strip below each tile. Each tile
+# takes 227 lane nets through its south edge on M3 and M5, and their via
+# stacks down from M6 and M7 need the band's tracks to themselves. The rows
+# of the band are cut into the pieces under the gaps and margins before the
+# taps go in.
+set row_foot  [expr {[[[lindex $tiles 0] getBBox] yMin] - [dbu $halo_y]}]
+set band_foot [expr {$row_foot - [dbu $top_pin_band]}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $band_foot || [$box yMin] >= $row_foot} {
+        continue
+    }
+    set site   [$row getSite]
+    set step   [$site getWidth]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set name   [$row getName]
+    set pieces [list $x]
+    foreach inst $tiles {
+        set tile [$inst getBBox]
+        lappend pieces [expr {[$tile xMin] - [dbu $halo_x]}] [expr {[$tile xMax] + [dbu $halo_x]}]
+    }
+    lappend pieces [$box xMax]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach {from to} $pieces {
+        set from  [expr {$x + (($from - $x + $step - 1) / $step) * $step}]
+        set sites [expr {($to - $from) / $step}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$index $site $from $y $orient HORIZONTAL $sites $step
+        }
+        incr index
+    }
+}
+
 tapcell -distance $top_tap_step \
     -tapcell_master $top_tap \
     -endcap_master  $top_tap \
@@ -136,6 +172,25 @@ foreach inst $tiles {
         [expr {[$box xMin] - [dbu $halo_x]}] [expr {[$box yMin] - [dbu $halo_y]}] \
         [expr {[$box xMax] + [dbu $halo_x]}] [expr {[$box yMax] + [dbu $halo_y]}]
 }
+
+# Soft blockages keep the placer's cells out of the gaps, the margins and
+# the north strip, so that every register stands in the south strip and one
+# clock branch reaches all of them. Repair buffers and clock cells may still
+# go there.
+set die       [$block getDieArea]
+set blocked_x [list [$die xMin]]
+foreach inst $tiles {
+    set box [$inst getBBox]
+    lappend blocked_x [expr {[$box xMin] - [dbu $halo_x]}] [expr {[$box xMax] + [dbu $halo_x]}]
+}
+lappend blocked_x [$die xMax]
+set row_top  [expr {[[[lindex $tiles 0] getBBox] yMax] + [dbu $halo_y]}]
+foreach {from to} $blocked_x {
+    set blockage [odb::dbBlockage_create $block $from $row_foot $to $row_top]
+    $blockage setSoft
+}
+set blockage [odb::dbBlockage_create $block [$die xMin] $row_top [$die xMax] [$die yMax]]
+$blockage setSoft
 
 # ============================================================================
 # Grid, pins, scan flops and port registers

@@ -8,6 +8,14 @@ source flow/common/scan.tcl
 source flow/top/scan.tcl
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
+# The repairs would otherwise buffer lane nets over the tiles against
+# crosstalk, which no limit asks for, and fill the strips with repeaters.
+set_signoff_parts -noise_cures 0
+
+# Estimates foretell the extraction of the kit's rules
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_opt_config -area_per_period $top_area_per_period
+
 set block [ord::get_db_block]
 set tiles {}
 foreach inst [$block getInsts] {
@@ -35,6 +43,21 @@ drop_unloaded
 # Port registers stand fixed below their pins from the floorplan on.
 
 global_placement -timing_driven -density $top_density
+
+# The soft blockages still let a few registers drift out of the south strip,
+# towards the reset and scan pins on the north edge. They are moved straight
+# down into the strip, where the clock tree reaches every register alike.
+set halo_y [expr {round([lindex $top_tile_halo 1] * [$block getDbUnitsPerMicron])}]
+set foot   [expr {[[[lindex $tiles 0] getBBox] yMin] - $halo_y}]
+set moved  0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] && [$box yMax] > $foot} {
+        $inst setLocation [$box xMin] [expr {$foot - [$box dy]}]
+        incr moved
+    }
+}
+puts "place: $moved registers moved into the south strip"
 
 # Port buffers
 # scan_en is constant under case analysis in both modes, which the port

@@ -16,10 +16,12 @@ set top_north_least   4.0
 set top_x_step        0.432
 set top_y_step        4.32
 
-# The south strip is half again as tall as first planned (20 um), because the
+# The south strip is 70% taller than first planned (20 um), because the
 # repeaters of the lane nets crowd it. With the tile's timing arcs in, the
 # trial global route overflowed at 21.6 and 25.9 um and closed at 30.2 um.
-set top_south_strip   30.0
+# The detailed router then stalled at 2,500 violations in the strip's port
+# rows at 30.2 um, so it gets one more step of 4.32 um.
+set top_south_strip   34.5
 
 # Rows stop short of the south and north edges. The south inset keeps the
 # strip's M5 straps off the M5 pins, and the north inset keeps the last rail
@@ -28,6 +30,9 @@ set top_core_inset    {1.08 0.54}
 
 # Rows and blockages keep this far from a tile, x and y
 set top_tile_halo     {0.216 0.54}
+
+# Height of the band below each tile that is kept free of cells (24 rows)
+set top_pin_band      6.48
 
 set top_site          asap7sc7p5t
 set top_tap           TAPCELL_ASAP7_75t_L
@@ -39,6 +44,13 @@ set top_tap_step      25
 
 set top_signal_layers M2-M7
 set top_clock_layers  M4-M7
+set top_route_bottom  M2
+set top_route_top     M7
+set top_route_seconds 3600
+
+# Share of each layer's capacity that the global router leaves unused in
+# the south strip
+set top_strip_adjust  {M2 0.3 M4 0.3 M6 0.5}
 
 # ============================================================================
 # Pins
@@ -65,6 +77,7 @@ set top_m8_spacing    1.0
 set top_m8_step       50.0
 set top_m9_width      1.6
 set top_m9_pitch      50.0
+set top_bump_pitch    50.0
 
 # ============================================================================
 # Placement
@@ -75,3 +88,57 @@ set top_port_columns  8
 set top_buffer_rows   2
 set top_chains        8
 set top_chain_limit   800
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# LVT cells throughout. The north trunk ends in eight buffers that each feed
+# two tile clk pins. The south tree halves the tile row five times to 32
+# taps, and each tap drives the gate copies and leaf buffers within its
+# span through a tree of its own.
+
+set top_clock_root_cell     BUFx24_ASAP7_75t_L
+set top_clock_gap_cell      BUFx16f_ASAP7_75t_L
+set top_clock_trunk_cells   {BUFx16f_ASAP7_75t_L}
+set top_clock_north_cells   {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set top_clock_south_cells   {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                             BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set top_clock_gap_height    0.5
+set top_clock_south_height  12.0
+set top_clock_gate_cell     ICGx5_ASAP7_75t_L
+set top_clock_leaf_cell     BUFx4_ASAP7_75t_L
+set top_clock_leaf_sinks    24
+set top_clock_leaf_reach    20.0
+set top_clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                             BUFx16f_ASAP7_75t_L}
+set top_clock_layer         M6
+set top_trunk_layers        M6-M7
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+# Margins in ps. Hold keeps some picoseconds, because sign-off read the
+# port registers' hold 14 ps worse than the flow, and flat timing reads hold
+# inside the tiles somewhat worse than the tile's own views.
+
+set top_setup_margin        0
+set top_hold_margin         12
+set top_effort              high
+
+# Area that one percent of the period is worth to the repairs, in percent.
+# The strips and gaps are mostly empty, and the lane repeaters drive long
+# wires, so speed is bought with larger cells.
+set top_area_per_period     30
+set top_hold_cells          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# ============================================================================
+# Fill
+# ============================================================================
+# Largest first
+
+set top_fill_cells {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+}

@@ -113,3 +113,68 @@ $(TOP_DIR)/reports/congestion.txt: $(TOP_DIR)/placed.odb flow/top/congestion.tcl
 	mkdir -p $(@D)
 	MODE=func SDC=$(TOP_SDC) STAGE_IN=$< REPORT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
 	    $(PNR_RUN) flow/top/congestion.tcl 2>&1 | tee $(TOP_DIR)/logs/congestion.log
+
+# ============================================================================
+# Corners
+# ============================================================================
+# The fast libraries follow the slow ones by name, the tile's view last.
+
+TILE_VIEW_LIB_FF   := views/$(TILE)_ff.lib
+TOP_FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES)) $(wildcard $(TILE_VIEW_LIB_FF))
+TOP_STAGE          := flow/top/settings.tcl flow/common/scenes.tcl flow/common/settings.tcl \
+                      $(TOP_SDC) $(TILE_LIB) $(wildcard $(TILE_VIEW_LIB_FF))
+TOP_STAGE_RUN       = MODE=func SDC=$(TOP_SDC) LIB_FILES="$(TOP_LIB_FILES)" \
+                      FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" $(PNR_RUN)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+.PHONY: cts-top
+
+cts-top: $(TOP_DIR)/cts.odb
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/top/cts.tcl $(TOP_STAGE)
+	STAGE_IN=$< STAGE_OUT=$@ $(TOP_STAGE_RUN) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/cts.log
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+.PHONY: route-top
+
+route-top: $(TOP_DIR)/routed.odb
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl $(TOP_STAGE)
+	STAGE_IN=$< STAGE_OUT=$@ $(TOP_STAGE_RUN) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/route.log
+
+# ============================================================================
+# Final layout
+# ============================================================================
+# The GDS takes the kit's cell layouts and the routed tile's own GDS.
+
+include tools/backend.mk
+
+TOP_FINAL     := $(TOP_DIR)/final/$(TOP)
+TOP_CELL_GDS  := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TOP_BLOCK_GDS := $(TILE_DIR)/final/$(TILE).gds
+
+.PHONY: final-top
+
+final-top: $(TOP_FINAL).gds $(TOP_DIR)/final.png
+
+$(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL).bumps.toml &: \
+        $(TOP_DIR)/routed.odb flow/top/finish.tcl $(TOP_STAGE)
+	mkdir -p $(@D)
+	STAGE_IN=$< STAGE_OUT=$(TOP_FINAL).odb $(TOP_STAGE_RUN) flow/top/finish.tcl \
+	    2>&1 | tee $(TOP_DIR)/logs/finish.log
+
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_BLOCK_GDS) $(TILE_LEF) flow/top/stream.py
+	DEF_IN=$< GDS_OUT=$@ LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    CELL_LEFS="$(TOP_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" \
+	    BLOCK_GDS="$(TOP_BLOCK_GDS)" BLOCK_NAMES=$(TILE) \
+	    $(STREAM_RUN) flow/top/stream.py 2>&1 | tee $(TOP_DIR)/logs/stream.log
+
+$(TOP_DIR)/final.png: $(TOP_FINAL).def flow/common/picture.tcl
+	DEF_IN=$< IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
+	    $(PICTURE_RUN) flow/common/picture.tcl 2>&1 | tee $(TOP_DIR)/logs/final_picture.log

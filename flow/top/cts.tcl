@@ -1,0 +1,420 @@
+# ============================================================================
+# cts.tcl : block clock trunk, south tree and timing repair
+# ============================================================================
+
+source flow/common/scenes.tcl
+source flow/top/settings.tcl
+
+# The kit's hold buffers give more delay for their area than plain buffers,
+# so the hold repairs may use them.
+unset_dont_use $top_hold_cells
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+set_wire_rc -clock -layer $top_clock_layer
+set_signoff_parts -noise_cures 0
+
+# Estimates foretell the extraction of the kit's rules
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_opt_config -area_per_period $top_area_per_period
+set_effort $top_effort
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+
+proc dbu {value} {
+    return [expr {round($value * $::micron)}]
+}
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+# Input pins on a clock net
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Mean place of the cells of some pins, in database units
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Halve a set of pins across its longer side until every part holds at most
+# limit pins within reach database units
+proc split_sinks {sinks limit reach} {
+    set keyed {}
+    foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        lappend keyed [list [$box xCenter] [$box yCenter] [[$iterm getInst] getName] $iterm]
+    }
+    set xs   [lmap entry $keyed {lindex $entry 0}]
+    set ys   [lmap entry $keyed {lindex $entry 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $limit && max($wide, $tall) <= $reach} {
+        return [list $sinks]
+    }
+    set axis   [expr {$wide >= $tall ? 0 : 1}]
+    set sorted [lsort -integer -index $axis [lsort -index 2 $keyed]]
+    set parts  [expr {max(2, ($limit + [llength $sinks] - 1) / $limit)}]
+    set cut    [expr {(($parts + 1) / 2) * [llength $sinks] / $parts}]
+    set low    [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 3}]
+    set high   [lmap entry [lrange $sorted $cut end] {lindex $entry 3}]
+    return [concat [split_sinks $low $limit $reach] [split_sinks $high $limit $reach]]
+}
+
+# Lower left corner of a cell centred on a point, on the nearest site and row
+proc snapped {master x y} {
+    set site [[lindex [$::block getRows] 0] getSite]
+    set step [$site getWidth]
+    set row  [$site getHeight]
+    return [list [expr {round(double($x - [$master getWidth] / 2) / $step) * $step}] \
+                 [expr {round(double($y - $row / 2) / $row) * $row}]]
+}
+
+# New clock cell centred on a point given in database units
+proc place_cell {master name x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setLocation {*}[snapped [$inst getMaster] $x $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Move pins onto a new clock net driven by an output pin
+proc drive_sinks {output name sinks} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    $output connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $net
+}
+
+# One-dimensional H-tree over the span from west to east, fed by a net at
+# the middle. Each level halves the span and puts a buffer at the middle of
+# each half. Returns the tap nets and their spans from west to east.
+proc build_htree {prefix feed west east y masters} {
+    if {![llength $masters]} {
+        return [list [list $feed $west $east]]
+    }
+    set middle [expr {($west + $east) / 2}]
+    set taps   {}
+    foreach side {w e} from [list $west $middle] to [list $middle $east] {
+        set name   ${prefix}$side
+        set buffer [place_cell [lindex $masters 0] $name [expr {($from + $to) / 2}] $y]
+        [$buffer findITerm A] connect $feed
+        set net [drive_sinks [$buffer findITerm Y] ${name}_clk {}]
+        lappend taps {*}[build_htree $name $net $from $to $y [lrange $masters 1 end]]
+    }
+    return $taps
+}
+
+# Tap whose span holds x, or the nearest end one
+proc tap_at {taps x} {
+    foreach tap $taps {
+        lassign $tap net west east
+        if {$x < $east} {
+            return $net
+        }
+    }
+    return [lindex $taps end 0]
+}
+
+# ============================================================================
+# Block geometry
+# ============================================================================
+# The tile row spans from half a gap west of tile 0 to half a gap east of
+# tile 15. The trunk buffers stand in the middle of the north strip.
+
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        lappend tiles [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
+set first [[lindex $tiles 0] getBBox]
+set last  [[lindex $tiles end] getBBox]
+set gap   [expr {[[[lindex $tiles 1] getBBox] xMin] - [$first xMax]}]
+set west  [expr {[$first xMin] - $gap / 2}]
+set east  [expr {[$last xMax] + $gap / 2}]
+set centre [expr {($west + $east) / 2}]
+
+set row_top   [$first yMax]
+set row_foot  [$first yMin]
+set north_y   [expr {($row_top + [$die yMax]) / 2}]
+set south_y   [dbu $top_clock_south_height]
+set gap_y     [expr {round($row_foot + $top_clock_gap_height * ($row_top - $row_foot))}]
+
+set clock_net [[$block findBTerm clk] getNet]
+
+# ============================================================================
+# Gate copies and leaf buffers
+# ============================================================================
+# Every clock gate is copied so that each copy drives one compact cluster
+# of registers with no buffer behind it. The copies share the enable and
+# test pins, so they gate exactly as the original does. Registers on the
+# free clock get leaf buffers in clusters of the same size, so that every
+# register stands one cell below a tap tree.
+
+set reach  [dbu $top_clock_leaf_reach]
+set leaves {}
+set gates  {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        lappend gates $inst
+    }
+}
+
+set copies 0
+foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
+                    [split_sinks [clock_sinks [$output getNet]] $top_clock_leaf_sinks $reach]]
+    $gate swapMaster [$db findMaster $top_clock_gate_cell]
+
+    set index 0
+    foreach group $groups {
+        lassign [centroid $group] x y
+        if {$index == 0} {
+            $gate setLocation {*}[snapped [$gate getMaster] $x $y]
+            $gate setPlacementStatus PLACED
+            lappend leaves $gate
+        } else {
+            set copy [place_cell $top_clock_gate_cell "[$gate getName]_copy$index" $x $y]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            drive_sinks [$copy findITerm GCLK] "[$copy getName]_gclk" $group
+            lappend leaves $copy
+            incr copies
+        }
+        incr index
+    }
+}
+
+set free {}
+foreach iterm [clock_sinks $clock_net] {
+    set inst [$iterm getInst]
+    if {![$inst isBlock] && [$inst findITerm GCLK] eq "NULL"} {
+        lappend free $iterm
+    }
+}
+set buffers 0
+foreach group [split_sinks $free $top_clock_leaf_sinks $reach] {
+    lassign [centroid $group] x y
+    set leaf [place_cell $top_clock_leaf_cell "clock_leaf_$buffers" $x $y]
+    [$leaf findITerm A] connect $clock_net
+    drive_sinks [$leaf findITerm Y] "clock_free_$buffers" $group
+    lappend leaves $leaf
+    incr buffers
+}
+puts "cts: [llength $gates] gates and $copies copies, $buffers leaf buffers"
+
+# ============================================================================
+# North trunk
+# ============================================================================
+# The root stands below the clk pin and feeds the trunk along the north
+# strip and the branch down the middle gap. Three levels of buffers halve
+# the row, and each buffer of the last level feeds the clk pins of the two
+# tiles on either side of its gap, so every tile sees the same wire.
+
+# The trunk starts one buffer after the root, which delays the tile pins by
+# as much. A tile's flops then fall on either side of the block's own
+# registers, and the block skew stays close to that of the tile alone.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root    [place_cell $top_clock_root_cell clock_root [$pin_box xCenter] $north_y]
+[$root findITerm A] connect $clock_net
+set root_net [drive_sinks [$root findITerm Y] clock_root_clk {}]
+
+set trunk_net $root_net
+set index 0
+foreach master $top_clock_trunk_cells {
+    set trunk [place_cell $master clock_north_$index [$pin_box xCenter] $north_y]
+    [$trunk findITerm A] connect $trunk_net
+    set trunk_net [drive_sinks [$trunk findITerm Y] clock_north_${index}_clk {}]
+    incr index
+}
+
+set north_taps [build_htree clock_north_ $trunk_net $west $east $north_y $top_clock_north_cells]
+foreach tile $tiles {
+    set pin [$tile findITerm clk]
+    set net [tap_at $north_taps [[$tile getBBox] xCenter]]
+    $pin disconnect
+    $pin connect $net
+}
+
+# ============================================================================
+# South branch and tree
+# ============================================================================
+# One buffer halfway down the gap between tiles 7 and 8 carries the branch
+# to the south root, which halves the row five times into 32 taps along the
+# strip. Each gate copy and leaf buffer hangs on the tap above its span.
+
+set gap_buffer [place_cell $top_clock_gap_cell clock_gap $centre $gap_y]
+[$gap_buffer findITerm A] connect $root_net
+set gap_net [drive_sinks [$gap_buffer findITerm Y] clock_gap_clk {}]
+
+set south_root [place_cell $top_clock_root_cell clock_south $centre $south_y]
+[$south_root findITerm A] connect $gap_net
+set south_net [drive_sinks [$south_root findITerm Y] clock_south_clk {}]
+
+set south_taps [build_htree clock_south_ $south_net $west $east $south_y $top_clock_south_cells]
+foreach leaf $leaves {
+    set pin [$leaf findITerm [expr {[$leaf findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    set net [tap_at $south_taps [[$leaf getBBox] xCenter]]
+    $pin disconnect
+    $pin connect $net
+}
+
+set left [llength [clock_sinks $clock_net]]
+if {$left != 1} {
+    error "cts: $left pins left on the clock net beside the root"
+}
+puts "cts: [llength $north_taps] north taps for [llength $tiles] tiles, [llength $south_taps] south taps for [llength $leaves] leaves"
+
+# ============================================================================
+# Tap trees
+# ============================================================================
+# The tree builder works only below the south taps. The trunk above them
+# and the gate copies and leaf buffers below them stay as placed.
+
+global_connect
+detailed_placement
+
+set tap_nets [lmap tap $south_taps { [lindex $tap 0] getName }]
+clock_tree_synthesis -clk_nets $tap_nets -buf_list $top_clock_buffers
+detailed_placement
+check_placement -verbose
+
+# The trunk nets run on M6 and M7 at double spacing. Routed freely, the
+# south trunk took detours on the lower layers of the crowded strip and
+# reached the taps 60 ps later than planned.
+create_ndr -name clock_trunk -spacing *2
+set trunk_nets [get_nets clock_*_clk]
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [get_full_name $net]
+}
+set_net_routing -layers $top_trunk_layers $trunk_nets
+puts "cts: [llength $trunk_nets] trunk nets on $top_trunk_layers"
+
+# The repairs to come must leave the whole tree as it stands
+set kept 0
+set nets [list $root_net]
+while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set_dont_touch [get_nets -quiet [$net getName]]
+    foreach iterm [clock_sinks $net] {
+        set inst [$iterm getInst]
+        foreach pin {Y GCLK} {
+            set output [$inst findITerm $pin]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                set_dont_touch [get_cells [$inst getName]]
+                lappend nets [$output getNet]
+                incr kept
+            }
+        }
+    }
+}
+set_dont_touch [get_cells clock_root]
+puts "cts: [incr kept] clock cells kept"
+
+# ============================================================================
+# Constraints after the tree
+# ============================================================================
+# The port budgets now count from the mean arrival at the registers.
+
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# Arrival at each tile's clk pin, and the tile's own insertion on top
+proc tile_arrivals {tiles scene} {
+    foreach tile $tiles {
+        set pin "[$tile getName]/clk"
+        with_output_to_variable text {report_arrival -scene $scene -digits 1 [get_pins $pin]}
+        if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+            puts [format "cts: %-22s %-5s clk pin %6.1f to %6.1f ps" [$tile getName] $scene $early $late]
+        }
+    }
+}
+
+# Spread of the block's own registers about their mean arrival, midway
+# between early and late, as the port budgets take it
+proc register_arrivals {} {
+    dict for {scene pins} [::clock_arrival::sinks clk] {
+        set times [dict values $pins]
+        set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "cts: %-5s %d registers, %.1f to %.1f ps, mean %.1f ps" $scene \
+            [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+        set far [lsort -real -decreasing -index 0 [lmap {pin time} $pins {
+            list [expr {abs($time - $mean)}] [get_full_name $pin] $time }]]
+        foreach entry [lrange $far 0 4] {
+            puts [format "cts: %-5s   %-60s %.1f ps" $scene [lindex $entry 1] [lindex $entry 2]]
+        }
+    }
+}
+
+foreach scene {slow fast} {
+    report_clock_latency -scenes $scene -include_internal_latency -digits 1
+    tile_arrivals $tiles $scene
+}
+register_arrivals
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Setup is repaired at the slow corner and hold at the fast one, in both
+# modes.
+
+# scan_en is constant under case analysis in both modes, so the design rule
+# repair would pass over its nets, which reach every scan flop and clock
+# gate. The case analysis is lifted for that repair and read back after it.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+repair_design
+read_modes
+
+repair_timing -setup -setup_margin $top_setup_margin
+repair_timing -hold -hold_margin $top_hold_margin
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Results
+# ============================================================================
+
+estimate_parasitics -placement
+foreach scene {slow fast} {
+    report_clock_latency -scenes $scene -include_internal_latency -digits 1
+}
+register_arrivals
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+write_db      $::env(STAGE_OUT)
+write_def     [file rootname $::env(STAGE_OUT)].def
+write_verilog -remove_cells {TAPCELL*} [file rootname $::env(STAGE_OUT)].v

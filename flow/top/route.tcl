@@ -1,0 +1,133 @@
+# ============================================================================
+# route.tcl : block global route, repair on routes and detailed route
+# ============================================================================
+
+source flow/common/scenes.tcl
+source flow/top/settings.tcl
+
+# The kit's hold buffers give more delay for their area than plain buffers,
+# so the hold repairs may use them.
+unset_dont_use $top_hold_cells
+set ::clock_tree_built 1
+read_modes
+
+set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
+set_wire_rc -clock -layer $top_clock_layer
+set_signoff_parts -noise_cures 0
+
+# Estimates foretell the extraction of the kit's rules
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_opt_config -area_per_period $top_area_per_period
+
+set reports [file dirname $::env(STAGE_OUT)]/reports
+file mkdir $reports
+
+# scan_en is constant under case analysis in both modes, so the design rule
+# repair would pass over its buffer tree, which the router stretches. The
+# case analysis is lifted for that repair and read back after it.
+proc repair_with_scan_enable {} {
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
+    repair_design
+    read_modes
+}
+
+proc report_stage {label} {
+    puts "route: $label"
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+}
+
+# ============================================================================
+# Global route
+# ============================================================================
+# The run is judged here, before detailed routing: no overflow, and timing
+# on the global routes close to met.
+
+# The strip keeps room for its own nets, so long lane runs go over the tiles
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set foot   [expr {1e12}]
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        set foot [expr {min($foot, [[$inst getBBox] yMin])}]
+    }
+}
+set strip [list 0 0 [expr {double([[$block getDieArea] xMax]) / $micron}] [expr {double($foot) / $micron}]]
+foreach {layer share} $top_strip_adjust {
+    set_global_routing_region_adjustment $strip -layer $layer -adjustment $share
+}
+
+set_net_routing -layers $top_trunk_layers [get_nets clock_*_clk]
+
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global routes before repair"
+
+global_route -start_incremental
+repair_with_scan_enable
+repair_timing -setup -setup_margin $top_setup_margin
+repair_timing -hold -hold_margin $top_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage "global routes after repair"
+
+report_checks -path_delay max -group_path_count 20 -format end    > $reports/global.txt
+report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/global.txt
+report_checks -path_delay min -fields {cap slew fanout} -digits 1 >> $reports/global.txt
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# A route that does not close ends after the time limit with its markers
+# left, so that the run can be judged from the layout.
+set route_args [list -bottom_routing_layer $top_route_bottom -top_routing_layer $top_route_top]
+detailed_route -output_drc $reports/route_drc.rpt {*}$route_args \
+    -droute_time_limit $top_route_seconds -verbose 1
+
+# The port budgets follow the routed tree, so the constraints are read again
+# on extracted wires, where the register nearest the mean arrival may differ
+# from the estimate's. The loads that they set are timed right only once the
+# parasitics are read once more.
+set spef [file rootname $::env(STAGE_OUT)].spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef  $spef
+read_modes
+read_spef  $spef
+report_stage "extracted wires before repair"
+
+# ============================================================================
+# Repair on extracted wires
+# ============================================================================
+# Late long nets are first routed again on faster layers, then repaired,
+# rerouted and extracted in rounds that are undone where they lose.
+
+repair_routed_timing -setup_margin $top_setup_margin -hold_margin $top_hold_margin \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -route_args $route_args
+
+global_route -start_incremental
+repair_with_scan_enable
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt {*}$route_args -verbose 1
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+read_spef  $spef
+report_stage "extracted wires after repair"
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db  $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

@@ -1,0 +1,52 @@
+# ============================================================================
+# stream.py : block GDS merged with the kit's cells and the tile
+# ============================================================================
+
+import os
+import sys
+
+import klayout.db as db
+
+technology = db.Technology()
+technology.load(os.environ["LAYER_TECH"])
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
+config.paths_relative_to_cwd = True
+
+# Cells take their drawn layouts, never the LEF abstracts
+cells = db.Layout()
+for path in os.environ["CELL_GDS"].split():
+    cells.read(path)
+
+# The tile's GDS holds its own copies of the kit's cells, which are
+# skipped, so that every kit cell keeps exactly one layout.
+tile_options = db.LoadLayoutOptions()
+tile_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for path in os.environ["BLOCK_GDS"].split():
+    cells.read(path, tile_options)
+
+config.macro_layouts = [cells]
+config.macro_resolution_mode = 2
+
+layout = db.Layout()
+layout.dbu = cells.dbu
+layout.read(os.environ["DEF_IN"], options)
+top = layout.top_cell()
+
+# A cell that no GDS holds would come out empty and pass unseen
+empty = sorted({layout.cell(instance.cell_index).name
+                for instance in top.each_inst()
+                if layout.cell(instance.cell_index).is_empty()})
+if empty:
+    sys.exit(f"stream: no layout for {len(empty)} cells, such as {', '.join(empty[:5])}")
+
+# Every block instance must carry the tile's drawn layout, not an abstract
+blocks = os.environ["BLOCK_NAMES"].split()
+for name in blocks:
+    cell = layout.cell(name)
+    if cell is None or cell.child_instances() == 0:
+        sys.exit(f"stream: block {name} has no drawn layout")
+
+layout.write(os.environ["GDS_OUT"])
+print(f"stream: {top.name} with {top.child_instances()} instances, unit {layout.dbu} um")
