@@ -13,8 +13,9 @@ line requests for the texture cache. The block is built in ASAP7 for
 ![Routed tile](doc/images/ta_tile_final.png)
 
 **The block is not signed off.** The tile passes its whole sign-off run.
-The block top is placed on its floorplan, but its routing does not close
-yet; `signoff/pending` lists every open item with its figure.
+The block top is routed to GDS without router markers, but it misses
+setup on the lane nets and has other open items; `signoff/pending` lists
+every one with its figure.
 
 ## Targets and results
 
@@ -39,7 +40,9 @@ from commit 2fa7759 unless marked.
 | SLVT share, tile and block              | at most 25%            | 0% and 0%                           | own check |
 | Block cells, synthesized                | about 16,000           | 12,449, 5,456 flops                 | B01 |
 | Block outline                           | about 2.7:1            | 694.548 x 266.490 um, 2.61          | B01 |
-| Block setup slack after routing         | at least 0             | -524 ps on global routes: **missed** | B02 |
+| Block setup / hold slack, routed        | at least 0             | -161 ps (SS) / -8.7 ps (FF): **missed** | B03 |
+| Block skew                              | at most 100 ps         | 75 ps after the tree; registers 421 to 524 ps routed | B02, B03 |
+| Block routing                           | no marker              | 0 router markers, GDS merged with the tile's | B03 |
 
 ## Status
 
@@ -48,11 +51,12 @@ whole flow have landed. The RTL was frozen at commit 8c03f05; a later RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit.
 
-Open, with their figures in `signoff/pending`: the block's routing and
-timing (B02), the block's whole sign-off run, the checks that need a routed
-block (flat timing, block insertion and skew, tile views against flat
-timing, scan shift and four-state reset on the block netlist), and the
-tile's 200 ps insertion limit.
+Open, with their figures in `signoff/pending`: the block's setup on the
+lane nets, hold on some issue inputs, slew on its scan_en tree, its tile
+scan links in the crossing and equivalence checks (B03), the project's own
+checks on the routed block (flat timing, block insertion and skew, tile
+views against flat timing, scan shift and four-state reset on the block
+netlist), and the tile's 200 ps insertion limit.
 
 ## Use
 
