@@ -10,7 +10,7 @@ line requests for the texture cache. The block is built in ASAP7 for
 1.125 GHz: a top `maracaibo_ta` places 16 copies of one hardened lane tile
 `ta_tile` in a row.
 
-![Routed tile](doc/images/ta_tile_final.png)
+![Routed block](doc/images/maracaibo_ta_final.png)
 
 **The block is not signed off.** The tile passes its whole sign-off run.
 The block top is routed to GDS without router markers, but it misses
