@@ -57,6 +57,7 @@
    "+test=reset_mid +seed=5",
    "+test=reset_stall +seed=6",
    "+test=reset_short +seed=7",
+   "+test=reset_load +seed=11",
    "+test=crossing +seed=8",
    "+test=backlog +seed=9",
    "+test=random +seed=10"

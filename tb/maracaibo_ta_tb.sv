@@ -21,6 +21,11 @@ module maracaibo_ta_tb;
   localparam int SETTLE_CYCLES  = 64;
   localparam int READY_AFTER    = 4;
 
+  // With the tiles idle, a beat offered right after a packet is accepted
+  // this many cycles after it, for the loaded slot and for the other one.
+  localparam int LOAD_WAIT      = 28;
+  localparam int OTHER_WAIT     = 2;
+
   // A load passes eight words through sixteen tile registers, so it lasts
   // at least 24 cycles. The first 20 after a packet are surely inside it.
   localparam int LOAD_SHORTEST  = 20;
@@ -32,6 +37,11 @@ module maracaibo_ta_tb;
 
   localparam int READY_HIGH     = 0;
   localparam int READY_RANDOM   = 1;
+
+  localparam int RECIPE_NONE    = 0;
+  localparam int RECIPE_LEVEL   = 1;
+  localparam int RECIPE_ALIKE   = 2;
+  localparam int RECIPE_BEHIND  = 3;
 
   // ==========================================================================
   // Clock, reset and device
@@ -109,6 +119,10 @@ module maracaibo_ta_tb;
     logic [ISSUE_BITS-1:0] data;
     bit                    must_meet;
     bit                    follow;
+    bit                    alike;
+    int                    recipe;
+    int                    value;
+    logic [DESC_BITS-1:0]  desc;
     int                    mark;
   } item_t;
 
@@ -160,6 +174,7 @@ module maracaibo_ta_tb;
   int      load_edge      = -100000;
   bit      load_slot      = 1'b0;
   int      mark_edge [int];
+  int      mark_beat [int];
 
   // beat records
   int      beat_accept  [MAX_BEATS];
@@ -172,6 +187,9 @@ module maracaibo_ta_tb;
   bit      beat_quad_ready [MAX_BEATS][QUADS];
   bit      beat_strict  [MAX_BEATS];
   bit      beat_follow  [MAX_BEATS];
+  bit      beat_alike   [MAX_BEATS];
+  int      beat_earliest [MAX_BEATS];
+  int      beat_last_leave [MAX_BEATS];
   int      open_beats [$];
 
   // figures
@@ -501,6 +519,52 @@ module maracaibo_ta_tb;
     return random_beat_for(slot, plan_desc[slot]);
   endfunction
 
+  // Beats of these recipes are built when they are first offered, in one
+  // place, so that their generators and model calls are compiled once.
+  function automatic item_t recipe_beat(int recipe, bit slot, int value);
+    item_t item;
+    item        = empty_beat(slot);
+    item.recipe = recipe;
+    item.value  = value;
+    item.desc   = plan_desc[slot];
+    item.alike  = recipe == RECIPE_ALIKE;
+    return item;
+  endfunction
+
+  // A level beat gives lane l LOD level (l + value) mod 16, so that a
+  // descriptor with last_mip 15 has every word in use across the lanes. An
+  // alike beat carries one pixel of the given line count in every lane. A
+  // behind beat gives lane "value" six to eight lines and the others one or
+  // two.
+  function automatic item_t build_beat(item_t item);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [LANE_BITS-1:0] lane_data;
+      int                   lines;
+      if (item.recipe == RECIPE_LEVEL) begin
+        lane_data = make_lane(face_direction(rand_below(6), rand_range(-0.95, 0.95),
+                                             rand_range(-0.95, 0.95), rand_scale()),
+                              layer_index(item.desc), {4'((lane + item.value) % 16), 8'($urandom)});
+      end else if (item.recipe == RECIPE_ALIKE && lane > 0) begin
+        lane_data = item.data[0 +: LANE_BITS];
+      end else begin
+        if (item.recipe == RECIPE_ALIKE)
+          lines = item.value;
+        else if (lane == item.value)
+          lines = 6 + rand_below(3);
+        else
+          lines = 1 + rand_below(2);
+        lane_data = lane_with_lines(item.desc, lines);
+      end
+      item.data[LANE_BITS*lane +: LANE_BITS] = lane_data;
+    end
+    item.recipe = RECIPE_NONE;
+    return item;
+  endfunction
+
+  function automatic logic [DESC_BITS-1:0] deep_desc();
+    return make_desc(rand_below(16), 15, rand_below(8), rand_below(2048));
+  endfunction
+
   function automatic void push(item_t item);
     source.push_back(item);
   endfunction
@@ -587,6 +651,11 @@ module maracaibo_ta_tb;
       beat_lane_idle[beat][lane] = lane_queue[lane].size() == 0;
     beat_strict[beat]  = item.must_meet;
     beat_follow[beat]  = item.follow;
+    beat_alike[beat]   = item.alike;
+    beat_earliest[beat]   = -1;
+    beat_last_leave[beat] = -1;
+    if (item.mark != 0)
+      mark_beat[item.mark] = beat;
     open_beats.push_back(beat);
 
     for (int lane = 0; lane < LANES; lane++) begin
@@ -624,6 +693,9 @@ module maracaibo_ta_tb;
         fail($sformatf("beat of edge %0d took %0d cycles to its first requests in a settled stream",
                        beat_accept[beat], latency));
     end
+    if (beat_alike[beat] && beat_earliest[beat] != beat_latest[beat])
+      fail($sformatf("beat of edge %0d with the same pixel in every lane showed its first requests from edge %0d to %0d",
+                     beat_accept[beat], beat_earliest[beat], beat_latest[beat]));
     if (beat_strict[beat] && latency > LATENCY_BOUND)
       fail($sformatf("beat of edge %0d behind a load took %0d cycles to its first requests",
                      beat_accept[beat], latency));
@@ -673,6 +745,8 @@ module maracaibo_ta_tb;
     end
     if (now > beat_latest[beat])
       beat_latest[beat] = now;
+    if (beat_earliest[beat] < 0 || now < beat_earliest[beat])
+      beat_earliest[beat] = now;
     beat_pending[beat]--;
     if (beat_pending[beat] == 0)
       finish_beat(beat);
@@ -686,6 +760,7 @@ module maracaibo_ta_tb;
     requests_checked++;
     head_shown[lane] = 1'b0;
     last_leave[lane] = now;
+    beat_last_leave[head.beat] = now;
     if (head.wide && head.index == head.count - 1)
       wide_pending--;
   endfunction
@@ -874,6 +949,8 @@ module maracaibo_ta_tb;
       end
       offering = 1'b1;
     end
+    if (source[0].recipe != RECIPE_NONE)
+      source[0] = build_beat(source[0]);
     head        = source[0];
     issue_valid = 1'b1;
     issue_kind  = head.kind;
@@ -1032,6 +1109,17 @@ module maracaibo_ta_tb;
     $display("FIGURE first_request_cycles %0d", latency_max);
     if (pixels_per_cycle < 8.0)
       fail($sformatf("sustained rate %0.3f pixels per cycle, below 8", pixels_per_cycle));
+
+    // pairs on consecutive edges, then two cycles without a transfer
+    for (int i = warm + 2; i <= beats; i++) begin
+      int step;
+      step = mark_edge[i] - mark_edge[i - 1];
+      if ((step != 1 && step != 3) || step + mark_edge[i - 1] - mark_edge[i - 2] != 4) begin
+        fail($sformatf("beats %0d to %0d of a stream offered in every cycle accepted at edges %0d, %0d and %0d",
+                       i - 2, i, mark_edge[i - 2], mark_edge[i - 1], mark_edge[i]));
+        break;
+      end
+    end
     if (beats_bounded < beats - 2)
       fail($sformatf("only %0d of %0d beats were held to the latency bound", beats_bounded, beats));
   endtask
@@ -1079,11 +1167,18 @@ module maracaibo_ta_tb;
     drain();
 
     // beat for the same slot in the next cycle
-    load(0, make_desc(9, 8, 0, 100));
+    plan_desc[0]   = make_desc(9, 8, 0, 100);
+    item           = packet_item(0, plan_desc[0]);
+    item.mark      = 4;
+    push(item);
     item           = narrow_beat(1'b0);
     item.must_meet = 1'b1;
+    item.mark      = 5;
     push(item);
     drain();
+    if (mark_edge[5] - mark_edge[4] != LOAD_WAIT)
+      fail($sformatf("beat for the slot being loaded accepted %0d cycles after the packet, not %0d",
+                     mark_edge[5] - mark_edge[4], LOAD_WAIT));
 
     // beat for the other slot in the next cycle
     plan_desc[1] = make_desc(8, 7, 1, 20);
@@ -1095,11 +1190,62 @@ module maracaibo_ta_tb;
     push(item);
     item           = narrow_beat(1'b1);
     item.must_meet = 1'b1;
+    item.mark      = 6;
     push(item);
     drain();
-    if (mark_edge[3] - mark_edge[2] > 4)
-      fail($sformatf("beat for the other slot waited %0d cycles behind a packet",
-                     mark_edge[3] - mark_edge[2]));
+    if (mark_edge[3] - mark_edge[2] != OTHER_WAIT)
+      fail($sformatf("beat for the other slot accepted %0d cycles after a packet, not %0d",
+                     mark_edge[3] - mark_edge[2], OTHER_WAIT));
+    if (mark_edge[6] - mark_edge[2] != LOAD_WAIT)
+      fail($sformatf("beat for the loaded slot accepted %0d cycles after the packet, not %0d",
+                     mark_edge[6] - mark_edge[2], LOAD_WAIT));
+
+    // back to back with every word in use
+    // The first beat behind the second packet reads the first packet's
+    // slot as soon as that load is complete. The lane levels together use
+    // every descriptor word but the reserved one.
+    for (int round = 0; round < 2; round++) begin
+      int base;
+      base = 30 + 4 * round;
+      for (int packet = 0; packet < 2; packet++) begin
+        plan_desc[round ^ packet] = deep_desc();
+        item      = packet_item(1'(round ^ packet), plan_desc[round ^ packet]);
+        item.mark = base + packet;
+        push(item);
+      end
+      for (int beat = 0; beat < 8; beat++) begin
+        item      = recipe_beat(RECIPE_LEVEL, 1'(round), 2 * beat);
+        item.mark = (beat == 0) ? base + 2 : 0;
+        push(item);
+        item      = recipe_beat(RECIPE_LEVEL, 1'(1 - round), 2 * beat + 1);
+        item.mark = (beat == 0) ? base + 3 : 0;
+        push(item);
+      end
+      drain();
+      if (mark_edge[base + 1] - mark_edge[base] != LOAD_WAIT ||
+          mark_edge[base + 2] - mark_edge[base + 1] != OTHER_WAIT ||
+          mark_edge[base + 3] - mark_edge[base + 1] != LOAD_WAIT)
+        fail($sformatf("packets back to back at edges %0d and %0d, then beats at %0d and %0d",
+                       mark_edge[base], mark_edge[base + 1], mark_edge[base + 2], mark_edge[base + 3]));
+    end
+
+    // packet right after a beat of its slot
+    for (int step = 0; step < 8; step++) begin
+      bit slot;
+      int gap;
+      slot      = 1'(step);
+      gap       = step / 2;
+      item      = recipe_beat(RECIPE_LEVEL, slot, step);
+      item.mark = 20 + step;
+      push(item);
+      if (gap > 0) begin
+        run_until_mark(20 + step);
+        run_for(gap - 1);
+      end
+      load(slot, deep_desc());
+      push(recipe_beat(RECIPE_LEVEL, slot, step + 1));
+      drain();
+    end
 
     // back to back, both slots and then one slot twice
     load(0, make_desc(10, 9, 2, 7));
@@ -1153,12 +1299,35 @@ module maracaibo_ta_tb;
     $display("FIGURE reload_cycles_lost %0d", lost);
     if (lost > 2)
       fail($sformatf("a reload of the other slot cost %0d cycles of the stream", lost));
+
+    // one lane far behind holds its slot
+    // A burst of wide pixels keeps lane l busy long after the other lanes
+    // have finished their pixel of slot 1. The reload of slot 1 must wait
+    // for that lane's last request of the slot, and then takes at least
+    // LOAD_SHORTEST cycles.
+    load(0, make_desc(7, 6, 4, 20));
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 10; i++) begin
+        item      = (i == 8) ? recipe_beat(RECIPE_LEVEL, 1'b1, lane) : recipe_beat(RECIPE_BEHIND, 1'b0, lane);
+        item.mark = (i == 8) ? 60 + lane : 0;
+        push(item);
+      end
+      load(1, deep_desc());
+      item      = recipe_beat(RECIPE_LEVEL, 1'b1, lane + 1);
+      item.mark = 80 + lane;
+      push(item);
+      drain();
+      if (mark_edge[80 + lane] - beat_last_leave[mark_beat[60 + lane]] < LOAD_SHORTEST)
+        fail($sformatf("beat for slot 1 accepted at edge %0d, %0d cycles after lane %0d's last request of that slot left",
+                       mark_edge[80 + lane], mark_edge[80 + lane] - beat_last_leave[mark_beat[60 + lane]], lane));
+    end
   endtask
 
   // Per-quad stalls of 1, 2, 3 and 30 cycles, then random readiness per
   // quad. The skid stage must pass every request once and in order (R1).
   task automatic test_stalls();
     int lengths [4] = '{1, 2, 3, 30};
+    item_t item;
     start();
     load(0, make_desc(9, 8, 1, 50));
     load(1, make_desc(5, 4, 4, 3));
@@ -1181,6 +1350,43 @@ module maracaibo_ta_tb;
     ready_percent = 25;
     run_for(80);
     stop_source();
+    drain();
+
+    // same pixel in every lane
+    // A tile's timing follows only from the request counts of its pixels,
+    // so lanes given the same pixels under the same req_ready must show
+    // their requests at the same edges. Long stalls, in which the first
+    // pixel's requests fill the request registers and the queue, come
+    // first, then short stalls of every quad in a stream.
+    load(0, make_desc(6, 3, 0, 3));
+    drain();
+    for (int lines = 1; lines <= 4; lines++) begin
+      for (int quad = 0; quad < QUADS; quad++)
+        stall(quad, now + 1, MAX_CYCLES);
+      push(recipe_beat(RECIPE_ALIKE, 1'b0, lines));
+      push(recipe_beat(RECIPE_ALIKE, 1'b0, 2));
+      item      = recipe_beat(RECIPE_ALIKE, 1'b0, 2);
+      item.mark = 40 + lines;
+      push(item);
+      run_until_mark(40 + lines);
+      for (int quad = 0; quad < QUADS; quad++)
+        stall_to[quad] = now + 60;
+      run_for(IDLE_LATENCY + 8);
+      for (int i = 0; i < 3; i++)
+        push(recipe_beat(RECIPE_ALIKE, 1'b0, 2));
+      drain();
+    end
+    for (int i = 0; i < 80; i++)
+      push(recipe_beat(RECIPE_ALIKE, 1'b0, 1 + rand_below(3)));
+    while (source.size() > 0) begin
+      int first;
+      int length;
+      first  = now + 1 + rand_below(6);
+      length = 1 + rand_below(4);
+      for (int quad = 0; quad < QUADS; quad++)
+        stall(quad, first, length);
+      run_for(length + 8);
+    end
     drain();
 
     // one quad held while the others serve spaced beats on time
@@ -1292,6 +1498,31 @@ module maracaibo_ta_tb;
     drain();
   endtask
 
+  // Resets of one and two cycles at every step of a descriptor load, with a
+  // beat of the other slot in flight. The first items after the release
+  // read both slots, which must hold zeros in every word.
+  task automatic test_reset_load();
+    item_t item;
+    start();
+    for (int offset = 0; offset < 32; offset++) begin
+      bit slot;
+      slot            = 1'(offset);
+      plan_desc[slot] = deep_desc();
+      item            = packet_item(slot, plan_desc[slot]);
+      item.mark       = 100 + offset;
+      push(item);
+      push(recipe_beat(RECIPE_LEVEL, !slot, offset));
+      run_until_mark(100 + offset);
+      plan_desc[0] = '0;
+      plan_desc[1] = '0;
+      reset_swap.push_back(recipe_beat(RECIPE_LEVEL, slot, offset + 1));
+      reset_swap.push_back(recipe_beat(RECIPE_LEVEL, !slot, offset + 2));
+      arm_reset(now + offset, 1 + offset % 2, 1'b0);
+      wait_reset_done(1'b0);
+      drain();
+    end
+  endtask
+
   // Footprints over several lines. A pair of beats from idle checks that
   // k requests leave in k cycles and that the next pixel follows at once.
   task automatic test_crossing();
@@ -1396,6 +1627,7 @@ module maracaibo_ta_tb;
       "reset_mid":   test_reset_mid();
       "reset_stall": test_reset_stall();
       "reset_short": test_reset_short();
+      "reset_load":  test_reset_load();
       "crossing":    test_crossing();
       "backlog":     test_backlog();
       "random":      test_random();
