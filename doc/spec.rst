@@ -533,6 +533,8 @@ Run                    Stimulus and checks
                        before the reset appears
 ``+test=reset_short``  a one-cycle reset, then an access in the first
                        cycle allowed
+``+test=reset_load``   resets of one or two cycles at each step of a
+                       descriptor load, both slots zero afterwards
 ``+test=crossing``     footprints that need more than one line per mip,
                        one cycle per extra line
 ``+test=backlog``      three pixels with an extra line and one four-cycle

@@ -1152,7 +1152,8 @@ module maracaibo_ta_tb;
 
   // Packets followed at once by beats for either slot, packets back to
   // back, and reloads under a stream. These cover the port holding a packet
-  // (R2) and a reload of one slot stalling the other (R6).
+  // (R2) and a reload of one slot stalling the other (R6). A reload must
+  // also wait for a single lane that is far behind the others.
   task automatic test_reload();
     item_t item;
     int    lost;
@@ -1325,6 +1326,8 @@ module maracaibo_ta_tb;
 
   // Per-quad stalls of 1, 2, 3 and 30 cycles, then random readiness per
   // quad. The skid stage must pass every request once and in order (R1).
+  // Beats with the same pixel in every lane then check that the tiles keep
+  // in step under stalls of every quad.
   task automatic test_stalls();
     int lengths [4] = '{1, 2, 3, 30};
     item_t item;
