@@ -84,6 +84,11 @@ if {$view eq "lef"} {
     set ::MODE func
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
+
+    # One view serves both modes at the block, so scan_en is left free and
+    # the scan ports keep their arcs. Held low, scan_out would read as a
+    # constant and the links between tiles as untimed.
+    unset_case_analysis [get_ports scan_en]
     source flow/common/wires.tcl
     read_spef $::env(SPEF)
 
