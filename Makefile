@@ -104,3 +104,20 @@ include flow/tile/backend.mk
 # ============================================================================
 
 include scripts/checks.mk
+
+.PHONY: checks
+
+checks: check-floorplan-tile check-scan-tile check-scan-top check-reset check-flat \
+        check-insertion check-liberty check-slvt
+
+# ============================================================================
+# Release build
+# ============================================================================
+# Every level from its sources to GDS, each level's sign-off one after the
+# other, then the own checks on their outputs. A failing level does not stop
+# the next one, so that one run shows every miss.
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) -k signoff-tile signoff-top checks

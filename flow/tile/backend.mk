@@ -98,4 +98,5 @@ views/$(TILE)%: $(TILE_VIEWS)/$(TILE)%
 # ============================================================================
 
 signoff-tile: final-tile views-tile
-	$(SIGNOFF_RUN) signoff/$(TILE).toml -j $(THREADS) 2>&1 | tee $(TILE_DIR)/logs/signoff.log
+	$(SIGNOFF_RUN) signoff/$(TILE).toml -j $(THREADS) --out build/signoff/$(TILE) \
+	    2>&1 | tee $(TILE_DIR)/logs/signoff.log

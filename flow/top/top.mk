@@ -178,3 +178,13 @@ $(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_BLOCK_GDS) $(TILE_LEF) flow/top/stream.
 $(TOP_DIR)/final.png: $(TOP_FINAL).def flow/common/picture.tcl
 	DEF_IN=$< IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
 	    $(PICTURE_RUN) flow/common/picture.tcl 2>&1 | tee $(TOP_DIR)/logs/final_picture.log
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff-top
+
+signoff-top: final-top
+	$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) \
+	    2>&1 | tee $(TOP_DIR)/logs/signoff.log
