@@ -444,8 +444,11 @@ and held by the drop checks of each level.
 9. Scan Plan
 ============
 
-Every flop is a scan flop, and the chains are stitched after synthesis.
-``scan_en`` forces every clock gate open, and shift runs at 100 MHz. The
+Every flop is a scan flop. The chains inside each tile and the top's own
+chains are stitched after the floorplan, and the top's RTL joins the tile
+chains into row chains, so that equivalence checks see the same links in
+the RTL and the netlist. ``scan_en`` forces every clock gate open, and
+shift runs at 100 MHz. The
 chains are listed below, with the planned lengths to be replaced by the
 counts of the stitched netlists.
 
@@ -636,6 +639,9 @@ frozen, faults                              n/a    n/a    no ECO, no fault liste
 
 The RTL was frozen at the commit that registers rst_n at the tile edge,
 after the first pass to GDS. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The tile is signed
+report, a review or a failing test, named in its commit. One change has
+been made since: the top's RTL now joins the tile row chains, because the
+equivalence checks of run B03 found the 128 tile ``scan_in`` pins rewired
+by the scan stitching and so unequal to the RTL. The tile is signed
 off (run T04). The block is placed and its routing does not yet close, and
 the open items stand in the pending lists with their figures.

@@ -45,16 +45,17 @@ module maracaibo_ta
   logic [QUADS-1:0]                  req_accept;
 
   // Descriptor chain, entry k feeding tile k, entry 16 returning to the
-  // decoder. Tile 15's slot and data come back unused, and the tiles' scan
-  // outputs are left open until the chains are stitched.
+  // decoder. Tile 15's slot and data come back unused.
   logic [LANES:0]                    chain_valid;
   logic [LANES:0][2:0]               chain_word;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES:0]                    chain_slot;
   logic [LANES:0][63:0]              chain_data;
-  logic [LANES-1:0][7:0]             tile_scan_out;
-  logic [15:0]                       scan_in_open;
+  logic [7:0]                        block_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Tile scan chains, entry k feeding tile k, entry 16 leaving the block
+  logic [LANES:0][7:0]               tile_scan;
 
   logic                              load_busy;
   logic                              load_slot;
@@ -71,8 +72,11 @@ module maracaibo_ta
     .live       (live)
   );
 
-  assign scan_in_open = scan_in;
-  assign scan_out     = '0;
+  // The block's own chains are stitched after the floorplan, so their ports
+  // stand open here. The tile chains run through the row from tile 0 to 15.
+  assign block_scan_in = scan_in[7:0];
+  assign tile_scan[0]  = scan_in[15:8];
+  assign scan_out      = {tile_scan[LANES], 8'h00};
 
   // ==========================================================================
   // Issue side
@@ -141,8 +145,8 @@ module maracaibo_ta
       .clk           (clk),
       .rst_n         (tile_rst_n[k]),
       .scan_en       (scan_en),
-      .scan_in       (8'h00),
-      .scan_out      (tile_scan_out[k]),
+      .scan_in       (tile_scan[k]),
+      .scan_out      (tile_scan[k+1]),
       .pix_valid     (port_beat),
       .pix_slot      (port_slot),
       .pix_data      (port_data[k]),

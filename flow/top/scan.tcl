@@ -2,9 +2,11 @@
 # scan.tcl : block and tile row scan chains
 # ============================================================================
 
-# Join chain j of every tile in lane order, from scan_in[first + j] through
-# tile 0 to tile 15 and out on scan_out[first + j]. Tile k's east pins face
-# tile k+1's west pins, so each link crosses one gap.
+# Join chain j of every tile from west to east, from scan_in[first + j]
+# through tile 0 to tile 15 and out on scan_out[first + j]. Tile k's east
+# pins face tile k+1's west pins, so each link crosses one gap. The RTL makes
+# the same links in lane order, so this only rewires where the placed order
+# and the lane order differ, and the equivalence check then fails.
 proc join_tile_chains {tiles first} {
     set block  [ord::get_db_block]
     set chains [llength [lsearch -all -glob \
