@@ -1,5 +1,5 @@
 # ============================================================================
-# stream.py : GDS of a routed design with its cells' layouts
+# stream.py : GDS of a routed design with its cells' and blocks' layouts
 # ============================================================================
 
 import os
@@ -18,6 +18,13 @@ config.paths_relative_to_cwd = True
 cells = db.Layout()
 for path in os.environ["CELL_GDS"].split():
     cells.read(path)
+
+# A hardened block's GDS holds its own copies of the kit's cells, which are
+# skipped, so that every kit cell keeps exactly one layout.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for path in os.environ.get("BLOCK_GDS", "").split():
+    cells.read(path, block_options)
 config.macro_layouts = [cells]
 config.macro_resolution_mode = 2
 
@@ -31,8 +38,13 @@ empty = sorted({layout.cell(instance.cell_index).name
                 for instance in top.each_inst()
                 if layout.cell(instance.cell_index).is_empty()})
 if empty:
-    print(f"stream: no layout for {len(empty)} cells, such as {', '.join(empty[:5])}", file=sys.stderr)
-    sys.exit(1)
+    sys.exit(f"stream: no layout for {len(empty)} cells, such as {', '.join(empty[:5])}")
+
+# Every block instance must carry its drawn layout, not an abstract
+for name in os.environ.get("BLOCK_NAMES", "").split():
+    cell = layout.cell(name)
+    if cell is None or cell.child_instances() == 0:
+        sys.exit(f"stream: block {name} has no drawn layout")
 
 layout.write(os.environ["GDS_OUT"])
 print(f"stream: {top.name} with {top.child_instances()} instances, unit {layout.dbu} um")

@@ -82,7 +82,8 @@ place-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/reports/placed.func.txt \
            $(TOP_DIR)/placed.png
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/top/scan.tcl \
-                       flow/top/settings.tcl flow/common/scan.tcl flow/common/open.tcl
+                       flow/top/settings.tcl flow/common/scan.tcl flow/common/open.tcl \
+                       tools/hooks.tcl
 	MODE=func SDC=$(TOP_SDC) STAGE_IN=$< STAGE_OUT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
 	    $(PNR_RUN) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/logs/place.log
 
@@ -122,7 +123,7 @@ $(TOP_DIR)/reports/congestion.txt: $(TOP_DIR)/placed.odb flow/top/congestion.tcl
 TILE_VIEW_LIB_FF   := views/$(TILE)_ff.lib
 TOP_FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES)) $(wildcard $(TILE_VIEW_LIB_FF))
 TOP_STAGE          := flow/top/settings.tcl flow/common/scenes.tcl flow/common/settings.tcl \
-                      $(TOP_SDC) $(TILE_LIB) $(wildcard $(TILE_VIEW_LIB_FF))
+                      tools/hooks.tcl $(TOP_SDC) $(TILE_LIB) $(wildcard $(TILE_VIEW_LIB_FF))
 TOP_STAGE_RUN       = MODE=func SDC=$(TOP_SDC) LIB_FILES="$(TOP_LIB_FILES)" \
                       FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)" $(PNR_RUN)
 
@@ -169,11 +170,11 @@ $(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL).
 	STAGE_IN=$< STAGE_OUT=$(TOP_FINAL).odb $(TOP_STAGE_RUN) flow/top/finish.tcl \
 	    2>&1 | tee $(TOP_DIR)/logs/finish.log
 
-$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_BLOCK_GDS) $(TILE_LEF) flow/top/stream.py
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_BLOCK_GDS) $(TILE_LEF) flow/common/stream.py
 	DEF_IN=$< GDS_OUT=$@ LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    CELL_LEFS="$(TOP_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" \
 	    BLOCK_GDS="$(TOP_BLOCK_GDS)" BLOCK_NAMES=$(TILE) \
-	    $(STREAM_RUN) flow/top/stream.py 2>&1 | tee $(TOP_DIR)/logs/stream.log
+	    $(STREAM_RUN) flow/common/stream.py 2>&1 | tee $(TOP_DIR)/logs/stream.log
 
 $(TOP_DIR)/final.png: $(TOP_FINAL).def flow/common/picture.tcl
 	DEF_IN=$< IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
