@@ -23,12 +23,13 @@ T01    tile        synthesis        n/a       n/a        n/a       n/a         n
 T02    tile        placement        -35.4     -388       +6.2      n/a         n/a      4,653
 T03    tile        sign-off         +0.7      0          +5.2      0           0        4,840
 T04    tile        sign-off         +23.4     0          +7.4      0           0        4,849
+T05    tile        sign-off         +23.4     0          +7.4      0           0        4,849
 B01    block       placement        +39.3     0          +7.6      0           n/a      127,191
 B02    block       detailed route   -524.0    -200,031   n/a       0           5,509    n/a
 B03    block       sign-off         -161.0    -38,713    -8.7      0           0        n/a
 =====  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
-T04 is the tile that is handed over. Its whole sign-off run gave SIGNOFF
-PASS. B01's slack was read with the tile as a black box, B02 was stopped
+T05 is the tile that is handed over: the layout of T04 with timing views
+that keep the scan arcs. Both whole sign-off runs gave SIGNOFF PASS. B01's slack was read with the tile as a black box, B02 was stopped
 in detailed routing, and B03 is the first routed block. B03's TNS is the
 flow's own; its WNS and hold are the sign-off command's.
