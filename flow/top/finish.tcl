@@ -43,32 +43,57 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $final.v
 # ============================================================================
 # Bump sites
 # ============================================================================
-# The grid is fed at bumps on a 50 um pitch for each rail, centred on the
-# M9 straps of that rail. VSS rows stand half a pitch above VDD rows, so the
-# two rails form a checkerboard. Each site is written as a feed point for
-# the drop analysis of sign-off.
+# Bump rows repeat at the bump pitch from the middle of the south strip's
+# cell rows, as the grid does. Each rail has a bump on every one of its M9
+# straps in every row, so VSS bumps stand half a pitch east of VDD bumps.
+# A bump is written as one feed point at each crossing of its M9 strap with
+# its own M8 straps under the pad, because the pad joins that length of the
+# strap.
 
-set die    [$block getDieArea]
-set height [expr {double([$die dy]) / $micron}]
-set sites  [open $final.bumps.toml w]
+set core     [$block getCoreArea]
+set core_y   [expr {double([$core yMin]) / $micron}]
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        set tile_box [$inst getBBox]
+        break
+    }
+}
+set strip_top  [expr {double([$tile_box yMin]) / $micron - [lindex $top_tile_halo 1] - $top_pin_band}]
+set bump_first [expr {($core_y + $strip_top) / 2}]
+set bump_last  [expr {double([$tile_box yMax]) / $micron}]
+set strap_dbu  [expr {round($top_m8_width * $micron)}]
+
+set sites [open $final.bumps.toml w]
 puts $sites "\[power\]"
-foreach net {VDD VSS} first [list [expr {$top_bump_pitch / 2}] $top_bump_pitch] {
-    set straps {}
+foreach net {VDD VSS} {
+    set columns {}
+    set rows    {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                lappend straps [expr {double([$box xCenter]) / $micron}]
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "M9"} {
+                lappend columns [expr {double([$box xCenter]) / $micron}]
+            } elseif {$layer eq "M8" && [$box getDY] == $strap_dbu} {
+                lappend rows [expr {double([$box yCenter]) / $micron}]
             }
         }
     }
+    set rows   [lsort -real -unique $rows]
     set points {}
-    foreach x [lsort -real -unique $straps] {
-        for {set y $first} {$y < $height - $top_bump_pitch / 4} {set y [expr {$y + $top_bump_pitch}]} {
-            lappend points [format {["M9", %.3f, %.3f]} $x $y]
+    foreach x [lsort -real -unique $columns] {
+        for {set bump $bump_first} {$bump <= $bump_last} {set bump [expr {$bump + $top_bump_pitch}]} {
+            foreach y $rows {
+                if {abs($y - $bump) <= $top_bump_pad / 2} {
+                    lappend points [format {["M9", %.3f, %.3f]} $x $y]
+                }
+            }
         }
     }
     puts $sites "sources.$net = \[\n    [join $points ",\n    "],\n\]"
-    puts "finish: [llength $points] bump sites on $net"
+    puts "finish: [llength $points] feed points on $net"
 }
 close $sites
 

@@ -66,18 +66,29 @@ set top_pin_depth     0.192
 # Power
 # ============================================================================
 # M5 strap pairs repeat at a quarter of the tile pitch with one pair down the
-# middle of every gap and margin. M8 pairs cross the south strip and the tile
-# row, and M9 pairs follow the 50 um bump pitch.
+# middle of every gap and margin. M8 groups lie under the bump rows, and M9
+# columns follow the 50 um bump pitch in x. The south strip draws nearly half
+# the block's current, so its bump row has two groups of four pairs near
+# the ends of its cell rows, which keeps M5 runs short. The repeaters in the
+# gaps next to the pin band get one more group just above the tile edge.
+# Sign-off loads each tile at its middle, so a group without bumps crosses
+# the tile row there.
 
 set top_m5_per_tile   4
 set top_m5_width      0.12
 set top_m5_spacing    0.072
-set top_m8_width      1.6
-set top_m8_spacing    1.0
-set top_m8_step       50.0
+set top_m8_width      0.544
+set top_m8_gap        0.5
+set top_m8_pairs      2
+set top_strip_pairs   4
+set top_strip_apart   15.0
+set top_middle_pairs  3
 set top_m9_width      1.6
+set top_m9_gap        4.0
+set top_m9_straps     2
 set top_m9_pitch      50.0
 set top_bump_pitch    50.0
+set top_bump_pad      16.0
 
 # ============================================================================
 # Placement
@@ -93,43 +104,50 @@ set top_chain_limit   800
 # Clock tree
 # ============================================================================
 # LVT cells throughout. The north trunk ends in eight buffers that each feed
-# two tile clk pins. The south tree halves the tile row five times to 32
-# taps, and each tap drives the gate copies and leaf buffers within its
-# span through a tree of its own.
+# two tile clk pins. The feed cells stand ahead of the south root, which
+# halves the tile row five times to 32 taps, and each tap drives the gate
+# copies and leaf buffers within its span directly.
 
 set top_clock_root_cell     BUFx24_ASAP7_75t_L
 set top_clock_gap_cell      BUFx16f_ASAP7_75t_L
 set top_clock_trunk_cells   {BUFx16f_ASAP7_75t_L}
+set top_clock_feed_cells    {BUFx16f_ASAP7_75t_L}
 set top_clock_north_cells   {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set top_clock_south_cells   {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-                             BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+                             BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set top_clock_gap_height    0.5
 set top_clock_south_height  12.0
 set top_clock_gate_cell     ICGx5_ASAP7_75t_L
 set top_clock_leaf_cell     BUFx4_ASAP7_75t_L
 set top_clock_leaf_sinks    24
 set top_clock_leaf_reach    20.0
-set top_clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-                             BUFx16f_ASAP7_75t_L}
 set top_clock_layer         M6
 set top_trunk_layers        M6-M7
 
 # ============================================================================
 # Timing repair
 # ============================================================================
-# Margins in ps. Hold keeps some picoseconds, because sign-off read the
-# port registers' hold 14 ps worse than the flow, and flat timing reads hold
-# inside the tiles somewhat worse than the tile's own views.
+# Margins in ps, slew margin in percent. Hold keeps 20 ps, because sign-off
+# read the hold of the issue port registers at FF 14 ps worse than the flow
+# did, and flat timing reads hold inside the tiles somewhat worse than the
+# tile's own views.
 
 set top_setup_margin        0
-set top_hold_margin         12
-set top_effort              high
+set top_hold_margin         20
+set top_slew_margin         20
+set top_hold_cells          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# Sign-off reads the routed lanes up to 30 ps slower than the flow's own
+# extraction, so the repair on extracted wires aims past zero. Aimed at
+# 35 ps, it stopped after one to three rounds on every layout tried.
+set top_routed_margin       20
+set top_routed_rounds       6
 
 # Area that one percent of the period is worth to the repairs, in percent.
 # The strips and gaps are mostly empty, and the lane repeaters drive long
 # wires, so speed is bought with larger cells.
 set top_area_per_period     30
-set top_hold_cells          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+set top_effort              high
 
 # ============================================================================
 # Fill
