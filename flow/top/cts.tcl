@@ -4,18 +4,17 @@
 
 source flow/common/scenes.tcl
 source flow/top/settings.tcl
+source tools/hooks.tcl
 
 # The kit's hold buffers give more delay for their area than plain buffers,
 # so the hold repairs may use them.
 unset_dont_use $top_hold_cells
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set_wire_rc -clock -layer $top_clock_layer
-set_signoff_parts -noise_cures 0
 
 # Estimates foretell the extraction of the kit's rules
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set_opt_config -area_per_period $top_area_per_period
-set_effort $top_effort
+estimate_by_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_repair_price $top_area_per_period $top_effort
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
@@ -264,15 +263,30 @@ foreach tile $tiles {
 # South branch and tree
 # ============================================================================
 # One buffer halfway down the gap between tiles 7 and 8 carries the branch
-# to the south root, which halves the row five times into 32 taps along the
-# strip. Each gate copy and leaf buffer hangs on the tap above its span.
+# to the feed buffers and the south root, which halves the row five times
+# into 32 taps along the strip. Each gate copy and leaf buffer hangs on the
+# tap above its span directly, so every register lies the same number of
+# cells below the root. A tree builder under the taps had added one or two
+# levels below the busiest taps only, and their port registers arrived up
+# to 75 ps after the mean.
 
 set gap_buffer [place_cell $top_clock_gap_cell clock_gap $centre $gap_y]
 [$gap_buffer findITerm A] connect $root_net
 set gap_net [drive_sinks [$gap_buffer findITerm Y] clock_gap_clk {}]
 
+# The buffers ahead of the south root bring the mean arrival at the block's
+# registers to that of the tiles' flops, about 213 ps after their clk pins.
+set south_feed $gap_net
+set index 0
+foreach master $top_clock_feed_cells {
+    set trunk [place_cell $master clock_south_$index $centre $south_y]
+    [$trunk findITerm A] connect $south_feed
+    set south_feed [drive_sinks [$trunk findITerm Y] clock_south_${index}_clk {}]
+    incr index
+}
+
 set south_root [place_cell $top_clock_root_cell clock_south $centre $south_y]
-[$south_root findITerm A] connect $gap_net
+[$south_root findITerm A] connect $south_feed
 set south_net [drive_sinks [$south_root findITerm Y] clock_south_clk {}]
 
 set south_taps [build_htree clock_south_ $south_net $west $east $south_y $top_clock_south_cells]
@@ -290,28 +304,23 @@ if {$left != 1} {
 puts "cts: [llength $north_taps] north taps for [llength $tiles] tiles, [llength $south_taps] south taps for [llength $leaves] leaves"
 
 # ============================================================================
-# Tap trees
+# Trunk wires
 # ============================================================================
-# The tree builder works only below the south taps. The trunk above them
-# and the gate copies and leaf buffers below them stay as placed.
 
 global_connect
-detailed_placement
-
-set tap_nets [lmap tap $south_taps { [lindex $tap 0] getName }]
-clock_tree_synthesis -clk_nets $tap_nets -buf_list $top_clock_buffers
 detailed_placement
 check_placement -verbose
 
 # The trunk nets run on M6 and M7 at double spacing. Routed freely, the
 # south trunk took detours on the lower layers of the crowded strip and
-# reached the taps 60 ps later than planned.
+# reached the taps 60 ps later than planned. Double width too made the
+# routed south root net slower (82 against 53 fF, 6.4 against 4.7 kohm).
 create_ndr -name clock_trunk -spacing *2
 set trunk_nets [get_nets clock_*_clk]
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [get_full_name $net]
 }
-set_net_routing -layers $top_trunk_layers $trunk_nets
+keep_nets_on_layers $top_trunk_layers $trunk_nets
 puts "cts: [llength $trunk_nets] trunk nets on $top_trunk_layers"
 
 # The repairs to come must leave the whole tree as it stands
@@ -356,49 +365,101 @@ proc tile_arrivals {tiles scene} {
     }
 }
 
+# Registers on port paths, by name. scan_en is left out, because it
+# reaches every scan flop.
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ne "scan_en"} {
+            lappend inputs $port
+        }
+    }
+    set names {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                         [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set names [get_full_name $cell] 1
+    }
+    return $names
+}
+
 # Spread of the block's own registers about their mean arrival, midway
-# between early and late, as the port budgets take it
-proc register_arrivals {} {
+# between early and late, as the port budgets take it, then that of the
+# port registers about the same mean
+proc register_arrivals {ports} {
     dict for {scene pins} [::clock_arrival::sinks clk] {
         set times [dict values $pins]
         set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         puts [format "cts: %-5s %d registers, %.1f to %.1f ps, mean %.1f ps" $scene \
             [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
-        set far [lsort -real -decreasing -index 0 [lmap {pin time} $pins {
-            list [expr {abs($time - $mean)}] [get_full_name $pin] $time }]]
+
+        set far {}
+        dict for {pin time} $pins {
+            set name [get_full_name $pin]
+            if {[dict exists $ports [string range $name 0 [string last / $name]-1]]} {
+                lappend far [list [expr {$time - $mean}] $name $time]
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        set offsets [lmap entry $far {lindex $entry 0}]
+        puts [format "cts: %-5s %d port registers, %.1f to %.1f ps, %+.1f to %+.1f ps off the mean" \
+            $scene [llength $far] [expr {$mean + [tcl::mathfunc::min {*}$offsets]}] \
+            [expr {$mean + [tcl::mathfunc::max {*}$offsets]}] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        set far [lsort -real -decreasing -index 0 [lmap entry $far {
+            lreplace $entry 0 0 [expr {abs([lindex $entry 0])}] }]]
         foreach entry [lrange $far 0 4] {
             puts [format "cts: %-5s   %-60s %.1f ps" $scene [lindex $entry 1] [lindex $entry 2]]
         }
     }
 }
 
+set ports [port_registers]
 foreach scene {slow fast} {
     report_clock_latency -scenes $scene -include_internal_latency -digits 1
     tile_arrivals $tiles $scene
 }
-register_arrivals
+register_arrivals $ports
 
 # ============================================================================
 # Repair
 # ============================================================================
 # Setup is repaired at the slow corner and hold at the fast one, in both
-# modes.
+# modes. The design rule repairs cover the scan_en and rst_n trees, and run
+# again after timing repair, which may stretch them.
 
-# scan_en is constant under case analysis in both modes, so the design rule
-# repair would pass over its nets, which reach every scan flop and clock
-# gate. The case analysis is lifted for that repair and read back after it.
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-}
-set_mode func
-repair_design
-read_modes
-
+repair_design_all_nets $top_slew_margin
 repair_timing -setup -setup_margin $top_setup_margin
 repair_timing -hold -hold_margin $top_hold_margin
+repair_design_all_nets $top_slew_margin
 detailed_placement
 check_placement -verbose
+
+# Buffer trees of scan_en and rst_n
+foreach port {scan_en rst_n} {
+    set nets    [list [[$block findBTerm $port] getNet]]
+    set buffers 0
+    set sinks   0
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set output [$inst findITerm Y]
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+                incr buffers
+            } else {
+                incr sinks
+            }
+        }
+    }
+    puts "cts: $port tree of $buffers buffers to $sinks pins"
+}
 
 # ============================================================================
 # Results
@@ -408,7 +469,15 @@ estimate_parasitics -placement
 foreach scene {slow fast} {
     report_clock_latency -scenes $scene -include_internal_latency -digits 1
 }
-register_arrivals
+register_arrivals $ports
+
+# Slowest edge at a register clock pin, which bounds that at TT
+set slowest 0
+foreach pin [dict keys [dict get [::clock_arrival::sinks clk] slow]] {
+    set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+}
+puts [format "cts: slowest register clock edge %.1f ps at SS" $slowest]
+
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -6,15 +6,12 @@ source flow/common/open.tcl
 source flow/top/settings.tcl
 source flow/common/scan.tcl
 source flow/top/scan.tcl
+source tools/hooks.tcl
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
-# The repairs would otherwise buffer lane nets over the tiles against
-# crosstalk, which no limit asks for, and fill the strips with repeaters.
-set_signoff_parts -noise_cures 0
-
 # Estimates foretell the extraction of the kit's rules
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set_opt_config -area_per_period $top_area_per_period
+estimate_by_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_repair_price $top_area_per_period
 
 set block [ord::get_db_block]
 set tiles {}
@@ -46,9 +43,12 @@ global_placement -timing_driven -density $top_density
 
 # The soft blockages still let a few registers drift out of the south strip,
 # towards the reset and scan pins on the north edge. They are moved straight
-# down into the strip, where the clock tree reaches every register alike.
-set halo_y [expr {round([lindex $top_tile_halo 1] * [$block getDbUnitsPerMicron])}]
-set foot   [expr {[[[lindex $tiles 0] getBBox] yMin] - $halo_y}]
+# down into the strip below the pin band, where the clock tree reaches every
+# register alike.
+set micron [$block getDbUnitsPerMicron]
+set halo_y [expr {round([lindex $top_tile_halo 1] * $micron)}]
+set band   [expr {round($top_pin_band * $micron)}]
+set foot   [expr {[[[lindex $tiles 0] getBBox] yMin] - $halo_y - $band}]
 set moved  0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]

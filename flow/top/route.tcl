@@ -4,6 +4,7 @@
 
 source flow/common/scenes.tcl
 source flow/top/settings.tcl
+source tools/hooks.tcl
 
 # The kit's hold buffers give more delay for their area than plain buffers,
 # so the hold repairs may use them.
@@ -13,27 +14,13 @@ read_modes
 
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set_wire_rc -clock -layer $top_clock_layer
-set_signoff_parts -noise_cures 0
 
 # Estimates foretell the extraction of the kit's rules
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set_opt_config -area_per_period $top_area_per_period
+estimate_by_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_repair_price $top_area_per_period
 
 set reports [file dirname $::env(STAGE_OUT)]/reports
 file mkdir $reports
-
-# scan_en is constant under case analysis in both modes, so the design rule
-# repair would pass over its buffer tree, which the router stretches. The
-# case analysis is lifted for that repair and read back after it.
-proc repair_with_scan_enable {} {
-    foreach mode {func shift} {
-        set_mode $mode
-        unset_case_analysis [get_ports scan_en]
-    }
-    set_mode func
-    repair_design
-    read_modes
-}
 
 proc report_stage {label} {
     puts "route: $label"
@@ -46,8 +33,9 @@ proc report_stage {label} {
 # ============================================================================
 # Global route
 # ============================================================================
-# The run is judged here, before detailed routing: no overflow, and timing
-# on the global routes close to met.
+# The run is judged here, before detailed routing, by timing on the global
+# routes and by the edges that lack tracks of their own. The overflow that
+# the router reports counts against the strip's cut capacity and stays.
 
 # The strip keeps room for its own nets, so long lane runs go over the tiles
 set block  [ord::get_db_block]
@@ -63,16 +51,19 @@ foreach {layer share} $top_strip_adjust {
     set_global_routing_region_adjustment $strip -layer $layer -adjustment $share
 }
 
-set_net_routing -layers $top_trunk_layers [get_nets clock_*_clk]
+keep_nets_on_layers $top_trunk_layers [get_nets clock_*_clk]
 
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global routes before repair"
 
+# The design rule repairs cover the scan_en tree too, and run again after
+# timing repair, which may stretch it.
 global_route -start_incremental
-repair_with_scan_enable
+repair_design_all_nets $top_slew_margin
 repair_timing -setup -setup_margin $top_setup_margin
 repair_timing -hold -hold_margin $top_hold_margin
+repair_design_all_nets $top_slew_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
@@ -111,12 +102,13 @@ report_stage "extracted wires before repair"
 # Late long nets are first routed again on faster layers, then repaired,
 # rerouted and extracted in rounds that are undone where they lose.
 
-repair_routed_timing -setup_margin $top_setup_margin -hold_margin $top_hold_margin \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -route_args $route_args
+repair_routed $top_routed_margin $top_hold_margin $top_routed_rounds \
+    [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] $route_args
 
+# No timing repair follows, so only true slew misses are mended here. With
+# the margin, buffers put on late lanes at this point cost up to 110 ps.
 global_route -start_incremental
-repair_with_scan_enable
+repair_design_all_nets 0
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt {*}$route_args -verbose 1
