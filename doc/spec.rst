@@ -434,12 +434,23 @@ top    1.2%       M8 and M9 mesh, via stacks down to   bump sites on a 50 um
                   gap straps
 =====  =========  ===================================  ======================
 
-The mesh is placed on a coarse pitch, so its via stacks leave most M6 and
-M7 tracks to the lane nets. Each gap carries a VDD and VSS strap pair tied
-to the mesh, which supplies the repeaters and clock buffers there. The bump
-sites are given to sign-off as the power sources of the top, about 70 for
-each rail on the planned die. The strap pitches are set in the grid scripts
-and held by the drop checks of each level.
+Each gap carries a VDD and VSS strap pair tied to the mesh, which supplies
+the repeaters and clock buffers there. The bumps stand in rows 50 um apart,
+the first at the middle of the south strip's cell rows, with VDD and VSS
+columns alternating every 25 um, so each rail has 14 columns of 6 bumps on
+the die of Section 5. Every bump row has a group of M8 straps under it, so
+the current of a bump enters M8 within the 16 um pad. The south strip draws
+nearly half of the top's current, so it carries two groups of four strap
+pairs near the ends of its cell rows, and its M5 straps run no more than a
+few microns to M8. One more group lies just above the tile edge, for the
+repeaters beside the pin band, and one crosses the middle of the tile row.
+Each M8 strap is 0.544 um wide, because the M6 pads of its via stacks take
+its width and M6 may be at most 0.64 um wide. Elsewhere the mesh leaves
+most M6 and M7 tracks to the lane nets.
+
+The final stage writes each bump as feed points where its M9 straps cross
+its own M8 straps under the pad, and these points are the power sources of
+the top's sign-off configuration (392 for each rail).
 
 9. Scan Plan
 ============
