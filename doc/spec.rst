@@ -442,8 +442,10 @@ the die of Section 5. Every bump row has a group of M8 straps under it, so
 the current of a bump enters M8 within the 16 um pad. The south strip draws
 nearly half of the top's current, so it carries two groups of four strap
 pairs near the ends of its cell rows, and its M5 straps run no more than a
-few microns to M8. One more group lies just above the tile edge, for the
-repeaters beside the pin band, and one crosses the middle of the tile row.
+few microns to M8. One more group crosses the middle of the tile row. No
+group may lie just above the tile edge, because its via stacks on every
+tile strap take the M6 and M7 tracks where the lane nets reach the tile
+pins (run B04).
 Each M8 strap is 0.544 um wide, because the M6 pads of its via stacks take
 its width and M6 may be at most 0.64 um wide. Elsewhere the mesh leaves
 most M6 and M7 tracks to the lane nets.

@@ -69,7 +69,6 @@ add_pdn_stripe -grid block -layer M5 -width $top_m5_width -spacing $top_m5_spaci
     -pitch $m5_pitch -offset $m5_offset
 add_m8_group [expr {$bump_first - $top_strip_apart / 2}] $top_strip_pairs
 add_m8_group [expr {$bump_first + $top_strip_apart / 2}] $top_strip_pairs
-add_m8_group [expr {$south_strip + $top_pin_band / 2}] $top_m8_pairs
 add_m8_group [expr {$south_strip + $tile_h / 2}] $top_middle_pairs
 for {set row 1} {$row < $bump_rows} {incr row} {
     add_m8_group [expr {$bump_first + $row * $top_bump_pitch}] $top_m8_pairs

@@ -69,10 +69,11 @@ set top_pin_depth     0.192
 # middle of every gap and margin. M8 groups lie under the bump rows, and M9
 # columns follow the 50 um bump pitch in x. The south strip draws nearly half
 # the block's current, so its bump row has two groups of four pairs near
-# the ends of its cell rows, which keeps M5 runs short. The repeaters in the
-# gaps next to the pin band get one more group just above the tile edge.
-# Sign-off loads each tile at its middle, so a group without bumps crosses
-# the tile row there.
+# the ends of its cell rows, which keeps M5 runs short. No group lies just
+# above the tile edge, because its via stacks on every tile strap took the
+# M6 and M7 tracks where the lane nets reach the tile pins, and routing
+# failed there. Sign-off loads each tile at its middle, so a group without
+# bumps crosses the tile row there.
 
 set top_m5_per_tile   4
 set top_m5_width      0.12
