@@ -656,5 +656,7 @@ report, a review or a failing test, named in its commit. One change has
 been made since: the top's RTL now joins the tile row chains, because the
 equivalence checks of run B03 found the 128 tile ``scan_in`` pins rewired
 by the scan stitching and so unequal to the RTL. The tile is signed
-off (run T04). The block is placed and its routing does not yet close, and
-the open items stand in the pending lists with their figures.
+off (runs T04 and T05). The block is routed to GDS, and its whole sign-off
+run (B05) misses setup on the lane nets, two slew limits and the static
+drop. These and the misses of the project's own checks stand in the
+pending list with their figures.

@@ -26,10 +26,20 @@ T04    tile        sign-off         +23.4     0          +7.4      0           0
 T05    tile        sign-off         +23.4     0          +7.4      0           0        4,849
 B01    block       placement        +39.3     0          +7.6      0           n/a      127,191
 B02    block       detailed route   -524.0    -200,031   n/a       0           5,509    n/a
-B03    block       sign-off         -161.0    -38,713    -8.7      0           0        n/a
+B03    block       sign-off         -161.0    -38,713    -8.7      58,816 (s)  223      n/a
+B04    block       detailed route   n/a       n/a        n/a       89,057 (s)  1,306    n/a
+B05    block       sign-off         -192.7    -106,794   +16.1     61,974 (s)  1        127,463
 =====  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 is the tile that is handed over: the layout of T04 with timing views
-that keep the scan arcs. Both whole sign-off runs gave SIGNOFF PASS. B01's slack was read with the tile as a black box, B02 was stopped
-in detailed routing, and B03 is the first routed block. B03's TNS is the
-flow's own; its WNS and hold are the sign-off command's.
+that keep the scan arcs. Both whole sign-off runs gave SIGNOFF PASS. B01's
+slack was read with the tile as a black box, B02 was stopped in detailed
+routing, and B03 is the first routed block. B04 is the first block built by
+make from committed files, and failed in detailed routing. B05 is the block
+of the last whole sign-off run. For B03 and B05 the TNS is the flow's own,
+and WNS and hold are the sign-off command's; DRC counts the sign-off deck's
+markers in its sampled windows, and B04's count is the router's. Block
+overflow (s) counts against the reduced capacity that the global router
+is given in the south strip, so that lane nets run over the tiles, and is
+not a routing fault by itself. Block area counts the outlines of the 16
+tiles and the top's own cells.

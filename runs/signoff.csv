@@ -1,4 +1,19 @@
 name,figure,value
+maracaibo_ta,bench_first_request_cycles,23
+maracaibo_ta,bench_pixels_per_cycle,8
+maracaibo_ta,bench_reload_cycles_lost,2
+maracaibo_ta,cell_area_um2,4625.08
+maracaibo_ta,core_area_um2,186763
+maracaibo_ta,die_area_um2,187888
+maracaibo_ta,excepted_endpoints,0
+maracaibo_ta,exceptions,2
+maracaibo_ta,hold_slack_ns,0.016113
+maracaibo_ta,period_ns,0.888889
+maracaibo_ta,power_mw,39.5643
+maracaibo_ta,setup_slack_ns,-0.192701
+maracaibo_ta,synth_cells,12450
+maracaibo_ta,timed_endpoints,32148
+maracaibo_ta,wire_length_um,1.39457e+06
 ta_tile,cell_area_um2,4849.31
 ta_tile,core_area_um2,7677.35
 ta_tile,die_area_um2,7677.35

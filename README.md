@@ -13,50 +13,57 @@ line requests for the texture cache. The block is built in ASAP7 for
 ![Routed block](doc/images/maracaibo_ta_final.png)
 
 **The block is not signed off.** The tile passes its whole sign-off run.
-The block top is routed to GDS without router markers, but it misses
-setup on the lane nets and has other open items; `signoff/pending` lists
-every one with its figure.
+The block top is rebuilt by the committed stages and routed to GDS without
+router markers, and its whole sign-off run passes every check but slack
+(setup on the lane nets), electrical (two slew misses) and ir (static
+drop); `signoff/pending` lists these and the misses of the project's own
+checks, each with its figure.
 
 ## Targets and results
 
 Each figure names the run that gave it. The records are in `runs/`, and
-excerpts of the sign-off logs in `runs/excerpts/`. Figures of the tile come
-from commit 2fa7759 unless marked.
+excerpts of the sign-off logs in `runs/excerpts/`. Tile figures come from
+commit fe42b41 (run T05), block figures from commit c05e715 (run B05),
+unless marked. Block drop figures are estimates, because the tiles' power
+comes from their timing views.
 
 | Target                                  | Limit                  | Measured                            | Run |
 |-----------------------------------------|------------------------|-------------------------------------|-----|
 | Throughput, workload run                | at least 8.0 px/cycle  | 8.000                               | bench workload |
 | First request after a beat              | at most 24 cycles      | 23, largest over every beat         | bench workload |
-| Tile sign-off                           | SIGNOFF PASS           | SIGNOFF PASS, 27 checks             | T04 |
-| Tile setup / hold slack                 | at least 0             | +23.4 ps (SS) / +7.4 ps (FF)        | T04 |
-| Tile clock insertion                    | at most 200 ps         | mean 213 ps, latest flop 223 ps: **missed** | T03, T04 |
-| Tile clock skew                         | at most 80 ps          | 60 ps                               | T04 |
-| Tile cells                              | about 28,000           | 26,525 synthesized (5.3% under)     | T04 |
-| Tile flops, scan chains                 | 8 chains of at most 800 | 6,086 flops, longest chain 761     | T04 |
-| Tile outline, utilization               | about 7:1, 58%         | 33.102 x 231.930 um, 57.9% placed, 64.0% final | T02, T04 |
-| Tile static IR drop                     | at most 0.8%           | 0.48%                               | T04 |
-| Tile coverage, lines / branches         | at least 90%           | 99.8% / 99.4%                       | T04 |
-| Tile mutants, all / control             | 26 of 30 / 14 of 20    | 96.7% / 100%                        | T04 |
-| SLVT share, tile and block              | at most 25%            | 0% and 0%                           | own check |
-| Block cells, synthesized                | about 16,000           | 12,449, 5,456 flops                 | B01 |
-| Block outline                           | about 2.7:1            | 694.548 x 266.490 um, 2.61          | B01 |
-| Block setup / hold slack, routed        | at least 0             | -161 ps (SS) / -8.7 ps (FF): **missed** | B03 |
-| Block skew                              | at most 100 ps         | 75 ps after the tree; registers 421 to 524 ps routed | B02, B03 |
-| Block routing                           | no marker              | 0 router markers, GDS merged with the tile's | B03 |
+| Tile sign-off                           | SIGNOFF PASS           | SIGNOFF PASS, 28 checks             | T05 |
+| Tile setup / hold slack                 | at least 0             | +23.4 ps (SS) / +7.4 ps (FF)        | T05 |
+| Tile clock insertion                    | at most 200 ps         | mean 213 ps, latest flop 223 ps alone, 260 ps in the block: **missed** | T03, T05, B05 |
+| Tile clock skew                         | at most 80 ps          | 60 ps alone, 68 ps in the block     | T05, B05 |
+| Tile cells                              | about 28,000           | 26,525 synthesized (5.3% under)     | T05 |
+| Tile flops, scan chains                 | 8 chains of at most 800 | 6,086 flops, longest chain 761     | T05 |
+| Tile outline, utilization               | about 7:1, 58%         | 33.102 x 231.930 um, 57.9% placed, 64.0% final | T02, T05 |
+| Tile static IR drop                     | at most 0.8%           | 0.48%                               | T05 |
+| Tile coverage, lines / branches         | at least 90%           | 99.8% / 99.4%                       | T05 |
+| Tile mutants, all / control             | 26 of 30 / 14 of 20    | 96.7% / 100%                        | T05 |
+| Tile views against flat timing          | within 10 ps           | up to 25.7 ps apart: **missed**     | B05 |
+| SLVT share, tile and block              | at most 25%            | 0% and 0%                           | own check, B05 |
+| Block cells, synthesized                | about 16,000           | 12,466, 5,492 flops                 | B05 |
+| Block outline                           | about 2.7:1            | 694.494 x 270.540 um die, 2.57      | B05 |
+| Block setup / hold slack, routed        | at least 0             | -192.7 ps (SS): **missed** / met (FF) | B05 |
+| Block clock insertion / skew            | at most 590 ps / 100 ps | 454.9 ps / 72.8 ps                 | B05 |
+| Block port skew                         | within 44.4 ps of the mean | met                             | B05 |
+| Block static IR drop (estimate)         | at most 1.2%           | 3.82% VDD, 3.49% VSS: **missed**    | B05 |
+| Block routing                           | no marker              | 0 router markers, GDS merged with the tile's | B05 |
+| Scan shift, both levels                 | every chain            | 8 tile chains, 16 block chains shift | B05 |
+| Four-state reset                        | no unknown control output | none in RTL and netlist          | B05 |
 
 ## Status
 
-The specification, reference model, RTL, benches, constraints and the tile's
-whole flow have landed. The RTL was frozen at commit 8c03f05; a later RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit.
+The specification, reference model, RTL, benches, constraints and both
+levels' flows have landed. The RTL was frozen at commit 8c03f05; a later
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit, as the top's join of the tile scan chains has.
 
-Open, with their figures in `signoff/pending`: the block's setup on the
-lane nets, hold on some issue inputs, slew on its scan_en tree, its tile
-scan links in the crossing and equivalence checks (B03), the project's own
-checks on the routed block (flat timing, block insertion and skew, tile
-views against flat timing, scan shift and four-state reset on the block
-netlist), and the tile's 200 ps insertion limit.
+Open, with their figures in `signoff/pending`: setup on the lane nets
+between the port and quad registers and the tiles, two slew misses and
+the static drop of the block, the tiles' insertion limit of 200 ps, and
+the agreement of the tile's timing views with flat timing.
 
 ## Use
 
@@ -68,9 +75,11 @@ versions and steps.
 | Command                | What it does                                           |
 |------------------------|--------------------------------------------------------|
 | `bash scripts/ci`      | the test command that CI runs: benches, coverage and mutants at both levels, the tile through placement with its equivalence proof and floorplan rules, and early sign-off at both levels |
+| `make signoff`         | both levels from RTL to GDS, each level's whole sign-off, then the own checks |
 | `make signoff-tile`    | tile from RTL to GDS and views, then its whole sign-off |
+| `make signoff-top`     | block top to GDS with the tile as a hardened block, then its whole sign-off |
 | `make place-top`       | block top through global placement                     |
-| `make check-slvt` and the other `check-*` targets | the project's own checks beside sign-off |
+| `make checks` and the single `check-*` targets | the project's own checks beside sign-off |
 | `scripts/bench`        | both benches in the simulator, outside sign-off        |
 
 ## Documents
