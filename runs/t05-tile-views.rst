@@ -36,3 +36,11 @@ Every figure equals that of T04 (setup +23.4 ps at SS, hold +7.4 ps at FF,
 26,525 cells, 2.70 mW). The tile's 200 ps insertion limit is still missed
 at the latest flop, as in T04. The DRC deck ran on 36 of the die's 96
 windows, as sign-off samples them.
+
+When the stream scripts of the two levels were merged (B05), make streamed
+the tile's GDS again, by the same steps for a design without blocks but
+with new time stamps, so the block's levels check no longer found a tile
+run on that GDS.
+The whole tile run was repeated on it and gave SIGNOFF PASS again, with
+the same figures and 28 checks passed. The excerpt of the tile's log is
+from this repeat.
