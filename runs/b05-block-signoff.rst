@@ -43,8 +43,16 @@ real misses are::
 The levels check failed because the tile's GDS was streamed again, with
 new time stamps, after the tile's own run T05, when the stream scripts of
 the two levels were merged. The tile's whole run was repeated on that GDS
-(see below). The one DRC marker lies on the tiles' lower edge, where a top
-M3 wire meets a tile pin, as the one marker of B03 did. The deck ran on 392
+(T05). With the stale rows removed and the tile run repeated, levels,
+equiv, rtl, crossings, clocks and constrained were run again on the same
+layout with --only, and all six passed::
+
+    PASS  equiv        6 of 6 items passed, 35 s
+    PASS  clocks       10 of 10 items passed, 817 s
+    PASS  levels       1 of 1 items passed, 0 s
+
+The one DRC marker lies on the tiles' lower edge, where a top
+M3 wire meets a tile pin, as the one M3 marker of B03 did. The deck ran on 392
 of the die's 1,960 windows, as sign-off samples them.
 
 The table compares the block of B03 with B05. B03 was read with an older

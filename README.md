@@ -14,10 +14,11 @@ line requests for the texture cache. The block is built in ASAP7 for
 
 **The block is not signed off.** The tile passes its whole sign-off run.
 The block top is rebuilt by the committed stages and routed to GDS without
-router markers, and its whole sign-off run passes every check but slack
-(setup on the lane nets), electrical (two slew misses) and ir (static
-drop); `signoff/pending` lists these and the misses of the project's own
-checks, each with its figure.
+router markers. Its whole sign-off run and a re-run of the checks that
+had failed on stale pending rows pass every check but slack (setup on the
+lane nets), electrical (two slew misses), ir (static drop) and drc (one
+marker); `signoff/pending` lists these and the misses of the project's
+own checks, each with its figure.
 
 ## Targets and results
 
@@ -61,9 +62,9 @@ RTL change needs a reason from a report, a review or a failing test, named
 in its commit, as the top's join of the tile scan chains has.
 
 Open, with their figures in `signoff/pending`: setup on the lane nets
-between the port and quad registers and the tiles, two slew misses and
-the static drop of the block, the tiles' insertion limit of 200 ps, and
-the agreement of the tile's timing views with flat timing.
+between the port and quad registers and the tiles, two slew misses, the
+static drop and one DRC marker of the block, the tiles' insertion limit of
+200 ps, and the agreement of the tile's timing views with flat timing.
 
 ## Use
 
