@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 32000                      # twice the planned 16,000 cells of the top's own logic
 
 [limits]
-ir_drop_pct = 1.2                  # the top's share of the 2% static drop per rail
+ir_drop_pct = 1.4                  # the top's share of the 2% static drop per rail
 
 [routing]
 top_layer = "M7"
@@ -58,6 +58,12 @@ output_ns = [0.0, 5.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Outline of about 2.7:1 over the row of 16 tiles at 58%, 10 um gaps:
+# 178,640 um2 at exactly 2.7:1 on the 694.5 um row, and 3% for "about"
+[[goal]]
+figure = "die_area_um2"
+max = 184000.0
 
 # Throughput and latency of the sustained workload run
 [[goal]]

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 56000                      # twice the planned 28,000-cell tile
 
 [limits]
-ir_drop_pct = 0.8                  # the tile's share of the 2% static drop per rail
+ir_drop_pct = 0.6                  # the tile's share of the 2% static drop per rail
 
 [routing]
 top_layer = "M5"
@@ -21,3 +21,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at 58% utilization and about 7:1: 7,677 um2 for the frozen RTL, and 1%
+[[goal]]
+figure = "die_area_um2"
+max = 7750.0
