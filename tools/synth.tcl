@@ -25,6 +25,10 @@ foreach vt [lrange $::env(VT_TAGS) 1 end] {
 # output slews over 100 ps, and its chains set the worst tile paths after
 # placement. Barring it moved the placed tile from -60 to -27 ps.
 lappend barred FAx1*
+
+# SLVT is left to layout, which places it by name where a wire or the clock
+# needs it
+lappend barred *_ASAP7_75t_SL
 set_dont_use $barred
 
 # ============================================================================

@@ -2,7 +2,8 @@
 # tools.mk : tool names, options and recipes of the flow
 # ============================================================================
 
-THREADS ?= 8
+# Layout results repeat exactly only at one thread count, so it is fixed
+THREADS := 6
 
 SYNTH := gatesyn
 PNR   := laypnr
