@@ -12,10 +12,11 @@ SHELL := /bin/bash
 # Kit
 # ============================================================================
 # Slow corner only. The lowest threshold comes first and gives the flops.
+# SLVT cells are loaded for layout, where a stage picks them by name.
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-VTS          := LVT RVT
-VT_TAGS      := L R
+VTS          := LVT RVT SLVT
+VT_TAGS      := L R SL
 LIB_GROUPS   := AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz \
                 OA_@_SS_nldm_211120.lib.gz SIMPLE_@_SS_nldm_211120.lib.gz \
                 SEQ_@_SS_nldm_220123.lib

@@ -15,6 +15,11 @@ foreach lib $::env(LIB_FILES) {
 # gates only by the RTL.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* FAx1*}
 
+# SLVT leaks about ten times as much as LVT, so repairs never pick it. A
+# stage that wants it for a clock or a long wire clears the bar on the cells
+# that it places.
+set_dont_use *_ASAP7_75t_SL
+
 # Flops stay in the first threshold named
 foreach vt [lrange $::env(VT_TAGS) 1 end] {
     set_dont_use "DFF*_ASAP7_75t_$vt"
