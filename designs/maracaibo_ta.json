@@ -44,6 +44,7 @@
   "top": "maracaibo_ta_tb",
   "files": [
    "model/ta_model_pkg.sv",
+   "tb/ta_bench_pkg.sv",
    "tb/maracaibo_ta_tb.sv"
   ],
   "inc": [],

@@ -38,6 +38,7 @@
   "top": "ta_tile_tb",
   "files": [
    "model/ta_model_pkg.sv",
+   "tb/ta_bench_pkg.sv",
    "tb/ta_tile_tb.sv"
   ],
   "inc": [],
