@@ -418,6 +418,12 @@ registers the descriptor chain once: a word sampled on ``cfg_in_*`` at edge
 *e* appears on ``cfg_out_*`` from edge *e*, and is written into the slot at
 edge *e* + 1.
 
+While ``cfg_out_valid`` is low, the values of ``cfg_out_slot``,
+``cfg_out_word`` and ``cfg_out_data`` are not specified. These registers
+have no reset and may hold an earlier word or a value loaded during reset.
+The next tile and the decoder must read them only with ``cfg_out_valid``
+high.
+
 8. Shared Resources
 ===================
 

@@ -617,7 +617,51 @@ closes the list. The aim is 20 minutes.
 the sign-off command and the project scripts. The design is signed off when
 one such run passes at both levels with the scripts passing.
 
-11.4 Sign-off checks
+11.4 Mutants
+------------
+
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic at each level, and the benches must catch 26 and 14 of them.
+Each survivor of the last full draw is listed below with the reason that
+no bench can catch it. Each one changes only values that the interface
+leaves open, so a test for it would test behaviour that is not specified.
+
+=====  ======  ======================================  ==================================
+Level  Mutant  Change                                  Reason
+=====  ======  ======================================  ==================================
+tile   8       ``~reset_n`` stuck at 0 in the chain    the chain data registers keep
+               gate enable (``ta_tile``)               their value through reset, and
+                                                       ``cfg_out_slot``, ``cfg_out_word``
+                                                       and ``cfg_out_data`` are not
+                                                       specified while ``cfg_out_valid``
+                                                       is low
+block  11      reset term of a stage gate enable       the stage data registers skip
+               stuck off (``ta_front``, tile 5)        their load during reset, but they
+                                                       have no reset, are read only under
+                                                       a stage valid bit that reset
+                                                       clears, and are written before
+                                                       that bit is set
+block  15      reset term of a queue entry gate        as for mutant 11, for a queue
+               enable stuck off (``ta_pixel_queue``,   entry, which is read only while
+               tile 15)                                the queue count covers it
+=====  ======  ======================================  ==================================
+
+The reset terms stay in the gate enables, because Section 4.5 requires
+every functional clock-gate enable to be ORed with the reset of its level.
+
+Block mutant 102 stuck the term ``&(credit_two_q & pix_credit)`` of
+``room_after_beat`` in ``ta_credit_ctrl`` at 0 and survived, because the
+term is always 0. A tile's counter is full only while its ingress FIFO is
+empty, and an empty FIFO has no entry to free, so ``credit_two_q[k]`` and
+``pix_credit[k]`` are never high together once the block control has left
+reset. An immediate assertion in ``ta_credit_ctrl`` holds this at every
+edge of every bench run, and it fires on a copy of the RTL whose counter
+jumps from one credit to two on a single return. The term was then
+removed, so ``room_after_beat`` is low in a cycle that follows a forward.
+Two beats on consecutive edges are still always followed by a cycle with
+``issue_ready`` low, as before.
+
+11.5 Sign-off checks
 --------------------
 
 Each level has its own sign-off configuration, which includes its locked

@@ -78,7 +78,15 @@ module ta_credit_ctrl
   // forward_q picks one after the trees. Only the final select then waits
   // for issue_valid, issue_kind and issue_slot.
 
-  assign room_after_beat   = forward_q ? &(credit_two_q & pix_credit) : &(credit_two_q | (credit_one_q & pix_credit));
+  // A full counter means an empty ingress FIFO, so its tile has no credit
+  // to return. Two beats on consecutive edges therefore never leave room
+  // for a third, and room_after_beat is low whenever forward_q is high.
+  always_ff @(posedge clk) begin
+    if (ctrl_rst_n)
+      assert ((credit_two_q & pix_credit) == '0);
+  end
+
+  assign room_after_beat   = ~forward_q & &(credit_two_q | (credit_one_q & pix_credit));
   assign room_without_beat = forward_q ? &(credit_two_q | pix_credit) : &(credit_one_q | pix_credit);
   assign slot_blocked      = load_busy & (issue_slot == load_slot);
 
