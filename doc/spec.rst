@@ -613,6 +613,11 @@ early sign-off run holds the tile's placed database and the top's
 synthesized netlist to their constraints. The floorplan and scan check
 closes the list. The aim is 20 minutes.
 
+The block's mutant runs take longer than every other step together, so
+the function checks of both levels run in the background beside the
+layout steps, with their logs printed at the end. The block is synthesized
+against the committed tile Liberty, without rebuilding the tile's views.
+
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off command and the project scripts. The design is signed off when
 one such run passes at both levels with the scripts passing.
