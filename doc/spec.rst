@@ -628,8 +628,8 @@ one such run passes at both levels with the scripts passing.
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic at each level, and the benches must catch 26 and 14 of them.
 Each survivor of the last full draw is listed below with the reason that
-no bench can catch it. Each one changes only values that the interface
-leaves open, so a test for it would test behaviour that is not specified.
+no bench can catch it. Each changes only register contents that no output
+shows, or outputs while the interface leaves them open.
 
 =====  ======  ======================================  ==================================
 Level  Mutant  Change                                  Reason
