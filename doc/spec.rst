@@ -644,8 +644,8 @@ block  11      reset term of a stage gate enable       the stage data registers 
                stuck off (``ta_front``, tile 5)        their load during reset, but they
                                                        have no reset, are read only under
                                                        a stage valid bit that reset
-                                                       clears, and are written before
-                                                       that bit is set
+                                                       clears, and are written at the
+                                                       edge that sets that bit
 block  15      reset term of a queue entry gate        as for mutant 11, for a queue
                enable stuck off (``ta_pixel_queue``,   entry, which is read only while
                tile 15)                                the queue count covers it
