@@ -60,9 +60,11 @@ gives the same log as before.
 ==========
 
 Before the change the seven CI steps ran in series. The block's function
-check alone took 17 of the 26 minutes, most of it in the compiles of its
-bench, coverage and mutant models and in the mutant proofs. Its runs take
-2 s in all, so shorter runs would gain nothing. Both levels' function
+check alone took 17 of the 26 minutes. Its bench and coverage models were
+compiled side by side in 290 s, the mutant model in 160 s more, and the
+proof and runs of each mutant took 410 s for all 50, with the survivors'
+analysis adding about 110 s at the end. The bench runs take 2 s in all,
+so shorter runs would gain nothing. Both levels' function
 checks now run in the background beside the layout steps. Block synthesis
 takes the committed tile Liberty as it stands, because make dated it
 before the new tile databases in a fresh checkout and rebuilt the tile
