@@ -69,7 +69,9 @@ $(TILE_DIR)/final.png: $(TILE_FINAL).def flow/common/picture.tcl
 # ============================================================================
 # Each view is written in a session of its own. The timing views read the
 # constraints without the inputs' driving cell, and each reads only the
-# libraries of its corner.
+# libraries of its corner. Their parasitics are extracted again from the
+# DEF as sign-off extracts them, so that the block's timing on the views
+# matches flat timing.
 
 $(TILE_VIEWS)/$(TILE).sdc: $(TILE_SDC)
 	mkdir -p $(@D)
@@ -80,8 +82,13 @@ $(TILE_VIEWS)/$(TILE).lef: $(TILE_FINAL).odb flow/tile/views.tcl
 	VIEW=lef VIEW_OUT=$@ STAGE_IN=$< \
 	    $(PNR_RUN) flow/tile/views.tcl 2>&1 | tee $(TILE_DIR)/logs/view_lef.log
 
-$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_FINAL).odb $(TILE_FINAL).spef $(TILE_VIEWS)/$(TILE).sdc flow/tile/views.tcl
-	VIEW=$* VIEW_OUT=$@ STAGE_IN=$< SPEF=$(TILE_FINAL).spef SDC=$(TILE_VIEWS)/$(TILE).sdc \
+$(TILE_VIEWS)/$(TILE).spef: $(TILE_FINAL).def flow/tile/views.tcl
+	mkdir -p $(@D)
+	VIEW=rc VIEW_OUT=$@ DEF_IN=$< \
+	    $(EXTRACT_RUN) flow/tile/views.tcl 2>&1 | tee $(TILE_DIR)/logs/view_rc.log
+
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_FINAL).odb $(TILE_VIEWS)/$(TILE).spef $(TILE_VIEWS)/$(TILE).sdc flow/tile/views.tcl
+	VIEW=$* VIEW_OUT=$@ STAGE_IN=$< SPEF=$(TILE_VIEWS)/$(TILE).spef SDC=$(TILE_VIEWS)/$(TILE).sdc \
 	    LIB_FILES="$(LIBS_$*)" \
 	    $(PNR_RUN) flow/tile/views.tcl 2>&1 | tee $(TILE_DIR)/logs/view_$*.log
 
@@ -91,7 +98,7 @@ views/$(TILE)%: $(TILE_VIEWS)/$(TILE)%
 
 # Sign-off compares the committed views with these, so they must stay
 .SECONDARY: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib \
-            $(TILE_VIEWS)/$(TILE)_ff.lib
+            $(TILE_VIEWS)/$(TILE)_ff.lib $(TILE_VIEWS)/$(TILE).spef
 
 # ============================================================================
 # Sign-off

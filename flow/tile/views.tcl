@@ -1,15 +1,11 @@
 # ============================================================================
-# views.tcl : tile abstract or one corner's timing view
+# views.tcl : tile abstract, view parasitics or one corner's timing
 # ============================================================================
 # One view per session. With several corners loaded, every timing view
 # would take the slow clock-to-output, which hides hold at the block.
 
-source flow/common/settings.tcl
-read_db $::env(STAGE_IN)
-
 set view   $::env(VIEW)
 set output $::env(VIEW_OUT)
-set design [[ord::get_db_block] getName]
 
 # Lines of a written view, without the writer's own stamp
 proc view_lines {file} {
@@ -34,7 +30,29 @@ proc with_header {file title lines} {
     close $channel
 }
 
-if {$view eq "lef"} {
+if {$view eq "rc"} {
+    # ========================================================================
+    # Parasitics of the timing views
+    # ========================================================================
+    # The views are written on the extraction that sign-off makes of the
+    # routed tile: the kit's rules and via resistance, read from the DEF. The
+    # final stage's own extraction reads about 10% more capacitance and puts
+    # the tile's mean clock arrival 6 ps early at SS, which the block then
+    # sees at every port.
+
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(DEF_IN)
+    source flow/common/settings.tcl
+
+    # The kit's script sets the via resistance that extraction reads
+    source flow/common/wires.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $output
+} elseif {$view eq "lef"} {
     # ========================================================================
     # Abstract
     # ========================================================================
@@ -42,15 +60,47 @@ if {$view eq "lef"} {
     # outline. The M5 straps stay the supply pins, which the block reaches
     # from M6 above.
 
+    source flow/common/settings.tcl
+    read_db $::env(STAGE_IN)
     write_abstract_lef -bloat_occupied_layers $output
 
     # The writer also closes the implant layers and lets the closed metal
     # reach past the rails at the edges. Only M1 to M5 stay, cut to the
-    # outline, so that the block sees no shape beyond the tile.
-    set die    [[ord::get_db_block] getDieArea]
-    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    # outline, so that the block's wires can reach the pins on the edges.
+    set block  [ord::get_db_block]
+    set die    [$block getDieArea]
+    set micron [$block getDbUnitsPerMicron]
     set top    [expr {double([$die yMax]) / $micron}]
     set right  [expr {double([$die xMax]) / $micron}]
+    set metals {M1 M2 M3 M4 M5}
+
+    # The rails and the via stacks from the rails to the M5 straps reach
+    # up to 23 nm past the outline. Their shapes are kept as obstruction
+    # of their own, or the block's router takes that space for its wires
+    # and leaves M3 spacing faults at the tiles' lower edge.
+    set beyond [dict create]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+                foreach shape $shapes {
+                    set layer [[$shape getTechLayer] getName]
+                    if {$layer ni $metals} {
+                        continue
+                    }
+                    if {[$shape xMin] >= [$die xMin] && [$shape yMin] >= [$die yMin] &&
+                        [$shape xMax] <= [$die xMax] && [$shape yMax] <= [$die yMax]} {
+                        continue
+                    }
+                    set rect [format "     RECT  %g %g %g %g ;" \
+                                  [expr {double([$shape xMin]) / $micron}] [expr {double([$shape yMin]) / $micron}] \
+                                  [expr {double([$shape xMax]) / $micron}] [expr {double([$shape yMax]) / $micron}]]
+                    dict set beyond $layer $rect 1
+                }
+            }
+        }
+    }
+
     set lines  {}
     set inside 0
     set keep   1
@@ -60,7 +110,7 @@ if {$view eq "lef"} {
         } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
             set inside 0
         } elseif {$inside && [regexp {LAYER (\S+) ;} $line -> layer]} {
-            set keep [expr {$layer in {M1 M2 M3 M4 M5}}]
+            set keep [expr {$layer in $metals}]
             if {!$keep} {
                 continue
             }
@@ -68,8 +118,12 @@ if {$view eq "lef"} {
             if {!$keep} {
                 continue
             }
-            set line [format "     RECT  %g %g %g %g ;" [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
-                                                   [expr {min($x2, $right)}] [expr {min($y2, $top)}]]
+            lappend lines [format "     RECT  %g %g %g %g ;" [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
+                                                       [expr {min($x2, $right)}] [expr {min($y2, $top)}]]
+            if {[dict exists $beyond $layer]} {
+                lappend lines {*}[lsort [dict keys [dict get $beyond $layer]]]
+            }
+            continue
         }
         lappend lines $line
     }
@@ -81,6 +135,9 @@ if {$view eq "lef"} {
     # The constraints come without the driving cell of the inputs, since the
     # model writer would add its delay to every arc from clk.
 
+    source flow/common/settings.tcl
+    read_db $::env(STAGE_IN)
+    set design [[ord::get_db_block] getName]
     set ::MODE func
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
