@@ -40,6 +40,13 @@ if {$mode eq "func"} {
     # Functional operation never shifts, so scan_en is held low and only the
     # D paths of the scan flops and the functional clock-gate enables are timed.
     set_case_analysis 0 [get_ports scan_en]
+
+    # Each tile drives scan_out through an AND with its scan_en, so the links
+    # between tiles are held low here as well. The tile's timing view serves
+    # both modes and keeps the arcs, so the constant is set on its pins, as
+    # flat timing finds it.
+    set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == ta_tile" *] \
+                             -filter "direction == output && name =~ scan_out*"]
 } else {
     # Shift mode only moves the chains, so scan_en is held high and every
     # scan flop is timed through its SI pin with every clock gate open.
