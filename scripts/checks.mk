@@ -116,13 +116,16 @@ check-insertion:
 	$(CHECK_RUNS) clock_insertion scripts/clock_insertion.tcl $(CHECK_DIR)/insertion \
 	    $(CHECK_DESIGN) MODE=func $(call check_corner,SS)
 
+# The links between tiles carry data only in scan shift, so both modes are
+# compared.
 check-liberty:
 	$(CHECK_RUNS) liberty_vs_flat scripts/liberty_vs_flat.tcl $(CHECK_DIR)/liberty \
-	    $(CHECK_DESIGN) MODE=func \
-	    $(foreach corner,SS TT FF, \
-	        -- VIEW=flat $(call check_corner,$(corner)) TABLE=$(CHECK_DIR)/liberty/$(corner).tsv \
-	        -- VIEW=model $(call check_corner,$(corner)) TABLE=$(CHECK_DIR)/liberty/$(corner).tsv \
-	           TILE_LIB=$(call CHECK_TILE_LIB,$(corner)))
+	    $(CHECK_DESIGN) \
+	    $(foreach mode,func shift,$(foreach corner,SS TT FF, \
+	        -- MODE=$(mode) VIEW=flat $(call check_corner,$(corner)) \
+	           TABLE=$(CHECK_DIR)/liberty/$(mode).$(corner).tsv \
+	        -- MODE=$(mode) VIEW=model $(call check_corner,$(corner)) \
+	           TABLE=$(CHECK_DIR)/liberty/$(mode).$(corner).tsv TILE_LIB=$(call CHECK_TILE_LIB,$(corner))))
 
 # ============================================================================
 # SLVT share and outlines

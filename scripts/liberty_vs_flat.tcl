@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 set tolerance 10.0
 set table     $::env(TABLE)
+set scene     "$::env(MODE) $corner"
 file mkdir [file dirname $table]
 
 # Unconstrained pins read as INF
@@ -58,6 +59,20 @@ proc port_slack {pin side} {
     return [worst [lmap load $loads { slack_of $load $side }]]
 }
 
+# The block port at the far end of a tile port's worst path, or "-" where
+# the path starts and ends at registers. Such a path moves with the port
+# reference of the block's constraints.
+proc far_port {pin side} {
+    set ends [find_timing_paths -through $pin -path_delay $side]
+    if {![llength $ends]} {
+        return "-"
+    }
+    set end  [lindex $ends 0]
+    set edge [expr {[get_property $pin direction] eq "input" ? "startpoint" : "endpoint"}]
+    set far  [get_property $end $edge]
+    return [expr {[get_property $far is_port] ? [get_full_name $far] : "-"}]
+}
+
 # ============================================================================
 # Port slack of every tile instance
 # ============================================================================
@@ -69,7 +84,11 @@ foreach tile $tiles {
         if {[get_property $pin name] eq "clk"} {
             continue
         }
-        lappend rows [list [get_full_name $pin] [port_slack $pin max] [port_slack $pin min]]
+        set row [list [get_full_name $pin] [port_slack $pin max] [port_slack $pin min]]
+        if {$view eq "model"} {
+            lappend row [far_port $pin max] [far_port $pin min]
+        }
+        lappend rows $row
     }
 }
 
@@ -84,7 +103,7 @@ if {$view eq "flat"} {
         puts $channel [join $row \t]
     }
     close $channel
-    item [expr {[llength $rows] > 0}] "$corner flat ports" \
+    item [expr {[llength $rows] > 0}] "$scene flat ports" \
         "[llength $rows] tile ports of [llength $tiles] tiles timed flat"
     exit 0
 }
@@ -94,7 +113,7 @@ if {$view eq "flat"} {
 # ============================================================================
 
 if {![file isfile $table]} {
-    item 0 "$corner comparison" "no flat table $table"
+    item 0 "$scene comparison" "no flat table $table"
     exit 1
 }
 set flat [dict create]
@@ -108,25 +127,53 @@ foreach line [split [string trim [read $channel]] \n] {
     }
 }
 close $channel
+if {![info exists flat_reference] || ![dict size $flat]} {
+    item 0 "$scene comparison" "flat table $table holds no reference or no port"
+    exit 1
+}
+
+# Tile ports of the flat table that the model does not have
+set names   [lmap row $rows { lindex $row 0 }]
+set unknown [lmap name [dict keys $flat] { expr {$name in $names ? [continue] : $name} }]
+item [expr {![llength $unknown]}] "$scene model ports" \
+    "[llength $rows] tile ports with the model, [dict size $flat] flat,\
+     [llength $unknown] flat only[expr {[llength $unknown] ? ", first [lindex $unknown 0]" : ""}]"
 
 set gap [expr {$reference - $flat_reference}]
-item [expr {abs($gap) <= $tolerance}] "$corner port reference" \
+item [expr {abs($gap) <= $tolerance}] "$scene port reference" \
     "mean clock arrival [ps $flat_reference] ps flat, [ps $reference] ps with the model,\
      which moves the paths to and from block ports by [ps $gap] ps"
 
+# A later reference makes the model launch later from a block input and
+# capture later at a block output. The share is printed beside each
+# difference, and the difference is judged whole.
+proc reference_share {pin check far} {
+    if {$far eq "-"} {
+        return 0.0
+    }
+    set input [expr {[get_property [get_pins $pin] direction] eq "input"}]
+    set sign  [expr {($check eq "setup") == $input ? -1 : 1}]
+    return [expr {$sign * $::gap}]
+}
+
 set report [open [file rootname $table].compared.tsv w]
-puts $report "port\tcheck\tflat\tmodel\tdifference"
+puts $report "port\tcheck\tflat\tmodel\tdifference\tblock port\treference share"
 foreach {check index} {setup 1 hold 2} {
     set compared 0
     set free 0
     set faults {}
     set largest -1.0
     set where ""
+    set instances [dict create]
     foreach row $rows {
         set name  [lindex $row 0]
         set model [lindex $row $index]
+        set far   [lindex $row [expr {$index + 2}]]
+        set tile  [file dirname $name]
+        dict incr instances $tile 0
         if {![dict exists $flat $name]} {
             lappend faults "$name not timed flat"
+            dict incr instances $tile
             continue
         }
         set timed [lindex [dict get $flat $name] [expr {$index - 1}]]
@@ -136,19 +183,47 @@ foreach {check index} {setup 1 hold 2} {
         }
         if {$timed eq "INF" || $model eq "INF"} {
             lappend faults "$name constrained in one analysis only (flat $timed, model $model)"
+            dict incr instances $tile
             continue
         }
         incr compared
-        set difference [expr {abs($model - $timed)}]
-        puts $report "$name\t$check\t[ps $timed]\t[ps $model]\t[ps $difference]"
-        if {$difference > $largest} {
-            set largest $difference
+        set difference [expr {$model - $timed}]
+        set share      [reference_share $name $check $far]
+        puts $report "$name\t$check\t[ps $timed]\t[ps $model]\t[ps $difference]\t$far\t[ps $share]"
+
+        # Largest difference of each instance
+        if {![dict exists $instances $tile,worst] || abs($difference) > abs([dict get $instances $tile,worst])} {
+            dict set instances $tile,worst $difference
+            dict set instances $tile,port [file tail $name]
+        }
+        if {abs($difference) > $tolerance} {
+            dict incr instances $tile
+        }
+
+        if {abs($difference) > $largest} {
+            set largest [expr {abs($difference)}]
             set where "$name (flat [ps $timed], model [ps $model])"
         }
-        if {$difference > $tolerance} {
-            lappend faults "$name [ps $difference] ps"
+        if {abs($difference) > $tolerance} {
+            set fault "$name [ps $difference] ps"
+            if {$far ne "-"} {
+                append fault " from $far, [ps $share] ps of it the port reference"
+            }
+            lappend faults $fault
         }
     }
+
+    foreach tile [lmap tile $tiles { get_full_name $tile }] {
+        if {![dict exists $instances $tile,worst]} {
+            item 0 "$scene $check $tile" "no port compared"
+            continue
+        }
+        set over [dict get $instances $tile]
+        item [expr {$over == 0}] "$scene $check $tile" \
+            "largest [ps [dict get $instances $tile,worst]] ps at [dict get $instances $tile,port],\
+             $over ports beyond [ps $tolerance] ps or timed in one analysis only"
+    }
+
     set detail "$compared ports compared, $free unconstrained in both"
     if {$compared} {
         append detail ", largest difference [ps $largest] ps at $where"
@@ -156,6 +231,6 @@ foreach {check index} {setup 1 hold 2} {
     if {[llength $faults]} {
         append detail "; [llength $faults] beyond [ps $tolerance] ps, first [lindex $faults 0]"
     }
-    item [expr {$compared > 0 && ![llength $faults]}] "$corner $check" $detail
+    item [expr {$compared > 0 && ![llength $faults]}] "$scene $check" $detail
 }
 close $report
