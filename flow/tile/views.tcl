@@ -77,7 +77,10 @@ if {$view eq "rc"} {
     # The rails and the via stacks from the rails to the M5 straps reach
     # up to 23 nm past the outline. Their shapes are kept as obstruction
     # of their own, or the block's router takes that space for its wires
-    # and leaves M3 spacing faults at the tiles' lower edge.
+    # and leaves M3 spacing faults at the tiles' lower edge. Each keeps its
+    # drawn width as design rule width. Taken as part of the closed layer,
+    # it would ask for wide-metal spacing, which pushed M4 wires 60 nm off
+    # the edge for no fault in the layout.
     set beyond [dict create]
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
@@ -92,10 +95,11 @@ if {$view eq "rc"} {
                         [$shape xMax] <= [$die xMax] && [$shape yMax] <= [$die yMax]} {
                         continue
                     }
-                    set rect [format "     RECT  %g %g %g %g ;" \
-                                  [expr {double([$shape xMin]) / $micron}] [expr {double([$shape yMin]) / $micron}] \
-                                  [expr {double([$shape xMax]) / $micron}] [expr {double([$shape yMax]) / $micron}]]
-                    dict set beyond $layer $rect 1
+                    set width [expr {double(min([$shape getDX], [$shape getDY])) / $micron}]
+                    set rect  [format "     RECT  %g %g %g %g ;" \
+                                   [expr {double([$shape xMin]) / $micron}] [expr {double([$shape yMin]) / $micron}] \
+                                   [expr {double([$shape xMax]) / $micron}] [expr {double([$shape yMax]) / $micron}]]
+                    dict set beyond $layer [format %g $width] $rect 1
                 }
             }
         }
@@ -121,7 +125,10 @@ if {$view eq "rc"} {
             lappend lines [format "     RECT  %g %g %g %g ;" [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
                                                        [expr {min($x2, $right)}] [expr {min($y2, $top)}]]
             if {[dict exists $beyond $layer]} {
-                lappend lines {*}[lsort [dict keys [dict get $beyond $layer]]]
+                dict for {width rects} [dict get $beyond $layer] {
+                    lappend lines "    LAYER $layer DESIGNRULEWIDTH $width ;"
+                    lappend lines {*}[lsort [dict keys $rects]]
+                }
             }
             continue
         }
