@@ -132,6 +132,29 @@ setup tables of ``pix_data[11]`` raised by 15 ps failed at every instance::
 
 A model run without its flat table failed as well (``no flat table``).
 
+Sign-off's slack of the B05 block, timed on the T06-views set, now agrees
+with flat timing. The views were copied over the committed ones for this
+run only::
+
+    OPEN  slack   fail setup/func/SS: -0.18776 ns, gen_tile[2].u_tile/req_data[78] to
+                  gen_quad[0].u_quad_stage.gen_group[7].main_q[28]$_DFF_P_/D;
+                  1064 of 14657 endpoints miss
+
+The table gives the figures of the three analyses.
+
+=================================  ==================  ==================  ==================
+Figure                             Views of T05        T06-views           Flat
+=================================  ==================  ==================  ==================
+Setup WNS, func SS                 -192.7 ps           -187.8 ps           -187.6 ps
+Ends missing setup                 1,076 of 14,777     1,064 of 14,657     1,885
+Hold WNS at the block, func FF     met                 +16.1 ps            +7.4 ps
+=================================  ==================  ==================  ==================
+
+The 120 ends fewer are the scan inputs of tiles 1 to 15, now held low in
+functional mode. Flat timing counts the tiles' own flops too, and its hold
+figure is inside a tile. Sign-off's sdc, constrained, exceptions and
+crossings checks of the block passed with the case on the tile pins.
+
 4. M3 Spacing at the Tiles' Lower Edge
 ======================================
 
@@ -165,6 +188,6 @@ sign-off's DRC of it is still to be run.
 ==========
 
 The tile's committed views still hold T05's, so sign-off's ``rebuilt``
-check of the tile fails until they are written again. Neither level was
-signed off on the new views, and the block's crossings and exceptions
-checks have not yet seen the case on the tile pins.
+check of the tile fails until they are written again. Neither level had a
+whole sign-off run on the new views. The block's DRC on the new abstract
+waits for the block to be routed again.
