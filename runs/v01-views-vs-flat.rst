@@ -102,10 +102,11 @@ shift FF           not run          not run          6.1, 0           8.0, 0
 =================  ===============  ===============  ===============  ===============
 
 At every compared port whose paths start and end at registers, the
-largest difference is 6.1 ps, in either mode and at any corner. Every remaining miss is
-at one of the 16 ports that face a block port, tile 0's ``scan_in`` and
-tile 15's ``scan_out``. With the reference share taken out, those differ
-by at most 4.3 ps in functional mode and 7.9 ps in shift::
+largest difference is 6.1 ps, in either mode and at any corner. Every
+remaining miss is at one of the 16 ports that face a block port, tile 0's
+``scan_in`` and tile 15's ``scan_out``. With the reference share taken
+out, those differ by at most 4.3 ps in functional mode and 7.9 ps in
+shift::
 
     FAIL  func SS hold    5799 ports compared, 329 unconstrained in both, largest difference
                           14.9 ps at gen_tile[0].u_tile/scan_in[7] (flat 112.2, model 127.1);
@@ -118,9 +119,11 @@ The port reference moves by 10.7 ps at SS, 7.7 ps at TT and 5.1 ps at FF.
 It follows the block's clock tree, not the views. These 16 ports meet
 10 ps once the mean clock arrival at the block's own registers comes
 within 5.8 ps at SS and 4.0 ps at TT of the mean over all registers,
-which the tiles' flops dominate. The check fails until then. In functional mode 329 ports are untimed in both
-analyses (the held scan links, ``scan_en`` and tile 15's unloaded
-``cfg_out_data`` and ``cfg_out_slot``), and in shift 81.
+which the tiles' flops dominate. The check fails until then.
+
+In functional mode 329 ports are untimed in both analyses (the held scan
+links, ``scan_en`` and tile 15's unloaded ``cfg_out_data`` and
+``cfg_out_slot``), and in shift 81.
 
 The check was seen to fail on a bad input. A copy of the SS view with the
 setup tables of ``pix_data[11]`` raised by 15 ps failed at every instance::
