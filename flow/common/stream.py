@@ -46,5 +46,11 @@ for name in os.environ.get("BLOCK_NAMES", "").split():
     if cell is None or cell.child_instances() == 0:
         sys.exit(f"stream: block {name} has no drawn layout")
 
-layout.write(os.environ["GDS_OUT"])
+# Time stamps are left out, so that the same DEF streams to the same bytes
+# and a tile streamed again keeps the sign-off that the block reads
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+save_options.gds2_libname = top.name
+layout.write(os.environ["GDS_OUT"], save_options)
 print(f"stream: {top.name} with {top.child_instances()} instances, unit {layout.dbu} um")
