@@ -37,36 +37,47 @@ if {![dict exists $groups top] || [dict size $groups] != [llength $tiles] + 1} {
 # ============================================================================
 # Tiles
 # ============================================================================
-# The tile's clk pin is no timing point in a flat design, so the delay inside
-# the tile is taken from the output of the block cell that drives its clock
-# net. That counts the block's wire up to the tile as well.
+# Each tile's share counts from its clk pin, the hierarchical pin of the
+# flat design, and the block's share up to that pin is listed beside it.
 
 foreach tile $tiles name $names {
-    set net    [get_nets -of_objects [get_pins -of_objects $tile -filter "name == clk"]]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
-    if {$driver eq ""} {
-        set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
+    set pin   [get_pins -quiet "$name/clk"]
+    set entry ""
+    if {[llength $pin] == 1} {
+        catch {set entry [expr {[arrival $pin] - $origin}]}
     }
-    if {[llength $driver] != 1 || ![dict exists $groups $name]} {
-        item 0 "$name insertion" "clock driver or flops not found"
-        item 0 "$name skew" "clock driver or flops not found"
+    if {$entry eq "" || ![dict exists $groups $name]} {
+        foreach label {insertion skew "from block clk"} {
+            item 0 "$name $label" "no arrival at its clk pin, or no flops"
+        }
         continue
     }
-    set entry   [expr {[arrival $driver] - $origin}]
     set arrivals [dict get $groups $name]
-    set late    [tcl::mathfunc::max {*}$arrivals]
-    set early   [tcl::mathfunc::min {*}$arrivals]
-    set inside  [expr {$late - $entry}]
+    set late     [tcl::mathfunc::max {*}$arrivals]
+    set early    [tcl::mathfunc::min {*}$arrivals]
+    set inside   [expr {$late - $entry}]
     item [expr {$inside <= $tile_insertion}] "$name insertion" \
-        "[ps $inside] ps inside (limit [ps $tile_insertion]), driver [get_full_name $driver]\
-         at [ps $entry] ps, [llength $arrivals] flops up to [ps $late] ps"
+        "[ps $inside] ps from its clk pin (limit [ps $tile_insertion]), [llength $arrivals] flops"
     item [expr {$late - $early <= $tile_skew}] "$name skew" \
         "[ps [expr {$late - $early}]] ps (limit [ps $tile_skew]), flops from [ps $early] to [ps $late] ps"
+    item [expr {$late <= $block_insertion}] "$name from block clk" \
+        "[ps $late] ps to its latest flop (limit [ps $block_insertion]), block share [ps $entry] ps up to its clk pin"
 }
 
 # ============================================================================
 # Block
 # ============================================================================
+# The block's own flops, then every flop of the block and its tiles
+
+if {[dict exists $groups top]} {
+    set own [dict get $groups top]
+    set late  [tcl::mathfunc::max {*}$own]
+    set early [tcl::mathfunc::min {*}$own]
+    item [expr {$late <= $block_insertion}] "top flops insertion" \
+        "[ps $late] ps from the clk pin (limit [ps $block_insertion]), [llength $own] flops from [ps $early] ps"
+} else {
+    item 0 "top flops insertion" "no flop clock pins found"
+}
 
 set all {}
 dict for {owner arrivals} $groups {
@@ -75,16 +86,10 @@ dict for {owner arrivals} $groups {
 if {[llength $all]} {
     set late  [tcl::mathfunc::max {*}$all]
     set early [tcl::mathfunc::min {*}$all]
-    set own   {0}
-    if {[dict exists $groups top]} {
-        set own [dict get $groups top]
-    }
     item [expr {$late <= $block_insertion}] "block insertion" \
-        "[ps $late] ps from the clk pin (limit [ps $block_insertion]), [llength $all] flops,\
-         block flops up to [ps [tcl::mathfunc::max {*}$own]] ps"
+        "[ps $late] ps from the clk pin (limit [ps $block_insertion]), [llength $all] flops"
     item [expr {$late - $early <= $block_skew}] "block skew" \
-        "[ps [expr {$late - $early}]] ps (limit [ps $block_skew]), flops from [ps $early] to [ps $late] ps,\
-         block flops from [ps [tcl::mathfunc::min {*}$own]] ps"
+        "[ps [expr {$late - $early}]] ps (limit [ps $block_skew]), flops from [ps $early] to [ps $late] ps"
 } else {
     item 0 "block insertion" "no flop clock pins found"
     item 0 "block skew" "no flop clock pins found"
