@@ -63,9 +63,9 @@ proc pin_layer {bterm} {
     return [[$box getTechLayer] getName]
 }
 
-proc pin_offset {bterm} {
+proc pin_span {bterm} {
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    return [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [list [$box yMin] [$box yMax]]
 }
 
 proc port_base {name} {
@@ -145,25 +145,44 @@ if {$level eq "ta_tile"} {
     rule utilization [expr {$utilization >= 50.0 && $utilization <= 66.0}] \
         [format "%.1f%% of the core (58%% planned at the floorplan, 66%% at most after repair)" $utilization]
 
-    set mismatched {}
-    set pairs 0
+    # Every chain pin on the west edge has its partner on the east edge, with
+    # the same span and layer, and the east edge holds no other chain pin.
+    set west {}
+    set east {}
+    set chain_inputs 0
     foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {![regsub {^(cfg|scan)_in} $name {\1_out} partner]} {
+        if {[regexp {^(cfg|scan)_in} [$bterm getName]]} {
+            incr chain_inputs
+        }
+        if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} {
             continue
         }
-        incr pairs
-        set other [$block findBTerm $partner]
-        if {$other eq "NULL"} {
-            lappend mismatched "$name has no $partner"
-            continue
-        }
-        if {[pin_offset $bterm] != [pin_offset $other] || [pin_layer $bterm] ne [pin_layer $other]} {
-            lappend mismatched "$name [pin_layer $bterm] [um [pin_offset $bterm]] against [pin_layer $other] [um [pin_offset $other]]"
+        switch [pin_edge $bterm] {
+            west { lappend west $bterm }
+            east { dict set east [$bterm getName] $bterm }
         }
     }
-    rule west_east_match [expr {$pairs == 77 && ![llength $mismatched]}] \
-        "$pairs west pins, [llength $mismatched] unmatched [lrange $mismatched 0 2]"
+    set mismatched {}
+    foreach bterm $west {
+        set name [$bterm getName]
+        if {![regsub {^(cfg|scan)_in} $name {\1_out} partner] || ![dict exists $east $partner]} {
+            lappend mismatched "$name without an east partner"
+            continue
+        }
+        set other [dict get $east $partner]
+        dict unset east $partner
+        lassign [pin_span $bterm] low high
+        lassign [pin_span $other] other_low other_high
+        if {$low != $other_low || $high != $other_high || [pin_layer $bterm] ne [pin_layer $other]} {
+            lappend mismatched [format "%s %s %.3f-%.3f against %s %s %.3f-%.3f" \
+                $name [pin_layer $bterm] [um $low] [um $high] $partner [pin_layer $other] [um $other_low] [um $other_high]]
+        }
+    }
+    dict for {name bterm} $east {
+        lappend mismatched "$name without a west partner"
+    }
+    rule west_east_match [expr {[llength $west] == $chain_inputs && $chain_inputs && ![llength $mismatched]}] \
+        "[llength $west] west pins of $chain_inputs chain inputs, [llength $mismatched] unmatched [lrange $mismatched 0 2]"
 }
 
 # ============================================================================
