@@ -135,3 +135,31 @@ check-slvt:
 	    TILE=$(CHECK_TILE) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CHECK_CELL_LEFS)" \
 	    -- LEVEL=$(CHECK_TILE) INPUT=$(CHECK_TILE_DEF) SYNTH=$(CHECK_TILE_SYNTH) \
 	    -- LEVEL=$(CHECK_TOP) INPUT=$(CHECK_TOP_DEF) MACRO_LEFS=$(CHECK_TILE_LEF)
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each exit-criteria check is run once on an input that it must reject, and
+# the target passes only on the expected FAIL line. The bad tile has
+# scan_out[3] one M4 track above scan_in[3]. The bad block run lacks its
+# parasitics, which the insertion check must not pass over.
+
+BAD_DIR := $(CHECK_DIR)/bad
+
+.PHONY: bad-floorplan-tile bad-insertion
+
+bad-floorplan-tile:
+	mkdir -p $(BAD_DIR)
+	awk '/^ *- scan_out\[3\] /{pin = 1} pin && /\+ (FIXED|PLACED)/{$$5 += 48; pin = 0} {print}' \
+	    $(TILE_DIR)/placed.def > $(BAD_DIR)/moved_pin.def
+	! cmp -s $(TILE_DIR)/placed.def $(BAD_DIR)/moved_pin.def
+	LEVEL=$(TILE) DEF=$(BAD_DIR)/moved_pin.def \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD_DIR)/floorplan.log 2>&1 || true
+	grep '^FAIL  west_east_match' $(BAD_DIR)/floorplan.log
+
+bad-insertion:
+	mkdir -p $(BAD_DIR)
+	$(CHECK_RUNS) clock_insertion scripts/clock_insertion.tcl $(BAD_DIR)/insertion \
+	    $(CHECK_DESIGN) MODE=func $(call check_corner,SS) TOP_SPEF=$(BAD_DIR)/missing.spef \
+	    > $(BAD_DIR)/insertion.log 2>&1 || true
+	grep '^FAIL  block parasitics SS' $(BAD_DIR)/insertion.log
