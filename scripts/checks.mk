@@ -104,7 +104,7 @@ check_corner   = CORNER=$(1) CORNER_LIBS="$(call CHECK_LIBS,$(1))" \
 
 .PHONY: check-flat check-insertion check-liberty
 
-check-flat check-insertion check-liberty check-slvt: THREADS = $(CHECK_THREADS)
+check-flat check-insertion check-liberty check-slvt bad-insertion: THREADS = $(CHECK_THREADS)
 
 check-flat:
 	$(CHECK_RUNS) flat_timing scripts/flat_timing.tcl $(CHECK_DIR)/flat \
