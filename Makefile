@@ -9,6 +9,19 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # ============================================================================
+# Content keys
+# ============================================================================
+# Stages are redone by file time, and every tracked file gets back the time
+# on record while its content stays the same. A new checkout beside an
+# existing build folder then redoes only the stages that its changes reach.
+
+CONTENT_KEYS := python3 scripts/content_keys.py
+content_keys := $(shell $(CONTENT_KEYS) sync 2>&1 || echo "content keys failed")
+ifneq ($(content_keys),)
+$(error $(content_keys))
+endif
+
+# ============================================================================
 # Kit
 # ============================================================================
 # Slow corner only. The lowest threshold comes first and gives the flops.
@@ -112,13 +125,58 @@ checks: check-floorplan-tile check-scan-tile check-scan-top check-reset check-fl
         check-insertion check-liberty check-slvt
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+
+include scripts/handoff.mk
+
+# ============================================================================
 # Release build
 # ============================================================================
-# Every level from its sources to GDS, each level's sign-off one after the
-# other, then the own checks on their outputs. A failing level does not stop
-# the next one, so that one run shows every miss.
+# Both levels are built side by side, two layout runs at a time. The block
+# starts from the committed tile views, and only its GDS merge waits for the
+# tile's GDS. Its sign-off follows the tile's, whose verdict it reads. A
+# sign-off miss is recorded and passed over, and the checks run whatever the
+# levels gave, so that one run shows every miss. The hand-off needs both
+# routed levels, so a level that failed to build leaves it out and a stage
+# that failed is not tried a second time.
 
-.PHONY: signoff
+RELEASE_JOBS := 2
+RELEASE_DIR  := build/release
+
+ifdef RELEASE_RUN
+signoff-top: | signoff-tile
+SIGNOFF_KEEP := -
+endif
+
+.PHONY: signoff release-verdict
 
 signoff:
-	$(MAKE) -k signoff-tile signoff-top checks
+	rm -rf $(RELEASE_DIR) $(TILE_DIR)/logs/signoff.log $(TOP_DIR)/logs/signoff.log
+	mkdir -p $(RELEASE_DIR); \
+	$(MAKE) -k -j $(RELEASE_JOBS) RELEASE_RUN=1 signoff-tile signoff-top 2>&1 | tee $(RELEASE_DIR)/levels.log; \
+	echo $$? > $(RELEASE_DIR)/levels.exit
+	$(MAKE) -k checks 2>&1 | tee $(RELEASE_DIR)/checks.log; echo $$? > $(RELEASE_DIR)/checks.exit
+	if [ "$$(cat $(RELEASE_DIR)/levels.exit)" = 0 ]; then \
+	    $(MAKE) handoff 2>&1 | tee $(RELEASE_DIR)/handoff.log; echo $$? > $(RELEASE_DIR)/handoff.exit; \
+	else \
+	    echo "handoff: not written, since a level was not built" | tee $(RELEASE_DIR)/handoff.log; \
+	fi
+	$(MAKE) --no-print-directory release-verdict
+
+# One line for each part, and a failure for any miss
+release-verdict:
+	@missed=0; \
+	for level in $(TILE) $(TOP); do \
+	    verdict=$$(grep '^SIGNOFF ' build/$$level/logs/signoff.log 2>/dev/null | tail -n 1); \
+	    printf '%-14s %s\n' $$level "$${verdict:-no sign-off ran}"; \
+	    [[ $$verdict == "SIGNOFF PASS "* ]] || missed=1; \
+	done; \
+	for part in levels checks handoff; do \
+	    status=$$(cat $(RELEASE_DIR)/$$part.exit 2>/dev/null || echo none); \
+	    summary=$$(grep -E '^[a-z_]+: [0-9]+ passed, [0-9]+ failed$$' $(RELEASE_DIR)/$$part.log 2>/dev/null | tr '\n' ' '); \
+	    printf '%-14s exit %s %s\n' $$part "$$status" "$$summary"; \
+	    [ "$$status" = 0 ] || missed=1; \
+	done; \
+	[ $$missed -eq 0 ] && echo "release: every level signed off, every check passed" || echo "release: not signed off"; \
+	exit $$missed

@@ -28,7 +28,8 @@ TILE_STAGE := flow/tile/settings.tcl flow/common/scenes.tcl flow/common/settings
 cts-tile: $(TILE_DIR)/cts.odb
 route-tile: $(TILE_DIR)/routed.odb $(TILE_DIR)/eco.odb
 final-tile: $(TILE_FINAL).gds $(TILE_DIR)/final.png
-views-tile: views/$(TILE).lef views/$(TILE)_ss.lib views/$(TILE)_tt.lib views/$(TILE)_ff.lib
+views-tile: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib \
+            $(TILE_VIEWS)/$(TILE)_ff.lib
 
 # ============================================================================
 # Clock tree and routing
@@ -85,9 +86,13 @@ $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_FINAL).odb $(TILE_FINAL).spef $(TILE_VIEWS)/
 	    LIB_FILES="$(LIBS_$*)" \
 	    $(PNR_RUN) flow/tile/views.tcl 2>&1 | tee $(TILE_DIR)/logs/view_$*.log
 
-views/$(TILE)%: $(TILE_VIEWS)/$(TILE)%
-	mkdir -p $(@D)
-	cp $< $@
+# The committed views are replaced only on request. Sign-off compares them
+# with the rebuilt ones, and the block is built from them.
+.PHONY: update-views-tile
+
+update-views-tile: views-tile
+	cp $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_*.lib views/
+	$(CONTENT_KEYS) record views/$(TILE).lef views/$(TILE)_*.lib
 
 # Sign-off compares the committed views with these, so they must stay
 .SECONDARY: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_tt.lib \
@@ -98,5 +103,5 @@ views/$(TILE)%: $(TILE_VIEWS)/$(TILE)%
 # ============================================================================
 
 signoff-tile: final-tile views-tile
-	$(SIGNOFF_RUN) signoff/$(TILE).toml -j $(THREADS) --out build/signoff/$(TILE) \
+	$(SIGNOFF_KEEP)$(SIGNOFF_RUN) signoff/$(TILE).toml -j $(THREADS) --out build/signoff/$(TILE) \
 	    2>&1 | tee $(TILE_DIR)/logs/signoff.log

@@ -187,5 +187,5 @@ $(TOP_DIR)/final.png: $(TOP_FINAL).def flow/common/picture.tcl
 .PHONY: signoff-top
 
 signoff-top: final-top
-	$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) \
+	$(SIGNOFF_KEEP)$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) \
 	    2>&1 | tee $(TOP_DIR)/logs/signoff.log
