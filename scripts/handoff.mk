@@ -87,6 +87,8 @@ $(HANDOFF)/$(TOP)_shift.sdc: $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_SDC) $(TIL
 # ============================================================================
 # Written at every call, with the commit of the checkout. A file that the
 # list no longer names is removed, so that the folder holds one build only.
+# Changes under runs/ are not counted as uncommitted, because every sign-off
+# run adds its figures to the run table there.
 
 HANDOFF_FILES := $(HANDOFF_COPIES) $(HANDOFF_WRITTEN)
 
@@ -100,7 +102,7 @@ handoff: $(HANDOFF_FILES)
 	    esac; \
 	done
 	commit=$$(git rev-parse HEAD 2>/dev/null || echo unknown); \
-	git diff --quiet HEAD 2>/dev/null || commit="$$commit with uncommitted changes"; \
+	git diff --quiet HEAD -- . ':!runs' 2>/dev/null || commit="$$commit with uncommitted changes"; \
 	{ echo "# Maracaibo-TA hand-off, commit $$commit"; \
 	  printf '# %-26s %12s  %s\n' file bytes sha256; \
 	  for file in $(sort $(notdir $(HANDOFF_FILES))); do \
