@@ -61,28 +61,37 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set lane_in    [get_ports {pix_valid pix_slot pix_data[*] rst_n scan_en}]
+set lane_in    [get_ports {pix_data[*]}]
+set control_in [get_ports {pix_valid pix_slot}]
 set lane_out   [get_ports {pix_credit slot_busy[*] req_valid req_data[*]}]
 set accept_in  [get_ports req_accept]
+set north_in   [get_ports {rst_n scan_en}]
 set chain_in   [get_ports {cfg_in_valid cfg_in_slot cfg_in_word[*] cfg_in_data[*] scan_in[*]}]
 set chain_out  [get_ports {cfg_out_valid cfg_out_slot cfg_out_word[*] cfg_out_data[*] scan_out[*]}]
 
 if {$mode eq "func"} {
-    # Top register to tile register, up to 690 um of repeated wire
-    set_input_delay  {*}$outside -max 533 $lane_in
-    set_output_delay {*}$outside -max 489 $lane_out
+    # Lane registers stand beside their pins, so the top's lane wires keep
+    # the rest of the cycle
+    set_input_delay  {*}$outside -max 720 $lane_in
+    set_output_delay {*}$outside -max 690 $lane_out
+
+    # The ingress count and the pipeline enable read these before a register
+    set_input_delay  {*}$outside -max 600 $control_in
 
     # Skid-empty flop of the top, read unregistered by the request register
     set_input_delay  {*}$outside -max 267 $accept_in
+
+    # Reset register and scan enable of the north strip
+    set_input_delay  {*}$outside -max 533 $north_in
 
     # Neighbour tile across the gap, half a cycle on each side
     set_input_delay  {*}$outside -max 444 $chain_in
     set_output_delay {*}$outside -max 444 $chain_out
 } else {
     # Scan shift at 100 MHz, half the period outside on every port
-    set_input_delay  {*}$outside -max 5000 [concat $lane_in $accept_in $chain_in]
+    set_input_delay  {*}$outside -max 5000 [concat $lane_in $control_in $accept_in $north_in $chain_in]
     set_output_delay {*}$outside -max 5000 [concat $lane_out $chain_out]
 }
 
-set_input_delay  {*}$outside -min 0 [concat $lane_in $accept_in $chain_in]
+set_input_delay  {*}$outside -min 0 [concat $lane_in $control_in $accept_in $north_in $chain_in]
 set_output_delay {*}$outside -min 0 [concat $lane_out $chain_out]

@@ -25,9 +25,21 @@ vars = { MODE = "shift" }
 # ============================================================================
 # Derived in the constraints document from the block's floorplan.
 
-# Lane inputs from the block's port registers, up to 690 um of repeated wire
+# Lane data from the block's port registers to the registers beside the pins
 [[timing.port]]
-name = ["pix_valid", "pix_slot", "pix_data*", "rst_n", "scan_en"]
+name = ["pix_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.720]
+
+# Lane handshake, read by the ingress count and pipeline enable logic
+[[timing.port]]
+name = ["pix_valid", "pix_slot"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+# Reset register and scan enable of the block's north strip
+[[timing.port]]
+name = ["rst_n", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.533]
 
@@ -37,11 +49,11 @@ name = ["req_accept"]
 modes = ["func"]
 input_ns = [0.0, 0.267]
 
-# Lane outputs to the block's registers, up to 690 um of repeated wire
+# Lane outputs from the registers beside the pins to the block's registers
 [[timing.port]]
 name = ["pix_credit", "slot_busy*", "req_valid", "req_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.489]
+output_ns = [0.0, 0.690]
 
 # Descriptor and scan chains to the neighbour tile across the gap
 [[timing.port]]

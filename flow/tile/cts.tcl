@@ -99,6 +99,39 @@ proc drive_sinks {output name sinks} {
     return $net
 }
 
+# Clusters of sinks for leaf cells. Registers of the lane band form smaller
+# clusters of their own, so that their leaves are light and fast.
+proc leaf_clusters {sinks reach} {
+    set band  {}
+    set other {}
+    foreach iterm $sinks {
+        if {[[$iterm getInst] getGroup] ne "NULL"} {
+            lappend band $iterm
+        } else {
+            lappend other $iterm
+        }
+    }
+    set groups {}
+    if {[llength $band]} {
+        lappend groups {*}[split_sinks $band $::tile_clock_band_sinks $reach]
+    }
+    if {[llength $other]} {
+        lappend groups {*}[split_sinks $other $::tile_clock_leaf_sinks $reach]
+    }
+    return $groups
+}
+
+# Whether a leaf cell clocks registers of the lane band
+proc in_band {leaf} {
+    set output [$leaf findITerm [expr {[$leaf findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]]
+    foreach iterm [clock_sinks [$output getNet]] {
+        if {[[$iterm getInst] getGroup] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # ============================================================================
 # Gate copies
 # ============================================================================
@@ -124,7 +157,7 @@ foreach inst [$block getInsts] {
 foreach gate $gates {
     set output [$gate findITerm GCLK]
     set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
-                    [split_sinks [clock_sinks [$output getNet]] $tile_clock_leaf_sinks $reach]]
+                    [leaf_clusters [clock_sinks [$output getNet]] $reach]]
     $gate swapMaster $gate_master
 
     set index 0
@@ -154,7 +187,7 @@ foreach iterm [clock_sinks $clock_net] {
     }
 }
 set index 0
-foreach group [split_sinks $free $tile_clock_leaf_sinks $reach] {
+foreach group [leaf_clusters $free $reach] {
     lassign [centroid $group] x y
     set leaf [place_cell $leaf_master "clock_leaf_$index" $x $y]
     [$leaf findITerm A] connect $clock_net
@@ -168,12 +201,13 @@ puts "cts: [llength $gates] gates in [expr {[llength $leaves] - $index}] copies,
 # Trunk and branches
 # ============================================================================
 # The root stands under the clk pin and drives the feed down the middle of
-# the tile to four spine buffers at half height. Each spine buffer drives
-# one quarter of the trunk, so the long wires to the ends of the tile carry
-# only the branches of the outer quarters. Branch buffers sit on the trunk
-# at equal steps, and each drives the nearest cluster of gate copies and
-# leaf buffers. All of it runs on M5 at the least width, since sign-off
-# extracts a wider wire with the resistance of the least width.
+# the tile to five spine buffers at half height. Four of them drive one
+# quarter of the trunk each, so the long wires to the ends of the tile carry
+# only the branches of the outer quarters, and the fifth drives the lane
+# band at the south edge. Branch buffers sit on the trunk at equal steps,
+# and each drives the nearest cluster of gate copies and leaf buffers. All
+# of it runs on M5 at the least width, since sign-off extracts a wider wire
+# with the resistance of the least width.
 
 set root_master   [$db findMaster $tile_clock_root_cell]
 set spine_master  [$db findMaster $tile_clock_spine_cell]
@@ -187,31 +221,49 @@ set feed [drive_sinks [$root findITerm Y] clock_feed {}]
 
 set parts  {south_outer south_inner north_inner north_outer}
 set trunks {}
-foreach part $parts {
+foreach part [concat $parts lane] {
     set spine [place_cell $spine_master clock_spine_$part $centre $middle]
     [$spine findITerm A] connect $feed
     dict set trunks $part [drive_sinks [$spine findITerm Y] clock_trunk_$part {}]
 }
 
-set step  [expr {double([$die dy]) / $tile_clock_branches}]
-set loads [dict create]
+set step       [expr {double([$die dy]) / $tile_clock_branches}]
+set loads      [dict create]
+set lane_loads {}
 foreach leaf $leaves {
+    set input [$leaf findITerm [expr {[$leaf findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    if {[in_band $leaf]} {
+        lappend lane_loads $input
+        continue
+    }
     set y [[$leaf getBBox] yCenter]
     set k [expr {min($tile_clock_branches - 1, int(($y - [$die yMin]) / $step))}]
-    dict lappend loads $k [$leaf findITerm [expr {[$leaf findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    dict lappend loads $k $input
 }
+
+# Branch buffers at one height on a trunk, each for at most limit leaves
+proc add_branches {trunk y sinks limit} {
+    foreach group [split_sinks $sinks $limit [[[ord::get_db_block] getDieArea] dx]] {
+        set branch [place_cell $::branch_master clock_branch_$::count $::centre $y]
+        [$branch findITerm A] connect $trunk
+        drive_sinks [$branch findITerm Y] clock_band_$::count $group
+        incr ::count
+    }
+}
+
 set count 0
 foreach k [lsort -integer [dict keys $loads]] {
     set y     [expr {round([$die yMin] + ($k + 0.5) * $step)}]
     set trunk [dict get $trunks [lindex $parts [expr {4 * $k / $tile_clock_branches}]]]
-    foreach group [split_sinks [dict get $loads $k] $tile_clock_branch_loads [$die dx]] {
-        set branch [place_cell $branch_master clock_branch_$count $centre $y]
-        [$branch findITerm A] connect $trunk
-        drive_sinks [$branch findITerm Y] clock_band_$count $group
-        incr count
-    }
+    add_branches $trunk $y [dict get $loads $k] $tile_clock_branch_loads
 }
-puts "cts: $count branch buffers on the trunk"
+
+# The lane band's leaves hang on a trunk of their own, on branches with
+# fewer loads at the band's middle, so that the lane registers are clocked
+# near the mean
+set lane_box [lindex [[$block findRegion lane_band] getBoundaries] 0]
+add_branches [dict get $trunks lane] [$lane_box yCenter] $lane_loads $tile_clock_band_loads
+puts "cts: $count branch buffers on the trunk, [llength $lane_loads] lane band leaves"
 
 # ============================================================================
 # Legalize and keep

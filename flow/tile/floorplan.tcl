@@ -21,7 +21,8 @@ source flow/common/scan.tcl
 # Outline
 # ============================================================================
 # Cell area counts every flop at the size of its scan twin, since the swap
-# follows. The tile is 7 times as tall as wide at 58% utilization.
+# follows. The outline that 58% and 7:1 would give is reported, and the
+# fixed outline is used as long as its utilization stays near 58%.
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -46,8 +47,15 @@ set row_h  [expr {double([$site getHeight]) / $micron}]
 set width  [expr {sqrt($area / ($tile_utilization * $tile_aspect))}]
 set sites  [expr {int(ceil($width / $site_w))}]
 set rows   [expr {int(ceil($tile_aspect * $sites * $site_w / $row_h))}]
-set width  [expr {$sites * $site_w}]
-set height [expr {$rows * $row_h}]
+puts [format "floorplan: cell area %.1f um2 gives %d sites by %d rows" $area $sites $rows]
+
+set width       [expr {$tile_sites * $site_w}]
+set height      [expr {$tile_rows * $row_h}]
+set utilization [expr {$area / ($width * $height)}]
+if {abs($utilization - $tile_utilization) > $tile_utilization_spread} {
+    error [format "floorplan: %.1f%% utilization in the fixed outline, %.0f%% planned" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $tile_utilization}]]
+}
 
 initialize_floorplan -site $tile_site \
     -die_area  [list 0 0 $width $height] \
@@ -55,8 +63,8 @@ initialize_floorplan -site $tile_site \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
 
-puts [format "floorplan: cell area %.1f um2, tile %.3f x %.3f um, %d rows, utilization %.1f%%" \
-    $area $width $height $rows [expr {100.0 * $area / ($width * $height)}]]
+puts [format "floorplan: tile %.3f x %.3f um, %d rows, utilization %.1f%%" \
+    $width $height $tile_rows [expr {100.0 * $utilization}]]
 
 # ============================================================================
 # Taps, grid, pins and scan flops

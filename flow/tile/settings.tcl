@@ -3,8 +3,14 @@
 # ============================================================================
 
 # Outline
+# The block's floorplan, grid and routing stand on the tile's pins, so the
+# outline stays at the hand-off size of 613 sites by 859 rows. The measured
+# cell area must keep utilization within a point of the plan.
 set tile_utilization        0.58
 set tile_aspect             7.0
+set tile_sites              613
+set tile_rows               859
+set tile_utilization_spread 0.01
 
 # Rows and taps
 set tile_site               asap7sc7p5t
@@ -27,17 +33,27 @@ set tile_chain_limit        800
 set tile_scan_column        2.0
 
 # Placement
+# The lane band along the south edge holds the registers of the lane ports
+# and one port buffer per lane pin at the band's own density.
 set tile_density            0.66
+set tile_lane_ports         {pix_valid pix_slot pix_data pix_credit slot_busy req_valid req_data}
+set tile_lane_density       0.6
+set tile_lane_buffer        BUFx2_ASAP7_75t_L
 
 # Clock tree
-set tile_clock_root_cell    BUFx16f_ASAP7_75t_L
-set tile_clock_spine_cell   BUFx24_ASAP7_75t_L
-set tile_clock_branch_cell  BUFx10_ASAP7_75t_L
+# Every clock cell is SLVT, which is about 7 ps a stage faster than LVT at
+# SS. Spines and branches are BUFx12, whose input is half that of BUFx16f or
+# BUFx24, so that the feed and the trunks carry less load.
+set tile_clock_root_cell    BUFx16f_ASAP7_75t_SL
+set tile_clock_spine_cell   BUFx12_ASAP7_75t_SL
+set tile_clock_branch_cell  BUFx12_ASAP7_75t_SL
 set tile_clock_branches     16
 set tile_clock_branch_loads 20
-set tile_clock_gate_cell    ICGx5_ASAP7_75t_L
-set tile_clock_leaf_cell    BUFx4_ASAP7_75t_L
+set tile_clock_band_loads   10
+set tile_clock_gate_cell    ICGx5_ASAP7_75t_SL
+set tile_clock_leaf_cell    BUFx4_ASAP7_75t_SL
 set tile_clock_leaf_sinks   24
+set tile_clock_band_sinks   12
 set tile_clock_leaf_reach   20.0
 set tile_trunk_layer        M5
 
