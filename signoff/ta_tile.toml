@@ -29,7 +29,7 @@ vars = { MODE = "shift" }
 [[timing.port]]
 name = ["pix_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.720]
+input_ns = [0.0, 0.700]
 
 # Lane handshake, read by the ingress count and pipeline enable logic
 [[timing.port]]
@@ -53,7 +53,7 @@ input_ns = [0.0, 0.267]
 [[timing.port]]
 name = ["pix_credit", "slot_busy*", "req_valid", "req_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.690]
+output_ns = [0.0, 0.680]
 
 # Descriptor and scan chains to the neighbour tile across the gap
 [[timing.port]]

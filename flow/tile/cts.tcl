@@ -201,13 +201,15 @@ puts "cts: [llength $gates] gates in [expr {[llength $leaves] - $index}] copies,
 # Trunk and branches
 # ============================================================================
 # The root stands under the clk pin and drives the feed down the middle of
-# the tile to five spine buffers at half height. Four of them drive one
-# quarter of the trunk each, so the long wires to the ends of the tile carry
-# only the branches of the outer quarters, and the fifth drives the lane
-# band at the south edge. Branch buffers sit on the trunk at equal steps,
-# and each drives the nearest cluster of gate copies and leaf buffers. All
-# of it runs on M5 at the least width, since sign-off extracts a wider wire
-# with the resistance of the least width.
+# the tile to five spine buffers. Four of them drive one quarter of the
+# trunk each, and the fifth drives the lane band at the south edge. The
+# spines tap the feed at the heights of tile_clock_spine_heights, or at half
+# height, so that the north quarter does not run down to the middle and back
+# and the south ones share the length between feed and trunk. Branch
+# buffers sit on the trunk at equal steps, and each drives the nearest
+# cluster of gate copies and leaf buffers. All of it runs on M5 at the least
+# width, since sign-off extracts a wider wire with the resistance of the
+# least width.
 
 set root_master   [$db findMaster $tile_clock_root_cell]
 set spine_master  [$db findMaster $tile_clock_spine_cell]
@@ -222,7 +224,11 @@ set feed [drive_sinks [$root findITerm Y] clock_feed {}]
 set parts  {south_outer south_inner north_inner north_outer}
 set trunks {}
 foreach part [concat $parts lane] {
-    set spine [place_cell $spine_master clock_spine_$part $centre $middle]
+    set height $middle
+    if {[dict exists $tile_clock_spine_heights $part]} {
+        set height [expr {round([$die yMin] + [dict get $tile_clock_spine_heights $part] * [$die dy])}]
+    }
+    set spine [place_cell $spine_master clock_spine_$part $centre $height]
     [$spine findITerm A] connect $feed
     dict set trunks $part [drive_sinks [$spine findITerm Y] clock_trunk_$part {}]
 }
@@ -284,9 +290,13 @@ puts "cts: [llength $tree] clock cells kept"
 # ============================================================================
 # Constraints after the tree
 # ============================================================================
-# The port budgets now count from the mean arrival at the registers.
+# The port budgets now count from the mean arrival at the registers. The
+# constraints pick the register nearest the mean from the arrivals that they
+# find, so they are read once the tree's wires are estimated, and the wires
+# are estimated again for the loads that they set.
 
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_modes
 estimate_parasitics -placement
 

@@ -25,6 +25,10 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef  $spef
 
+# Port budgets again, from the arrivals on the extracted wires
+read_modes
+read_spef $spef
+
 puts "eco: routed tile before repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -61,6 +65,8 @@ if {$setup_slack < $tile_setup_margin || $hold_slack < $tile_hold_margin || $sle
 
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
+    read_spef  $spef
+    read_modes
     read_spef  $spef
 } else {
     puts [format "eco: setup %.1f ps and hold %.1f ps meet their margins, no slew fault, nothing to repair" \

@@ -44,6 +44,10 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $final.spef
 read_spef  $final.spef
 
+# Port budgets again, from the arrivals on the extracted wires
+read_modes
+read_spef $final.spef
+
 set report $reports/final.txt
 report_design_area > $report
 foreach scene {slow fast shift_slow shift_fast} {

@@ -27,6 +27,10 @@ file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# Port budgets again, from the arrivals on the global routes
+read_modes
+estimate_parasitics -global_routing
+
 puts "route: global routes before repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -48,7 +48,7 @@ set tile_clock_root_cell    BUFx16f_ASAP7_75t_SL
 set tile_clock_spine_cell   BUFx12_ASAP7_75t_SL
 set tile_clock_branch_cell  BUFx12_ASAP7_75t_SL
 set tile_clock_branches     16
-set tile_clock_branch_loads 20
+set tile_clock_branch_loads 12
 set tile_clock_band_loads   10
 set tile_clock_gate_cell    ICGx5_ASAP7_75t_SL
 set tile_clock_leaf_cell    BUFx4_ASAP7_75t_SL
@@ -56,6 +56,9 @@ set tile_clock_leaf_sinks   24
 set tile_clock_band_sinks   12
 set tile_clock_leaf_reach   20.0
 set tile_trunk_layer        M5
+
+# Spine heights as fractions of the tile height, half height if not named
+set tile_clock_spine_heights {north_outer 0.75 south_outer 0.40 lane 0.40}
 
 # Timing repair, in ps
 set tile_setup_margin       0
@@ -67,9 +70,12 @@ set tile_hold_cells         {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 set tile_slew_margin        10
 
 # Fill, largest first
+# The gaps beside SLVT clock cells take SLVT fillers, since each threshold
+# needs its own implant. No SLVT decap is used, because it leaks the most.
 set tile_fill_cells {
     DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
     DECAPx1_ASAP7_75t_L  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
     DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
     DECAPx1_ASAP7_75t_R  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
 }
