@@ -72,11 +72,11 @@ set chain_out  [get_ports {cfg_out_valid cfg_out_slot cfg_out_word[*] cfg_out_da
 if {$mode eq "func"} {
     # Lane registers stand beside their pins, so the top's lane wires keep
     # the rest of the cycle
-    set_input_delay  {*}$outside -max 700 $lane_in
+    set_input_delay  {*}$outside -max 660 $lane_in
     set_output_delay {*}$outside -max 680 $lane_out
 
     # The ingress count and the pipeline enable read these before a register
-    set_input_delay  {*}$outside -max 600 $control_in
+    set_input_delay  {*}$outside -max 580 $control_in
 
     # Skid-empty flop of the top, read unregistered by the request register
     set_input_delay  {*}$outside -max 267 $accept_in

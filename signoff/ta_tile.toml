@@ -29,13 +29,13 @@ vars = { MODE = "shift" }
 [[timing.port]]
 name = ["pix_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.700]
+input_ns = [0.0, 0.660]
 
 # Lane handshake, read by the ingress count and pipeline enable logic
 [[timing.port]]
 name = ["pix_valid", "pix_slot"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.580]
 
 # Reset register and scan enable of the block's north strip
 [[timing.port]]

@@ -205,11 +205,11 @@ puts "cts: [llength $gates] gates in [expr {[llength $leaves] - $index}] copies,
 # trunk each, and the fifth drives the lane band at the south edge. The
 # spines tap the feed at the heights of tile_clock_spine_heights, or at half
 # height, so that the north quarter does not run down to the middle and back
-# and the south ones share the length between feed and trunk. Branch
-# buffers sit on the trunk at equal steps, and each drives the nearest
-# cluster of gate copies and leaf buffers. All of it runs on M5 at the least
-# width, since sign-off extracts a wider wire with the resistance of the
-# least width.
+# and the south ones share the length between feed and trunk. The leaves
+# are grouped by 16 equal steps of the height, and each group gets branch
+# buffers on the trunk of its quarter within its step. All of it runs on M5
+# at the least width, since sign-off extracts a wider wire with the
+# resistance of the least width.
 
 set root_master   [$db findMaster $tile_clock_root_cell]
 set spine_master  [$db findMaster $tile_clock_spine_cell]
@@ -247,28 +247,34 @@ foreach leaf $leaves {
     dict lappend loads $k $input
 }
 
-# Branch buffers at one height on a trunk, each for at most limit leaves
-proc add_branches {trunk y sinks limit} {
-    foreach group [split_sinks $sinks $limit [[[ord::get_db_block] getDieArea] dx]] {
+# Branch buffers on a trunk between two heights, each for at most limit
+# leaves. They share the span evenly, because a cluster of SLVT branches at
+# one point of the trunk set the tile's worst supply drop.
+proc add_branches {trunk low high sinks limit} {
+    set groups [split_sinks $sinks $limit [[[ord::get_db_block] getDieArea] dx]]
+    set pitch  [expr {double($high - $low) / [llength $groups]}]
+    set index  0
+    foreach group $groups {
+        set y      [expr {round($low + ($index + 0.5) * $pitch)}]
         set branch [place_cell $::branch_master clock_branch_$::count $::centre $y]
         [$branch findITerm A] connect $trunk
         drive_sinks [$branch findITerm Y] clock_band_$::count $group
         incr ::count
+        incr index
     }
 }
 
 set count 0
 foreach k [lsort -integer [dict keys $loads]] {
-    set y     [expr {round([$die yMin] + ($k + 0.5) * $step)}]
     set trunk [dict get $trunks [lindex $parts [expr {4 * $k / $tile_clock_branches}]]]
-    add_branches $trunk $y [dict get $loads $k] $tile_clock_branch_loads
+    set low   [expr {[$die yMin] + $k * $step}]
+    add_branches $trunk $low [expr {$low + $step}] [dict get $loads $k] $tile_clock_branch_loads
 }
 
 # The lane band's leaves hang on a trunk of their own, on branches with
-# fewer loads at the band's middle, so that the lane registers are clocked
-# near the mean
+# fewer loads, so that the lane registers are clocked near the mean
 set lane_box [lindex [[$block findRegion lane_band] getBoundaries] 0]
-add_branches [dict get $trunks lane] [$lane_box yCenter] $lane_loads $tile_clock_band_loads
+add_branches [dict get $trunks lane] [$lane_box yMin] [$lane_box yMax] $lane_loads $tile_clock_band_loads
 puts "cts: $count branch buffers on the trunk, [llength $lane_loads] lane band leaves"
 
 # ============================================================================
