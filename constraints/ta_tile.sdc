@@ -72,7 +72,7 @@ set chain_out  [get_ports {cfg_out_valid cfg_out_slot cfg_out_word[*] cfg_out_da
 if {$mode eq "func"} {
     # Lane registers stand beside their pins, so the top's lane wires keep
     # the rest of the cycle
-    set_input_delay  {*}$outside -max 660 $lane_in
+    set_input_delay  {*}$outside -max 640 $lane_in
     set_output_delay {*}$outside -max 680 $lane_out
 
     # The ingress count and the pipeline enable read these before a register

@@ -29,7 +29,7 @@ vars = { MODE = "shift" }
 [[timing.port]]
 name = ["pix_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.660]
+input_ns = [0.0, 0.640]
 
 # Lane handshake, read by the ingress count and pipeline enable logic
 [[timing.port]]

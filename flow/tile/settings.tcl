@@ -61,8 +61,10 @@ set tile_trunk_layer        M5
 set tile_clock_spine_heights {north_outer 0.75 south_outer 0.40 lane 0.40}
 
 # Timing repair, in ps
+# The hold margin covers sign-off's extraction, which read the lane inputs
+# about 5 ps worse at FF than the layout tool's own (run T06-tile-c).
 set tile_setup_margin       0
-set tile_hold_margin        5
+set tile_hold_margin        10
 set tile_hold_cells         {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # Slew repair stops 10% short of the limit, since sign-off's extraction read
