@@ -273,8 +273,17 @@ foreach k [lsort -integer [dict keys $loads]] {
 
 # The lane band's leaves hang on a trunk of their own, on branches with
 # fewer loads, so that the lane registers are clocked near the mean
-set lane_box [lindex [[$block findRegion lane_band] getBoundaries] 0]
+set lane_box   [lindex [[$block findRegion lane_band] getBoundaries] 0]
+set lane_first [llength $tree]
 add_branches [dict get $trunks lane] [$lane_box yMin] [$lane_box yMax] $lane_loads $tile_clock_band_loads
+
+# The band's leaves and branches join the band, since legalization keeps
+# every other cell out of it and would pile them up along its upper edge,
+# where they set the worst supply drop of run T06-tile-d
+set lane_group [$block findGroup lane_band]
+foreach inst [concat [lrange $tree $lane_first end] [lmap leaf $leaves {expr {[in_band $leaf] ? $leaf : [continue]}}]] {
+    $lane_group addInst $inst
+}
 puts "cts: $count branch buffers on the trunk, [llength $lane_loads] lane band leaves"
 
 # ============================================================================
