@@ -61,27 +61,59 @@ early arrival is left to the skew budget.
 2.2 Tile
 --------
 
-The budgets of the tile follow from the wire that each port group crosses
-at the top, as Maracaibo-TA Specification, Sections 4 and 5 place it. The figures
-used are a clock-to-output of about 70 ps for the kit's scan flop at SS, a
-setup time of about 30 ps, and about 0.48 ps per um of repeated wire, taken
-from the longest lane nets (900 to 980 um of routed wire for 690 um of
-distance, about 460 ps).
+The tile's lane registers stand in a band along its south edge, beside
+their pins (Section 4.5), so the tile keeps only what such a register needs
+of each lane cycle and the block's lane wires keep the rest. The figures
+below are for SS with the 5% derates and were read from the lane paths of
+runs T06-tile-b and T06-tile-c.
 
-* A lane input crosses up to 690 um from a port register of the top. Its
-  outside delay is 70 + 460 = 530 ps, rounded to 0.6 of the period
-  (533 ps), which leaves the tile 889 - 533 - 27 = 329 ps to its first
-  register.
-* A lane output crosses the same distance to a register of the top. Its
-  outside delay is 460 + 30 = 490 ps, 0.55 of the period (489 ps), which
-  leaves the tile 373 ps from its register to the pin.
-* ``req_accept`` comes from the top's skid-empty flop over up to about
-  420 um, 70 + 0.48 x 420 = 272 ps, taken as 0.3 of the period (267 ps). It
-  is read unregistered by the request register's enable and the picker,
-  which keep 889 - 267 - 27 = 595 ps.
-* The descriptor chain and the scan chain run from a register of tile k to
-  a register of tile k+1 across a gap of 10 um. Each tile takes half the
-  period, 444 ps, on either side.
+On the input side the tile's share holds the port buffer, the hold padding,
+the flop's setup time, the spread between the lane register's clock and
+the reference register, and the setup uncertainty. The hold padding is
+needed because every minimum delay is 0 against the reference register. At
+FF the lane registers are clocked up to 23 ps after it once the derates
+are applied, and with 8 ps of hold uncertainty, 4.5 ps of hold time and the
+repair's hold margin of 10 ps each ``pix_data`` bit needs about 45 ps of
+delay at FF. The kit's hold cells give that for 150 ps or more at SS, with
+the port buffer. At SS the same registers are clocked up to 30 ps before
+the reference, which the input path loses. The terms of a lane data input
+are listed below.
+
+=======================  =========  =========================================
+Term                     ps at SS   Source
+=======================  =========  =========================================
+port buffer and padding  152        a ``HB4xp67`` and a ``HB1xp67`` cell
+setup time               19 to 31   scan flop, D pin
+clock spread             30         lane register against the reference
+setup uncertainty        27
+margin                   about 20
+total                    249        input delay 640 ps
+=======================  =========  =========================================
+
+On sign-off's parasitics of run T06-tile-e the lane data kept 10.7 ps of
+setup at SS and 8.9 ps of hold at FF.
+
+``pix_valid`` and ``pix_slot`` feed the ingress count, the pixel counters
+and the pipeline enable before any register, through about 180 ps of logic
+at SS. Their share is 309 ps (input delay 580 ps), which left 12.7 ps in
+run T06-tile-e.
+
+Every lane output leaves a register of the band through the inverter that
+restores its polarity and the port buffer, about 140 ps at SS from the
+register's clock pin (request register, 77 ps clock-to-output). With the
+setup uncertainty and a margin of about 40 ps the share is 209 ps (output
+delay 680 ps), which left 18.3 ps in run T06-tile-e. The lane registers are
+clocked before the reference at SS, which helps the outputs.
+
+``req_accept`` comes from the top's skid-empty flop over up to about
+420 um, and its budget of 267 ps (0.3 of the period) is set by that wire.
+The tile reads it unregistered in the request register's enable and the
+picker, about 480 ps of logic, and 95 ps were left in run T06-tile-e. The
+descriptor chain and the scan chain run from a register of tile k to a
+register of tile k+1 across a gap of 10 um, and each tile takes half the
+period, 444 ps, on either side. ``rst_n`` and ``scan_en`` come from the
+top's north strip, and keep the former lane budget of 533 ps, since the
+reset is registered once at the tile's edge.
 
 Table 1 gives the tile's budgets by port group, in ps for each mode and in
 fF for the load.
@@ -89,20 +121,20 @@ fF for the load.
 ==========  =====  ======  ======  =====  ============================================
 Group       Dir    func    shift   Load   Ports
 ==========  =====  ======  ======  =====  ============================================
-lane        in     533     5000           ``pix_valid``, ``pix_slot``, ``pix_data``,
-                                          ``rst_n``, ``scan_en``
+lane        in     640     5000           ``pix_data``
+handshake   in     580     5000           ``pix_valid``, ``pix_slot``
 accept      in     267     5000           ``req_accept``
+north       in     533     5000           ``rst_n``, ``scan_en``
 chain       in     444     5000           ``cfg_in_*``, ``scan_in``
-lane        out    489     5000    4      ``pix_credit``, ``slot_busy``,
+lane        out    680     5000    4      ``pix_credit``, ``slot_busy``,
                                           ``req_valid``, ``req_data``
 chain       out    444     5000    4      ``cfg_out_*``, ``scan_out``
 ==========  =====  ======  ======  =====  ============================================
 
-``rst_n`` is counted with the lane inputs because the top's last reset
-stage reaches the tiles over the same kind of wire. Both ``rst_n`` and
-``pix_valid`` must be registered at the tile edge, as every tile input but
-``req_accept`` is, since 329 ps leaves no room for the reset's fan-out or
-for logic behind the pin.
+A block path from a port register to the tile pins may therefore take
+640 ps with its clock-to-output, and one from the tile pins to a quad
+register 680 ps with its setup time. Before run T06-tile-a they had 533 ps
+and 489 ps.
 
 2.3 Block
 ---------
@@ -158,21 +190,25 @@ registers behind gates untimed, and only sign-off times them.
 
 The tile is 7 times as tall as wide at 58% utilization. With the measured
 cell area A, every flop counted at the size of its scan twin since the swap
-follows, the width is w = sqrt(A / (0.58 x 7)) and the height 7w. The width
-is rounded up to whole sites (0.054 um) and the height to whole rows
-(0.27 um). The floorplan script measures A from the netlist at every run.
+follows, the width is w = sqrt(A / (0.58 x 7)) and the height 7w, rounded
+up to whole sites (0.054 um) and whole rows (0.27 um). This gave the
+outline of run T04, which the block's floorplan, grid and routing now
+stand on. The outline is therefore fixed at that size, and the floorplan
+script measures A at every run, reports the outline that A would give and
+stops if the utilization of the fixed outline moves more than one point
+from 58%.
 
-At the latest synthesis the tile held 26,362 cells and 6,085 flops in
-4,010 um2, which the scan flops raise to A = 4,454 um2.
-
-The resulting tile is listed below.
+The tightened lane budgets changed synthesis slightly, and A = 4,460 um2
+would now round to 614 sites, which would have moved every pin. The fixed
+outline is listed below.
 
 =====================  ==============================
 Item                   Value
 =====================  ==============================
-Width                  33.156 um (614 sites)
-Height                 232.200 um (860 rows)
-Utilization            57.9% before taps and buffers
+Width                  33.102 um (613 sites)
+Height                 231.930 um (859 rows)
+Die area               7,677 um2, 7,750 um2 at most
+Utilization            58.1% before taps and buffers
 Routing layers         M2 to M5 for signals, M4 to M5 for the clock
 =====================  ==============================
 
@@ -232,9 +268,19 @@ in turn. Chain k runs from ``scan_in[k]`` on the west edge to
 4.5 Placement
 -------------
 
-Placement aims at a density of 0.66. The ports are buffered after global
-placement, ``scan_en`` by name since it is constant under case analysis,
-and design rules are repaired before detailed placement. Repair may size
-the scan flops within their own threshold, because a flop that drives a
-wide select (the ingress FIFO's read pointer, about 150 loads) needs more
-than the single drive that synthesis gave it.
+Placement aims at a density of 0.66. Before the timed placement the lane
+registers are fenced into a band along the south edge. They are found by
+query as the registers that a lane input reaches through logic alone, and
+those that reach a lane output in the same way: 388 in all, the two
+ingress FIFO entries, the request register, the ingress and pixel counters,
+the pipeline enable and the credit and busy flags. The band is as tall as
+their area and one ``BUFx2`` per lane pin need at a density of 0.6, which
+gives 30 rows (8.10 um). The lane port buffers join the band once they are
+inserted, because legalization keeps every other cell out of it.
+
+The ports are buffered after global placement, ``scan_en`` by name since it
+is constant under case analysis, and design rules are repaired before
+detailed placement. Repair may size the scan flops within their own
+threshold, because a flop that drives a wide select (the ingress FIFO's
+read pointer, about 150 loads) needs more than the single drive that
+synthesis gave it.

@@ -392,11 +392,9 @@ free.
 The clock enters at the middle of the north edge. The top tree runs a trunk
 along the north strip to the ``clk`` pin of each tile, at the middle of its
 north edge, and one branch down the gap between tiles 7 and 8 to an H-tree
-along the south strip. Each tile builds a trunk down its centre on M5 with
-local trees off it. The tile trunk uses LVT clock cells, because RVT cells
-come to about 210 ps at SS over the 231 um height. The top's own registers
-are balanced to the tile flops, so paths between the levels see only the
-block skew.
+along the south strip. Each tile builds its own tree from its ``clk`` pin
+(Section 7.1). The top's own registers are balanced to the tile flops, so
+paths between the levels see only the block skew.
 
 The budgets below are planned figures for the insertion delay and limits
 for the rest. The measured values replace the planned ones after clock tree
@@ -418,6 +416,75 @@ quad stage under ``req_ready``. Every functional enable is ORed with the
 level's reset (Section 4.5), and ``scan_en`` drives the test enable. The
 ``shift`` mode uses the same tree at 10 ns.
 
+7.1 Tile clock tree
+-------------------
+
+The tile's tree is placed by its own script on the placed tile, and every
+clock cell is SLVT. A flop is four cells from the ``clk`` pin. The stages
+are listed below.
+
+======  ========================  =====  ===================================
+Stage   Cell                      Count  Placement and load
+======  ========================  =====  ===================================
+root    ``BUFx16f_ASAP7_75t_SL``  1      under the ``clk`` pin, drives the
+                                         feed down the middle of the tile
+spine   ``BUFx12_ASAP7_75t_SL``   5      on the feed, one trunk each: the
+                                         north outer quarter at 0.75 of the
+                                         height, the inner quarters at
+                                         0.5, the south outer quarter and
+                                         the lane band at 0.4
+branch  ``BUFx12_ASAP7_75t_SL``   51     on a trunk, spread evenly over each
+                                         of 16 steps of the height, at most
+                                         12 leaves each (10 in the lane
+                                         band)
+leaf    ``ICGx5_ASAP7_75t_SL``,   491,   at the centre of a cluster of at
+        ``BUFx4_ASAP7_75t_SL``    14     most 24 registers within 20 um
+                                         (12 in the lane band)
+======  ========================  =====  ===================================
+
+A leaf is a copy of a stage clock gate, which shares the gate's enable, or
+a buffer for registers on the free-running clock. Every wire of the tree
+runs on M5 at the least width, because sign-off extracts a wider wire with
+the resistance of the least width.
+
+The choices follow from the paths of runs T06-tile-a to T06-tile-d. SLVT
+cells are about 7 ps a stage faster than LVT at SS. The spines and
+branches are ``BUFx12``, whose input is half that of ``BUFx16f`` or
+``BUFx24``, because the wire of the feed and of the trunks sets the slew
+at their far ends. The north outer spine taps the feed at three quarters
+of the height, so that its quarter does not run down to the middle and
+back. The lane band has a trunk of its own with lighter branches and
+leaves, so that the lane registers are clocked at about the mean arrival,
+which the port budgets assume (Maracaibo-TA Constraints, Section 2.2). The
+band's branches and leaves are members of the band's placement group and
+stand inside it, and the branches of one step share its height. Gathered
+at one point of the trunk or along the band's edge, they had set the
+tile's worst supply drop.
+
+The measured figures are listed below, at SS unless named, from the
+sign-off command's parasitics of each run. The latest flop is given as
+its late rising arrival with the 5% derate, as the project's insertion
+check reads it.
+
+==================================  ========  ===================  =======
+Figure                              T05       T06-tile-e           Limit
+==================================  ========  ===================  =======
+mean clock arrival SS / TT / FF     213 ps    172 / 140 / 124 ps
+latest flop, late arrival           223 ps    210.4 ps             200 ps
+skew inside the tile                60 ps     54 ps                80 ps
+port register skew SS               25 ps     32 ps                44 ps
+clock pin slew TT                             35 ps                60 ps
+SLVT cells                          0         562 (1.8%)           25%
+==================================  ========  ===================  =======
+
+The latest flop still misses the 200 ps limit and stands in the pending
+list. Most of what is left is the 116 um feed from the north edge to the
+spines, about 31 ps of wire with a slow slew at its end. With the ``clk``
+pin moved to mid-height, the same tree read 180 ps at the latest flop at
+the clock-tree stage, against 212 ps with the north pin on the same
+placement (run T06-tile-a). The tile pins are fixed by the block's
+floorplan, so the pin has not been moved.
+
 8. Power Plan
 =============
 
@@ -427,7 +494,7 @@ is split between the levels as below.
 =====  =========  ===================================  ======================
 Level  IR drop    Grid                                 Fed at
 =====  =========  ===================================  ======================
-tile   0.8%       M1 and M2 rails, M5 straps           the M5 straps, which
+tile   0.6%       M1 and M2 rails, M5 straps           the M5 straps, which
                                                        are its power pins
 top    1.2%       M8 and M9 mesh, via stacks down to   bump sites on a 50 um
                   the tile straps, strip rails and     pitch for each rail
@@ -512,6 +579,12 @@ first request latency          24 cycles            22 cycles     workload run
 
 The top may reach about 20,000 cells with repeaters, which is counted at
 first placement.
+
+Of each lane cycle, the tile keeps 249 ps for ``pix_data`` inputs, 309 ps
+for ``pix_valid`` and ``pix_slot``, and 209 ps for every lane output, with
+its lane registers in a band along the south edge. The rest belongs to the
+block's lane wires. Maracaibo-TA Constraints, Section 2.2 derives these
+shares.
 
 11. Verification
 ================
@@ -656,7 +729,8 @@ report, a review or a failing test, named in its commit. One change has
 been made since: the top's RTL now joins the tile row chains, because the
 equivalence checks of run B03 found the 128 tile ``scan_in`` pins rewired
 by the scan stitching and so unequal to the RTL. The tile is signed
-off (runs T04 and T05). The block is routed to GDS, and its whole sign-off
+off with the tightened lane budgets and the SLVT clock tree (run
+T06-tile-e), with its clock insertion still over the limit. The block is routed to GDS, and its whole sign-off
 run (B05) misses setup on the lane nets, two slew limits and the static
 drop. These and the misses of the project's own checks stand in the
 pending list with their figures.
