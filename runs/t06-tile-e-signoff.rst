@@ -20,10 +20,13 @@ this run.
 
 Both runs gave SIGNOFF PASS. The second read::
 
-    PASS  slack        30 of 30 items passed
-    PASS  ir           2 of 2 items passed
-    PASS  record       14 of 14 items passed
-    SIGNOFF PASS ta_tile
+    PASS  slack        30 of 30 items passed, 82 s
+    PASS  ir           2 of 2 items passed, 588 s
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS ta_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+
+The lock check had no locked limits to compare with in the build's
+checkout, and was not judged.
 
 The supply drop was 0.476% on VDD and 0.414% on VSS, worst at the south
 outer and north inner spines, where T06-tile-d had read 0.825% at the lane
