@@ -16,12 +16,11 @@ set top_north_least   4.0
 set top_x_step        0.432
 set top_y_step        4.32
 
-# The south strip is 70% taller than first planned (20 um), because the
-# repeaters of the lane nets crowd it. With the tile's timing arcs in, the
-# trial global route overflowed at 21.6 and 25.9 um and closed at 30.2 um.
-# The detailed router then stalled at 2,500 violations in the strip's port
-# rows at 30.2 um, so it gets one more step of 4.32 um.
-set top_south_strip   34.5
+# The south strip holds the port, quad, credit and decoder logic and the
+# lane drivers beside their registers. The lane repeaters stand in the gaps,
+# so the strip is held to six steps of 4.32 um, which keeps the die under
+# its area goal.
+set top_south_strip   25.92
 
 # Rows stop short of the south and north edges. The south inset keeps the
 # strip's M5 straps off the M5 pins, and the north inset keeps the last rail
@@ -51,6 +50,26 @@ set top_route_seconds 3600
 # Share of each layer's capacity that the global router leaves unused in
 # the south strip
 set top_strip_adjust  {M2 0.3 M4 0.3 M6 0.5}
+
+# ============================================================================
+# Lane nets
+# ============================================================================
+# The lane nets run along the row on M6 in a band over the tiles, from the
+# tile row's foot up to the band height, and reach the registers and tile
+# pins on M7. Their repeaters stand in the gap rows at the height of the
+# net's own track. The band carries no power wires on M6 or M7, and power
+# via stacks down to the tile straps stand above it or in the strip.
+
+set top_lane_layers     M6-M7
+set top_lane_band       136.08
+set top_lane_spacing    128.304
+set top_lane_least      64.0
+
+# Repeaters on nets longer than top_lane_fast are SLVT, the rest LVT, to keep
+# the top's SLVT share under its limit.
+set top_lane_cell       BUFx12f_ASAP7_75t_L
+set top_lane_fast_cell  BUFx12f_ASAP7_75t_SL
+set top_lane_fast       384.0
 
 # ============================================================================
 # Pins
