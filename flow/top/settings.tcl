@@ -57,19 +57,22 @@ set top_strip_adjust  {M2 0.3 M4 0.3 M6 0.5}
 # The lane nets run along the row on M6 in a band over the tiles, from the
 # tile row's foot up to the band height, and reach the registers and tile
 # pins on M7. Their repeaters stand in the gap rows at the height of the
-# net's own track. The band carries no power wires on M6 or M7, and power
-# via stacks down to the tile straps stand above it or in the strip.
+# net's own track. The band carries no power wires on M6 or M7 outside its
+# power windows, which are kept free of lane tracks for the via stacks that
+# feed the tiles' middles and the gap repeaters. Heights in um above the
+# tile row's foot.
 
 set top_lane_layers     M6-M7
-set top_lane_band       136.08
+set top_lane_band       151.2
+set top_lane_windows    {{38.34 40.50} {78.30 80.46} {112.32 119.34}}
 set top_lane_spacing    128.304
 set top_lane_least      64.0
 
-# Repeaters on nets longer than top_lane_fast are SLVT, the rest LVT, to keep
-# the top's SLVT share under its limit.
+# The chains of the longest nets get SLVT repeaters, up to a count that
+# keeps the top's SLVT share well under its limit, and the others LVT.
 set top_lane_cell       BUFx12f_ASAP7_75t_L
 set top_lane_fast_cell  BUFx12f_ASAP7_75t_SL
-set top_lane_fast       384.0
+set top_lane_fast_cells 3600
 
 # ============================================================================
 # Pins
