@@ -6,6 +6,7 @@ source flow/common/open.tcl
 source flow/top/settings.tcl
 source flow/common/scan.tcl
 source flow/top/scan.tcl
+source flow/top/lane_report.tcl
 source tools/hooks.tcl
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
@@ -37,27 +38,42 @@ drop_unloaded
 # ============================================================================
 # Placement
 # ============================================================================
-# Port registers stand fixed below their pins from the floorplan on.
+# Port registers and lane repeaters stand fixed from the earlier stages. The
+# other cells of the block are held by a region to the strip below the pin
+# band, where one clock branch reaches every register alike. The soft
+# blockages alone let a few registers drift north towards the reset and scan
+# pins. The placer treats a region as a fence, so every movable cell joins
+# the group, and the placement is not timing-driven, because that mode adds
+# buffers of its own, which would stand outside the fence. The region is
+# removed once the cells are placed, so that later repairs may place their
+# cells anywhere.
 
-global_placement -timing_driven -density $top_density
-
-# The soft blockages still let a few registers drift out of the south strip,
-# towards the reset and scan pins on the north edge. They are moved straight
-# down into the strip below the pin band, where the clock tree reaches every
-# register alike.
 set micron [$block getDbUnitsPerMicron]
 set halo_y [expr {round([lindex $top_tile_halo 1] * $micron)}]
 set band   [expr {round($top_pin_band * $micron)}]
 set foot   [expr {[[[lindex $tiles 0] getBBox] yMin] - $halo_y - $band}]
-set moved  0
+set die    [$block getDieArea]
+set region [odb::dbRegion_create $block strip_cells]
+odb::dbBox_create $region [$die xMin] [$die yMin] [$die xMax] $foot
+set group  [odb::dbGroup_create $region strip_cells]
 foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] && [$box yMax] > $foot} {
-        $inst setLocation [$box xMin] [expr {$foot - [$box dy]}]
-        incr moved
+    if {![$inst isBlock] && [$inst getPlacementStatus] in {NONE UNPLACED PLACED}} {
+        $group addInst $inst
     }
 }
-puts "place: $moved registers moved into the south strip"
+puts "place: [llength [$group getInsts]] cells held to the strip"
+
+global_placement -density $top_density
+
+set outside 0
+foreach inst [$group getInsts] {
+    if {[[$inst getBBox] yMax] > $foot} {
+        incr outside
+    }
+}
+puts "place: $outside held cells above the strip"
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # Port buffers
 # scan_en is constant under case analysis in both modes, which the port
@@ -87,6 +103,7 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+split_paths 5 [file dirname $::env(STAGE_OUT)]/reports/placed.paths.txt
 
 write_db      $::env(STAGE_OUT)
 write_def     [file rootname $::env(STAGE_OUT)].def

@@ -4,6 +4,8 @@
 
 source flow/common/scenes.tcl
 source flow/top/settings.tcl
+source flow/top/lane_nets.tcl
+source flow/top/lane_report.tcl
 source tools/hooks.tcl
 
 # The kit's hold buffers give more delay for their area than plain buffers,
@@ -52,6 +54,7 @@ foreach {layer share} $top_strip_adjust {
 }
 
 keep_nets_on_layers $top_trunk_layers [get_nets clock_*_clk]
+keep_nets_on_layers $top_lane_layers [get_nets lane_*]
 
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -73,6 +76,7 @@ report_stage "global routes after repair"
 report_checks -path_delay max -group_path_count 20 -format end    > $reports/global.txt
 report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/global.txt
 report_checks -path_delay min -fields {cap slew fanout} -digits 1 >> $reports/global.txt
+split_paths 5 $reports/global.paths.txt
 
 # ============================================================================
 # Detailed route
@@ -116,6 +120,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef  $spef
 report_stage "extracted wires after repair"
+split_paths 5 $reports/routed.paths.txt
 
 # ============================================================================
 # Results

@@ -74,6 +74,23 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(TILE_LEF) $(TOP_SDC) \
 	    $(PNR_RUN) flow/top/floorplan.tcl 2>&1 | tee $(TOP_DIR)/logs/floorplan.log
 
 # ============================================================================
+# Lane nets
+# ============================================================================
+# The lane nets get their planned repeater chains ahead of placement,
+# because the placer's timing mode buffers long nets with cells of its own
+# that it keeps.
+
+.PHONY: lanes-top
+
+lanes-top: $(TOP_DIR)/lanes.odb
+
+$(TOP_DIR)/lanes.odb: $(TOP_DIR)/floorplan.odb flow/top/lanes.tcl flow/top/lane_nets.tcl \
+                      flow/top/lane_report.tcl flow/top/settings.tcl flow/common/open.tcl \
+                      tools/hooks.tcl
+	MODE=func SDC=$(TOP_SDC) STAGE_IN=$< STAGE_OUT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
+	    $(PNR_RUN) flow/top/lanes.tcl 2>&1 | tee $(TOP_DIR)/logs/lanes.log
+
+# ============================================================================
 # Placement
 # ============================================================================
 
@@ -81,7 +98,7 @@ place-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/reports/placed.func.txt \
            $(TOP_DIR)/reports/placed.shift.txt $(TOP_DIR)/reports/regions.txt \
            $(TOP_DIR)/placed.png
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/floorplan.odb flow/top/place.tcl flow/top/scan.tcl \
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/lanes.odb flow/top/place.tcl flow/top/scan.tcl \
                        flow/top/settings.tcl flow/common/scan.tcl flow/common/open.tcl \
                        tools/hooks.tcl
 	MODE=func SDC=$(TOP_SDC) STAGE_IN=$< STAGE_OUT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
@@ -110,7 +127,7 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/top/picture.tcl
 
 congestion-top: $(TOP_DIR)/reports/congestion.txt
 
-$(TOP_DIR)/reports/congestion.txt: $(TOP_DIR)/placed.odb flow/top/congestion.tcl
+$(TOP_DIR)/reports/congestion.txt: $(TOP_DIR)/placed.odb flow/top/congestion.tcl flow/top/lane_report.tcl
 	mkdir -p $(@D)
 	MODE=func SDC=$(TOP_SDC) STAGE_IN=$< REPORT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
 	    $(PNR_RUN) flow/top/congestion.tcl 2>&1 | tee $(TOP_DIR)/logs/congestion.log
@@ -146,7 +163,8 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/top/cts.tcl $(TOP_STAGE)
 
 route-top: $(TOP_DIR)/routed.odb
 
-$(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl $(TOP_STAGE)
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl flow/top/lane_report.tcl \
+                       $(TOP_STAGE)
 	STAGE_IN=$< STAGE_OUT=$@ $(TOP_STAGE_RUN) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/route.log
 
 # ============================================================================
