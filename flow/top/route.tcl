@@ -76,7 +76,7 @@ report_stage "global routes after repair"
 report_checks -path_delay max -group_path_count 20 -format end    > $reports/global.txt
 report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/global.txt
 report_checks -path_delay min -fields {cap slew fanout} -digits 1 >> $reports/global.txt
-split_paths 5 $reports/global.paths.txt
+split_paths 5 $reports/global.paths.txt -scenes slow
 
 # ============================================================================
 # Detailed route
@@ -120,7 +120,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef  $spef
 report_stage "extracted wires after repair"
-split_paths 5 $reports/routed.paths.txt
+split_paths 5 $reports/routed.paths.txt -scenes slow
 
 # ============================================================================
 # Results
