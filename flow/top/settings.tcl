@@ -175,11 +175,14 @@ set top_effort              high
 # ============================================================================
 # Fill
 # ============================================================================
-# Largest first
+# Largest first, for each threshold in the layout, since a filled row takes
+# fill of its neighbours' implant
 
 set top_fill_cells {
-    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
-    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L  DECAPx4_ASAP7_75t_L  DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L   FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_R  DECAPx6_ASAP7_75t_R  DECAPx4_ASAP7_75t_R  DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R   FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+    DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+    DECAPx1_ASAP7_75t_SL  FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
 }

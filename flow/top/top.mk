@@ -180,7 +180,7 @@ TOP_BLOCK_GDS := $(TILE_DIR)/final/$(TILE).gds
 
 .PHONY: final-top
 
-final-top: $(TOP_FINAL).gds $(TOP_DIR)/final.png
+final-top: $(TOP_FINAL).gds $(TOP_DIR)/final.png $(TOP_DIR)/lanes.png
 
 $(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL).bumps.toml &: \
         $(TOP_DIR)/routed.odb flow/top/finish.tcl $(TOP_STAGE)
@@ -197,6 +197,11 @@ $(TOP_FINAL).gds: $(TOP_FINAL).def $(TOP_BLOCK_GDS) $(TILE_LEF) flow/common/stre
 $(TOP_DIR)/final.png: $(TOP_FINAL).def flow/common/picture.tcl
 	DEF_IN=$< IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
 	    $(PICTURE_RUN) flow/common/picture.tcl 2>&1 | tee $(TOP_DIR)/logs/final_picture.log
+
+# The routed lane-net band over four tiles at the middle of the row
+$(TOP_DIR)/lanes.png: $(TOP_FINAL).def flow/top/lane_picture.tcl
+	DEF_IN=$< IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
+	    $(PICTURE_RUN) flow/top/lane_picture.tcl 2>&1 | tee $(TOP_DIR)/logs/lane_picture.log
 
 # ============================================================================
 # Sign-off
