@@ -62,7 +62,7 @@ proc split_path {path} {
             }
             continue
         }
-        if {[regexp {^\s*([-\d.]+)\s+[-\d.]+\s+(clock network delay|input external delay)} $line -> incr]} {
+        if {[regexp {^\s*([-\d.]+)\s+[-\d.]+\s+[\^v]?\s*(clock network delay|input external delay)} $line -> incr]} {
             set launch [expr {$launch + $incr}]
             continue
         }
