@@ -21,3 +21,4 @@ report_worst_slack -max -digits 1  > $report
 report_tns -digits 1              >> $report
 report_wire_length -summary -global_route >> $report
 split_paths 5 [file rootname $report].paths.txt
+split_paths 5 [file rootname $report].lanes.txt -through [get_nets lane_*]

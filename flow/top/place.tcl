@@ -103,7 +103,9 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-split_paths 5 [file dirname $::env(STAGE_OUT)]/reports/placed.paths.txt
+set reports [file dirname $::env(STAGE_OUT)]/reports
+split_paths 5 $reports/placed.paths.txt
+split_paths 5 $reports/placed.lanes.txt -through [get_nets lane_*]
 
 write_db      $::env(STAGE_OUT)
 write_def     [file rootname $::env(STAGE_OUT)].def

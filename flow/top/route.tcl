@@ -77,6 +77,7 @@ report_checks -path_delay max -group_path_count 20 -format end    > $reports/glo
 report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/global.txt
 report_checks -path_delay min -fields {cap slew fanout} -digits 1 >> $reports/global.txt
 split_paths 5 $reports/global.paths.txt -scenes slow
+split_paths 5 $reports/global.lanes.txt -scenes slow -through [get_nets lane_*]
 
 # ============================================================================
 # Detailed route
@@ -121,6 +122,7 @@ write_spef $spef
 read_spef  $spef
 report_stage "extracted wires after repair"
 split_paths 5 $reports/routed.paths.txt -scenes slow
+split_paths 5 $reports/routed.lanes.txt -scenes slow -through [get_nets lane_*]
 
 # ============================================================================
 # Results
