@@ -274,20 +274,24 @@ Die area               180,000 um2  698 x 258
 Tile width and height are snapped to the placement site and row grid of the
 kit. The measured sizes are listed below, each with the run that gave it.
 
-=====================  ===================  ======  ================================
-Size                   Measured             Run     Note
-=====================  ===================  ======  ================================
-Tile cell area A       4,454 um2            T02     synthesized, flops as scan flops
-Tile outline           33.102 x 231.930 um  T04     64.0% after the clock tree and
-                                                    repair
-Tile pitch, gap g      42.768 um, 9.612 um  B01     on the tracks of M3 and M5
-Block outline          694.548 x 266.490    B01     aspect 2.61
-South strip S          30.24 um             B01     global routing closed from 30 um
-North strip N          4.05 um              B01     clock trunk and reset pipeline
-=====================  ===================  ======  ================================
+=====================  ===================  ===========  ================================
+Size                   Measured             Run          Note
+=====================  ===================  ===========  ================================
+Tile cell area A       4,454 um2            T02          synthesized, flops as scan flops
+Tile outline           33.102 x 231.930 um  T04          64.0% after the clock tree and
+                                                         repair
+Tile pitch, gap g      42.768 um, 9.612 um  B01          on the tracks of M3 and M5
+Block outline          694.494 x 261.900    B06-lanes-a  aspect 2.65, 181,888 um2
+South strip S          25.92 um             B06-lanes-a  lane repeaters in the gaps
+North strip N          4.05 um              B01          clock trunk and reset pipeline
+=====================  ===================  ===========  ================================
 
-The block is 2.61 times as wide as tall, not 2.7, because the south strip
-needed 30 um for the repeaters of the lane nets (run B01).
+The block is 2.65 times as wide as tall, not 2.7, because the tile row and
+the north strip's least height of 4.05 um leave no room to lower it. The
+outline must stay within 184,000 um2, or 264.9 um at this width. The tile
+origin steps by 4.32 um in y, so the strip may be 25.92 or 30.24 um, and
+30.24 um would give 184,889 um2. It is 25.92 um, which the lane repeaters
+allow once they stand in the gaps (Section 5.4).
 
 5.2 Placement
 -------------
@@ -309,7 +313,8 @@ north strip          0 to 698               251 to 258   clock trunk, reset
 ===================  =====================  ===========  ====================
 
 In the south strip each port register stands below its own pin and each
-skid register beside its main register. The credit and quad logic sits at
+skid register beside its main register. The block's other cells are held
+to the strip below the pin band by a placement region. The credit and quad logic sits at
 the middle, next to the handshake pins. The decoder and chain driver sit at
 the west end, under the pins that carry the descriptor. The gap between
 tiles 7 and 8 (x from 344 to 354 um) carries the clock branch to the south
@@ -323,15 +328,117 @@ The descriptor store sits at mid-height, where its fields are read.
 -----------
 
 Tiles route on M1 to M5 and obstruct only those layers. The top routes on
-M1 to M7, and M8 and M9 carry power only. The lane nets run from the port
-registers over the tiles on M6 with M7 jogs, up to about 690 um each, and
-are buffered only in the strips and gaps.
+M1 to M7, and M8 and M9 carry power only. The lane nets run from the strip
+over the tiles on M6 with M7 climbs and drops, up to about 690 um each, and
+their repeaters stand in the strip and in the gaps (Section 5.4).
 
 The bit-major pin order spreads every lane across the south edge. At the
-middle of the block about 1,800 lane nets cross one north-south cut, and at
-the 64 nm M6 pitch they need about 116 um of track height. The tiles and
-the south strip offer 251 um, and the power via stacks and the M7 jogs
-take part of the rest.
+middle of the block about 1,780 lane nets cross one north-south cut, and at
+the 64 nm M6 pitch they need about 114 um of track height. The south strip
+is far lower than that, so the lane nets run in a band over the tiles.
+
+5.4 Lane nets
+-------------
+
+A lane net joins one pin on a tile's south edge to a register or logic of
+the block in the south strip. Each net longer than 64 um gets a planned
+repeater chain before placement, and the shorter nets are left to the
+repairs. The chain starts in the strip, with a repeater beside the block's
+driver or just below the tile's output pin, runs up on M7 to the net's own
+M6 track in the lane band, along the row with repeaters in the gap columns,
+and down on M7 to the tile pin or to the block's logic. The first repeater
+below a tile output is needed because the tile's view allows 23.04 fF on its
+outputs, about 110 um of M6.
+
+The band is defined as below, with heights above the tile row's foot
+(y = 25.92 um). It carries no power wires on M6 or M7 outside its three
+power windows, where via stacks feed the middle of each tile and the gap
+straps that supply the repeaters.
+
+=====================  ============================================
+Item                   Value
+=====================  ============================================
+band                   0 to 151.2 um, the full width of the die
+power windows          38.34 to 40.50, 78.30 to 80.46, 112.32 to
+                       119.34 um
+layers                 M6 along the row, M7 to the strip and the
+                       tile pins
+track order            longest net first, each on the lowest track
+                       that is free over its span
+repeater columns       the 15 gaps and the two margins
+largest wire between   128.304 um (three tile pitches)
+repeaters
+=====================  ============================================
+
+Taking the longest nets first puts them lowest, so they climb least from
+the strip. Packed this way, the nets need as many tracks as cross the
+busiest cut. Spread evenly over the 139.9 um of the band outside the
+windows, 1,745 tracks stand 0.080 um apart and take 80% of the M6 tracks
+(run B06-lanes-a).
+
+The repeater is sized from the layer values that the layout tool uses for
+the kit's estimates.
+
+=====  =============  ===============
+Layer  Resistance     Capacitance
+=====  =============  ===============
+M6     11.86 ohm/um   0.176 fF/um
+M7     12.53 ohm/um   0.147 fF/um
+=====  =============  ===============
+
+A repeater with drive resistance *R*, input capacitance *Cin* and intrinsic
+delay *d0* drives a wire of length *L* (resistance *r*, capacitance *c* per
+um) into the next repeater in about
+
+    t(L) = d0 + R (c L + Cin) + 0.38 r c L^2 + 0.69 r L Cin
+
+From the slow Liberty at a 20 ps input slew and loads of 23 to 92 fF,
+BUFx12f has R = 0.384 kohm, Cin = 2.34 fF and d0 = 17 ps in SLVT, and
+R = 0.450 kohm, Cin = 2.26 fF and d0 = 19 ps in LVT. The stage delay on M6
+and the resulting delay of 690 um are listed below for spacings of one to
+four tile pitches.
+
+===========  ============  ============  ============  ============
+Spacing      SLVT stage    SLVT 690 um   LVT stage     LVT 690 um
+===========  ============  ============  ============  ============
+42.8 um      23.1 ps       372 ps        27.8 ps       448 ps
+85.5 um      31.1 ps       251 ps        36.4 ps       294 ps
+128.3 um     42.1 ps       226 ps        47.9 ps       258 ps
+171.1 um     55.9 ps       226 ps        62.3 ps       251 ps
+===========  ============  ============  ============  ============
+
+The delay per um no longer falls beyond about 128 um, while the repeater
+count keeps falling with the spacing. Three tile pitches is chosen, which
+keeps each stage's load near 25 fF and its output edge under 50 ps, and
+leaves room for the coupling of the dense band. Walking along the track
+from the strip, a repeater goes into each column past which the wire since
+the last driver would exceed 128.3 um, counting the climb from the strip
+and the drop to the sink.
+
+The chains of the longest nets use SLVT repeaters, up to 3,600 of them,
+which keeps the top's SLVT share well under its 25% limit, and the rest use
+LVT. Every repeater is fixed after legalization and is kept from the
+repairs, as are the nets that the chain drives.
+
+The cycle of 888.9 ps at SS is split as below for the longest lane, about
+750 um of wire with the climbs, counted from the mean clock arrival at the
+block's registers. The tile's own share is set by its port budgets, given
+in Maracaibo-TA Constraints.
+
+=====================================  ===========  ===========
+Share                                  Lane input   Lane output
+=====================================  ===========  ===========
+setup uncertainty                      27 ps        27 ps
+block register clock-to-output         55 ps
+strip repeater and six SLVT stages     252 ps       252 ps
+on-chip variation, 5% of the above     15 ps        13 ps
+block logic and register setup                      200 ps
+planned top share                      322 ps       465 ps
+left to the tile                       540 ps       397 ps
+=====================================  ===========  ===========
+
+For an input, the tile's share is the time from its pin to the setup of its
+first register, and for an output, from its clock pin to its output pin.
 
 6. Pin Plan
 ===========

@@ -1,0 +1,157 @@
+.. ============================================================================
+.. b06-lanes-repeater-chains.rst : block with planned lane repeater chains
+.. ============================================================================
+
+=========================================
+B06-lanes Planned Lane Repeater Chains
+=========================================
+
+B05 missed setup by 192.7 ps at SS on 1,076 ends, all on the lane nets
+between the south port and quad registers and the tiles. The stock repairs
+had buffered these nets with small inverters confined to the south strip,
+and the worst lane took about 650 ps over 600 um. B06-lanes replaces those
+repairs by a planned chain for every lane net (Maracaibo-TA
+Specification, Section 5.4) and gives back 8.64 um of strip height.
+
+1. Cause
+========
+
+Each lane net runs up to 660 um from the strip to its tile pin. The repairs
+saw these nets only after timing-driven placement, whose own buffers the
+placer keeps, and then added repeaters where the strip had room. The worst
+B05 paths, split by the flow's path report on the B05 databases, show the
+block's cells carrying most of the time::
+
+       slack   launch     wire    cells     tile  capture  endpoint
+      -221.7    198.0    240.5    565.8    415.1   1197.8  ...gen_group[7].main_q[28]$_DFF_P_/D
+      -174.1    532.9    161.5    452.0     64.8   1036.8  gen_tile[12].u_tile/pix_data[16]
+
+The two pins over the slew limit had causes of the same kind.
+``rebuffer1083`` was the last inverter of a lane chain that ran 102 um
+along the crowded strip from an INVx11. The scan output gate
+``scan_out_gate_2`` (AND2x2, RVT) had been placed 83.7 um up the middle
+gap and its port buffer at 217.4 um, so that the gate drove 134 um of wire.
+
+2. Fix
+======
+
+* A new stage plans the lane chains between the floorplan and placement.
+  It comes first because the placer's timing mode buffers long nets with
+  cells of its own and keeps them. A first placement shows where the
+  logic behind the tile outputs lies. Every lane net longer than 64 um gets
+  its own M6 track in the band over the tiles, longest nets lowest, a
+  BUFx12f in the strip beside its driver or below the tile's output pin,
+  and a BUFx12f in each gap column past which the wire since the last
+  driver would exceed 128.3 um. The 3,600 repeaters of the longest chains
+  are SLVT and the rest LVT. The repeaters are fixed and kept from the
+  repairs with the nets that they drive, and those nets route on M6 and M7.
+* Placement holds every movable cell of the block to the strip below the
+  pin band with a region, rather than moving drifting registers after
+  timing-driven placement. The placer treats a region as a fence, so
+  placement is no longer timing-driven, and the region is removed once the
+  cells are placed.
+* The south strip drops from 34.56 to 25.92 um, and the die from
+  187,889 um2 to 181,888 um2 (goal 184,000 um2).
+* The band keeps three power windows, at 38.34 to 40.50, 78.30 to 80.46 and
+  112.32 to 119.34 um above the tile row, for the via stacks of the power
+  grid.
+
+The stage reports what it planned::
+
+    lanes: 3584 lane nets, 2909 planned, 675 short, 0 without a driver
+    lanes: 1745 tracks, 0.0801 um apart, 80% of the M6 tracks in the band
+    lanes: 2909 chains, 11121 repeaters, 3600 of them SLVT
+    lanes: strip repeaters moved 1.50 um at the median, 3.11 um at most
+    lanes: gap repeaters moved 0.84 um at the median, 1.52 um at most
+
+3. Results
+==========
+
+B06-lanes-a was built from the floorplan to the final layout with the
+tile views of T05 and the power grid of B05, and signed off for slack and
+electrical only. The five worst setup paths at SS, before and after, are
+listed below in ps. Placement is timed on estimates with ideal clocks, and
+the routed layouts on their own extraction, all by the same path report.
+
+=========================  =====  ======  =====  =====  ====  =======
+Path                       Slack  Launch  Wire   Cells  Tile  Capture
+=========================  =====  ======  =====  =====  ====  =======
+B05 placed, 1 (credit)     -492.9 -232.5  214.9  934.3  387.3 810.8
+B05 placed, 2 to 5 (skid)  -448.1 53.5    307.2  896.2  0     808.9
+                           to     to      to                  to
+                           -433.8 53.5    295.6  896.2  0     811.6
+B05 routed, 1 (quad main)  -221.7 198.0   240.5  565.8  415.1 1197.8
+B05 routed, 2 (quad skid)  -195.7 198.0   240.3  533.8  415.1 1191.6
+B05 routed, 3 (quad main)  -178.5 197.6   189.1  467.3  521.0 1196.7
+B05 routed, 4 (pix_data)   -174.1 532.9   161.5  452.0  64.8  1036.8
+B05 routed, 5 (pix_data)   -172.4 517.3   136.0  476.0  80.7  1037.5
+B06-lanes-a placed, 1, 2   -193.6 445.0   50.5   506.9  0     809.9
+(rst_n to credit)          -186.2 445.0   43.1   506.9  0     810.0
+B06-lanes-a placed, 3 to   -95.2  445.0   50.9   428.3  0     830.2
+5 (rst_n to quad valid)    to                                 to
+                           -92.8  445.0   50.9   427.4  0     831.6
+B06-lanes-a global route   +10.1  400.8   17.4   289.8  0     1164.9
+B06-lanes-a routed, 1      +21.9  840.2   15.2   281.6  0     1160.6
+(rst_n to credit)
+=========================  =====  ======  =====  =====  ====  =======
+
+After the change no lane path is among the five worst. The worst paths
+run from ``rst_n``, whose input budget is 445 ps, through the reset logic
+to the credit and quad valid registers, and the clock tree stage repairs
+them. The worst paths through the lane chains are listed below.
+
+=========================  =====  ======  =====  =====  ====  =======
+Path through a lane chain  Slack  Launch  Wire   Cells  Tile  Capture
+=========================  =====  ======  =====  =====  ====  =======
+placed, tile 0 req_valid   -80.2  -232.5  154.8  499.4  475.4 816.8
+to quad 0 skid_full
+routed, tile pix_credit    +44.4  197.2   82.7   441.6  399.8 1165.9
+to credit ready_q
+routed, tile req_valid to  +57.2  197.5   102.8  358.5  463.9 1179.8
+quad 2 valid_q
+=========================  =====  ======  =====  =====  ====  =======
+
+The layout's figures are listed below, from the flow and from sign-off.
+
+=================================  ==================  ==================
+Figure                             B05                 B06-lanes-a
+=================================  ==================  ==================
+Die                                694.494 x 270.540   694.494 x 261.900
+Die area                           187,889 um2         181,888 um2
+Setup WNS, func SS, sign-off       -192.7 ps, 1,076    +19.2 ps
+                                   ends
+Hold WNS, func FF, sign-off        +16.1 ps            +18.9 ps
+Slew over the limit, sign-off      2 pins, 359.7 ps    none, worst
+                                                       210.6 ps
+Global route, before repair        n/a                 +8.6 ps
+Global route, after repair         n/a                 +10.1 ps
+Extracted, after repair (flow)     -60.3 ps            +22.1 ps
+Router violations, first pass      n/a                 13,893
+Router violations, final           0                   0
+Block registers, SS                388 to 417 ps       346.9 to 373.6 ps
+Hold buffers at the clock tree     7,919               9,349
+=================================  ==================  ==================
+
+Sign-off's own lines for the slack and electrical checks::
+
+    FAIL  electrical   13 of 14 items passed, 180 s
+            fail pending/*: nothing fails under the pending row maracaibo_ta:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 181 s
+            fail pending/*: nothing fails under the pending row maracaibo_ta:slack: remove the row
+    figures: period_ns=0.88889 setup_slack_ns=0.019179 hold_slack_ns=0.018878
+
+Both checks fail only on the pending rows of B05, which name misses that
+this layout no longer has. The slew pins are gone: the region holds the
+scan output gate and its port buffer in the strip beside the chain's last
+flop, where the repairs buffer the net to the north pin, and the lane
+chain that ended in ``rebuffer1083`` is planned.
+
+4. Not Checked
+==============
+
+B06-lanes-a ran only the slack and electrical checks, with the T05 tile
+views and the B05 grid, so the drop, DRC and the flat-timing checks were
+not run on it. The B05 figures at global route were not kept, so that
+stage has no before figure. The project's SLVT check was not run. Counted
+from the final DEF without taps, fill and decaps, the top holds 3,600
+SLVT cells among 38,755 (9.3%).
