@@ -16,27 +16,30 @@ marked (est) come from placement estimates with ideal clocks, and the
 others from extracted parasitics. DRC counts are the router's and the
 sign-off deck's markers.
 
-=====  ==========  ===============  ========  =========  ========  ==========  =======  ==========
-Run    Level       Stage reached    WNS ps    TNS ps     Hold ps   Overflow    DRC      Area um2
-=====  ==========  ===============  ========  =========  ========  ==========  =======  ==========
-T01    tile        synthesis        n/a       n/a        n/a       n/a         n/a      4,010
-T02    tile        placement        -35.4     -388       +6.2      n/a         n/a      4,653
-T03    tile        sign-off         +0.7      0          +5.2      0           0        4,840
-T04    tile        sign-off         +23.4     0          +7.4      0           0        4,849
-T05    tile        sign-off         +23.4     0          +7.4      0           0        4,849
-B01    block       placement        +39.3     0          +7.6      0           n/a      127,191
-B02    block       detailed route   -524.0    -200,031   n/a       0           5,509    n/a
-B03    block       sign-off         -161.0    -38,713    -8.7      58,816 (s)  223      n/a
-B04    block       detailed route   n/a       n/a        n/a       89,057 (s)  1,306    n/a
-B05    block       sign-off         -192.7    -106,794   +16.1     61,974 (s)  1        127,463
-=====  ==========  ===============  ========  =========  ========  ==========  =======  ==========
+===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
+Run          Level       Stage reached    WNS ps    TNS ps     Hold ps   Overflow    DRC      Area um2
+===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
+T01          tile        synthesis        n/a       n/a        n/a       n/a         n/a      4,010
+T02          tile        placement        -35.4     -388       +6.2      n/a         n/a      4,653
+T03          tile        sign-off         +0.7      0          +5.2      0           0        4,840
+T04          tile        sign-off         +23.4     0          +7.4      0           0        4,849
+T05          tile        sign-off         +23.4     0          +7.4      0           0        4,849
+B01          block       placement        +39.3     0          +7.6      0           n/a      127,191
+B02          block       detailed route   -524.0    -200,031   n/a       0           5,509    n/a
+B03          block       sign-off         -161.0    -38,713    -8.7      58,816 (s)  223      n/a
+B04          block       detailed route   n/a       n/a        n/a       89,057 (s)  1,306    n/a
+B05          block       sign-off         -192.7    -106,794   +16.1     61,974 (s)  1        127,463
+B06-lanes-a  block       final, slack     +19.2     0          +18.9     44 (s)      0 (r)    130,226
+===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 is the tile that is handed over: the layout of T04 with timing views
 that keep the scan arcs. Both whole sign-off runs gave SIGNOFF PASS. B01's
 slack was read with the tile as a black box, B02 was stopped in detailed
 routing, and B03 is the first routed block. B04 is the first block built by
 make from committed files, and failed in detailed routing. B05 is the block
-of the last whole sign-off run. For B03 and B05 the TNS is the flow's own,
+of the last whole sign-off run. B06-lanes-a has planned lane repeater
+chains and the smaller outline, and went through sign-off's slack and
+electrical checks only, so its DRC count (r) is the router's. For B03 and B05 the TNS is the flow's own,
 and WNS and hold are the sign-off command's; DRC counts the sign-off deck's
 markers in its sampled windows, and B04's count is the router's. Block
 overflow (s) counts against the reduced capacity that the global router
