@@ -129,11 +129,7 @@ proc place_of {inst} {
     return [list [$box xCenter] [$box yCenter]]
 }
 
-set lanes [lane_nets]
-foreach entry $lanes {
-    [lindex $entry 0] setDoNotTouch 0
-}
-
+set lanes   [lane_nets]
 set plans   {}
 set short   0
 set orphans 0
