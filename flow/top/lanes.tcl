@@ -205,19 +205,56 @@ foreach plan $plans {
     incr index
 }
 
-# Stretches of the band between the power windows, in database units
+# Power rows across the band, as heights above the foot in database units:
+# the grid's M6 straps and the M6 pads of its via stacks, with a track's
+# pitch either side
+set m6      [[$db getTech] findLayer M6]
+set rows    {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                set on_m6 [expr {$m6 in [list [$via getBottomLayer] [$via getTopLayer]]}]
+            } else {
+                set on_m6 [expr {[$box getTechLayer] eq $m6}]
+            }
+            if {$on_m6} {
+                dict set rows [list [expr {[$box yMin] - $foot - [$m6 getPitch]}] \
+                                    [expr {[$box yMax] - $foot + [$m6 getPitch]}]] 1
+            }
+        }
+    }
+}
+
+# Stretches of the band between the power rows
 set stretches {}
 set from 0
-foreach window $top_lane_windows {
-    lassign $window low high
-    lappend stretches [list $from [dbu $low]]
-    set from [dbu $high]
+foreach row [lsort -integer -index 0 [dict keys $rows]] {
+    lassign $row low high
+    if {$high <= $from || $low >= [dbu $top_lane_band]} {
+        continue
+    }
+    if {$low > $from} {
+        lappend stretches [list $from $low]
+    }
+    set from [expr {max($from, $high)}]
 }
-lappend stretches [list $from [dbu $top_lane_band]]
+if {$from < [dbu $top_lane_band]} {
+    lappend stretches [list $from [dbu $top_lane_band]]
+}
 set usable 0
 foreach stretch $stretches {
     incr usable [expr {[lindex $stretch 1] - [lindex $stretch 0]}]
 }
+puts [format "lanes: %.2f um of the %.2f um band between %d power rows" [expr {$usable / double($micron)}] \
+    $top_lane_band [expr {[llength $stretches] - 1}]]
 
 # Height of a track's middle above the tile row's foot
 proc track_height {track} {
@@ -233,9 +270,8 @@ proc track_height {track} {
 }
 
 set pitch [expr {double($usable) / [llength $tracks]}]
-set m6    [[[$db getTech] findLayer M6] getPitch]
 puts [format "lanes: %d tracks, %.4f um apart, %.0f%% of the M6 tracks in the band" \
-    [llength $tracks] [expr {$pitch / $micron}] [expr {100.0 * $m6 / $pitch}]]
+    [llength $tracks] [expr {$pitch / $micron}] [expr {100.0 * [$m6 getPitch] / $pitch}]]
 
 # ============================================================================
 # Repeater chains
