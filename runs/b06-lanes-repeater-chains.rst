@@ -52,9 +52,11 @@ gap and its port buffer at 217.4 um, so that the gate drove 134 um of wire.
   cells are placed.
 * The south strip drops from 34.56 to 25.92 um, and the die from
   187,889 um2 to 181,888 um2 (goal 184,000 um2).
-* The band keeps three power windows, at 38.34 to 40.50, 78.30 to 80.46 and
-  112.32 to 119.34 um above the tile row, for the via stacks of the power
-  grid.
+* Power may cross the band only in thin rows of via stacks. In
+  B06-lanes-a the band had three fixed power windows, 38.34 to 40.50,
+  78.30 to 80.46 and 112.32 to 119.34 um above the tile row, which did not
+  match the B05 grid's rows, and the router went round those. The lane
+  stage now reads the rows from the floorplan and leaves their tracks out.
 
 The stage reports what it planned::
 
