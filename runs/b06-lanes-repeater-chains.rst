@@ -143,7 +143,16 @@ Sign-off's own lines for the slack and electrical checks::
     figures: period_ns=0.88889 setup_slack_ns=0.019179 hold_slack_ns=0.018878
 
 Both checks fail only on the pending rows of B05, which name misses that
-this layout no longer has. The slew pins are gone: the region holds the
+this layout no longer has. The placement, macros, routing and clocks
+checks passed on the same layout, with these figures::
+
+    PASS  routing      6 of 6 items passed, 547 s
+    figures: die_area_um2=1.8189e+05 core_area_um2=1.8076e+05 cell_area_um2=6472.7 wire_length_um=1.4982e+06
+    PASS  clocks       10 of 10 items passed, 656 s
+    pass port_skew/func/SS/clk 0.013632 ns (at most 0.044444), ...; 0 of 3573 port registers over
+
+The block's clock arrives at its registers at 373.5 ps on average at SS,
+with 30.8 ps of skew. The slew pins are gone: the region holds the
 scan output gate and its port buffer in the strip beside the chain's last
 flop, where the repairs buffer the net to the north pin, and the lane
 chain that ended in ``rebuffer1083`` is planned.
@@ -151,9 +160,11 @@ chain that ended in ``rebuffer1083`` is planned.
 4. Not Checked
 ==============
 
-B06-lanes-a ran only the slack and electrical checks, with the T05 tile
-views and the B05 grid, so the drop, DRC and the flat-timing checks were
-not run on it. The B05 figures at global route were not kept, so that
+B06-lanes-a ran the slack, electrical, placement, macros, routing and
+clocks checks, with the T05 tile views and the B05 grid. The drop, DRC, LVS
+and flat-timing checks were not run on it. The goals check, run with the
+clocks check alone, ended in an error, because its figures come from
+checks that were not run in that call. The B05 figures at global route were not kept, so that
 stage has no before figure. The project's SLVT check was not run. Counted
 from the final DEF without taps, fill and decaps, the top holds 3,600
 SLVT cells among 38,755 (9.3%).
