@@ -318,6 +318,7 @@ proc add_repeater {master name x y} {
 set fast_master [$db findMaster $top_lane_fast_cell]
 set slow_master [$db findMaster $top_lane_cell]
 set planned   {}
+set open_ends {}
 set chain     0
 set repeaters 0
 set fast      0
@@ -355,6 +356,9 @@ foreach plan $plans {
     foreach iterm $sinks {
         $iterm connect $feed
     }
+    if {![$pin isInputSignal]} {
+        dict set open_ends $name 1
+    }
 
     incr repeaters $stage
     if {$master eq $fast_master} {
@@ -367,7 +371,10 @@ puts "lanes: $chain chains, $repeaters repeaters, $fast of them SLVT"
 # ============================================================================
 # Legal places
 # ============================================================================
-# The chains are fixed once legal, and the repairs must keep them.
+# The chains are fixed once legal, and the repairs must keep them. The last
+# net of a chain from a tile output stays open to the repairs, because with
+# the tile's register beside its pin only a hold buffer at the block's
+# register can pad that path at FF.
 
 global_connect
 detailed_placement
@@ -383,7 +390,9 @@ foreach inst [$block getInsts] {
         dict lappend moved $kind [expr {abs([$box xCenter] - $x) + abs([$box yMin] - $y)}]
         $inst setPlacementStatus FIRM
         $inst setDoNotTouch 1
-        [[$inst findITerm Y] getNet] setDoNotTouch 1
+        if {![dict exists $open_ends [$inst getName]]} {
+            [[$inst findITerm Y] getNet] setDoNotTouch 1
+        }
     }
 }
 dict for {kind moves} $moved {

@@ -81,6 +81,31 @@ odb::dbRegion_destroy $region
 buffer_ports -inputs -outputs
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port
 
+# The tile row chains leave tile 15 straight for their ports, and the
+# functional mode holds the tiles' scan outputs low, which the port
+# buffering passes over too. Each gets a buffer below its pin.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] isBlock]} {
+            regexp {\[(\d+)\]} [$bterm getName] -> index
+            set buffer [odb::dbInst_create $block $buffer_master scan_out_port_$index]
+            set driven [odb::dbNet_create $block scan_out_port_$index]
+            $bterm disconnect
+            $bterm connect $driven
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $driven
+            set pin [[lindex [$bterm getBPins] 0] getBBox]
+            $buffer setLocation [$pin xCenter] [expr {[$pin yMin] - 2 * [$buffer_master getHeight]}]
+            $buffer setPlacementStatus PLACED
+        }
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
