@@ -157,7 +157,60 @@ scan output gate and its port buffer in the strip beside the chain's last
 flop, where the repairs buffer the net to the north pin, and the lane
 chain that ended in ``rebuffer1083`` is planned.
 
-4. Not Checked
+4. New Tile Views
+=================
+
+B06-lanes-b was built the same way with the tile views of T06-tile-d, whose
+lane registers stand beside the tile pins. The lane paths gained about
+80 ps, and the worst path through a lane chain kept 126.1 ps at SS after
+routing. Sign-off then found two new faults::
+
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[11], scan_out[12]
+    pass hold/func/FF 0.008931 ns (at least 0), gen_tile[14].u_tile/req_data[16] to
+         gen_quad[3].u_quad_stage.gen_group[1].skid_q[26]$_DFF_P_/D
+
+The block's constraints now hold the tiles' scan outputs low in the
+functional mode, so the port buffering passed over the tile row chains,
+which leave tile 15 straight for their ports. Placement now puts a buffer
+below each such port. The hold margin of 8.9 ps, against 20.3 ps in the
+flow, is on a lane from a tile output, whose tile register now stands
+beside the pin. The chain's last net was kept from the repairs, so no hold
+buffer could go at the block's register. That net is now left open.
+B06-lanes-c, with both changes, gave::
+
+    FAIL  electrical   13 of 14 items passed, 146 s
+            fail pending/*: nothing fails under the pending row maracaibo_ta:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 146 s
+            fail pending/*: nothing fails under the pending row maracaibo_ta:slack: remove the row
+    figures: period_ns=0.88889 setup_slack_ns=0.024159 hold_slack_ns=0.015322
+
+The three runs compare as below. Flow figures are the flow's own, on its
+estimates or extraction, and sign-off's are marked.
+
+=================================  ============  ============  ============
+Figure                             B06-lanes-a   B06-lanes-b   B06-lanes-c
+=================================  ============  ============  ============
+Tile views                         T05           T06-tile-d    T06-tile-d
+Placement WNS                      -184.5 ps     -158.5 ps     -152.6 ps
+Clock tree WNS                     +11.4 ps      +6.4 ps       +7.0 ps
+Global route WNS, after repair     +10.1 ps      +11.7 ps      +16.3 ps
+Router violations, first pass      13,893        11,757        11,661
+Router violations, final           0             0             0
+Extracted WNS, after repair        +22.1 ps      +34.1 ps      +36.4 ps
+Worst lane chain path, routed      +44.4 ps      +126.1 ps     +97.8 ps
+Setup WNS, sign-off                +19.2 ps      +20.9 ps      +24.2 ps
+Hold WNS, sign-off                 +18.9 ps      +8.9 ps       +15.3 ps
+Electrical misses, sign-off        0             2 ports       0
+SLVT cells, final DEF              3,600 of      n/a           3,600 of
+                                   38,755                      42,516
+=================================  ============  ============  ============
+
+At placement, the worst paths of B06-lanes-c end at the tiles'
+``req_accept`` pins and at the credit counters, both behind block logic,
+and the clock tree stage repairs them. The worst lane chain after routing
+runs from a tile output through the packet decoder's busy logic.
+
+5. Not Checked
 ==============
 
 B06-lanes-a ran the slack, electrical, placement, macros, routing and
