@@ -45,10 +45,11 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $final.v
 # ============================================================================
 # Bump rows repeat at the bump pitch from the middle of the south strip's
 # cell rows, as the grid does. Each rail has a bump on every one of its M9
-# straps in every row, so VSS bumps stand half a pitch east of VDD bumps.
-# A bump is written as one feed point at each crossing of its M9 strap with
-# its own M8 straps under the pad, because the pad joins that length of the
-# strap.
+# columns in every row, so VSS bumps stand half a pitch east of VDD bumps.
+# A bump is written as one feed point on each M9 strap under its pad where
+# the strap crosses an M8 strap of the same net, because the pad joins that
+# length of the strap. A bump over the lane band with no M8 strap under its
+# pad gets one point on each strap at its centre.
 
 set core     [$block getCoreArea]
 set core_y   [expr {double([$core yMin]) / $micron}]
@@ -61,7 +62,6 @@ foreach inst [$block getInsts] {
 set strip_top  [expr {double([$tile_box yMin]) / $micron - [lindex $top_tile_halo 1] - $top_pin_band}]
 set bump_first [expr {($core_y + $strip_top) / 2}]
 set bump_last  [expr {double([$tile_box yMax]) / $micron}]
-set strap_dbu  [expr {round($top_m8_width * $micron)}]
 
 set sites [open $final.bumps.toml w]
 puts $sites "\[power\]"
@@ -76,7 +76,7 @@ foreach net {VDD VSS} {
             set layer [[$box getTechLayer] getName]
             if {$layer eq "M9"} {
                 lappend columns [expr {double([$box xCenter]) / $micron}]
-            } elseif {$layer eq "M8" && [$box getDY] == $strap_dbu} {
+            } elseif {$layer eq "M8"} {
                 lappend rows [expr {double([$box yCenter]) / $micron}]
             }
         }
@@ -85,10 +85,17 @@ foreach net {VDD VSS} {
     set points {}
     foreach x [lsort -real -unique $columns] {
         for {set bump $bump_first} {$bump <= $bump_last} {set bump [expr {$bump + $top_bump_pitch}]} {
+            set under {}
             foreach y $rows {
                 if {abs($y - $bump) <= $top_bump_pad / 2} {
-                    lappend points [format {["M9", %.3f, %.3f]} $x $y]
+                    lappend under $y
                 }
+            }
+            if {![llength $under]} {
+                set under [list $bump]
+            }
+            foreach y $under {
+                lappend points [format {["M9", %.3f, %.3f]} $x $y]
             }
         }
     }

@@ -88,27 +88,26 @@ set top_pin_depth     0.192
 # Power
 # ============================================================================
 # M5 strap pairs repeat at a quarter of the tile pitch with one pair down the
-# middle of every gap and margin. M8 groups lie under the bump rows, and M9
-# columns follow the 50 um bump pitch in x. The south strip draws nearly half
-# the block's current, so its bump row has two groups of four pairs near
-# the ends of its cell rows, which keeps M5 runs short. No group lies just
-# above the tile edge, because its via stacks on every tile strap took the
-# M6 and M7 tracks where the lane nets reach the tile pins, and routing
-# failed there. Sign-off loads each tile at its middle, so a group without
-# bumps crosses the tile row there.
+# middle of every gap and margin, and each gap has one wider pair on either
+# side of its middle pair for the lane repeaters. M8 groups lie at the ends
+# of the strip's cell rows, in the lane band's power windows and above the
+# band, and M9 columns follow the 50 um bump pitch in x. Three wide M9 straps
+# fill most of each 16 um bump pad, because the window at the tile middle
+# has no bump and is fed along M9 from the bump rows on either side.
 
 set top_m5_per_tile   4
 set top_m5_width      0.12
 set top_m5_spacing    0.072
+set top_gap_pairs     1
+set top_gap_width     0.312
+set top_gap_spacing   0.096
 set top_m8_width      0.544
 set top_m8_gap        0.5
 set top_m8_pairs      2
 set top_strip_pairs   4
-set top_strip_apart   15.0
-set top_middle_pairs  3
-set top_m9_width      1.6
-set top_m9_gap        4.0
-set top_m9_straps     2
+set top_m9_width      3.0
+set top_m9_gap        3.0
+set top_m9_straps     3
 set top_m9_pitch      50.0
 set top_bump_pitch    50.0
 set top_bump_pad      16.0
