@@ -55,14 +55,16 @@ set top_strip_adjust  {M2 0.3 M4 0.3 M6 0.5}
 # Lane nets
 # ============================================================================
 # The lane nets run along the row on M6 in a band over the tiles, from the
-# tile row's foot up to the band height (um), and reach the registers and
-# tile pins on M7. Their repeaters stand in the gap rows at the height of
-# the net's own track. Power crosses the band on M6 and M7 only in a few
-# thin rows, which feed the tiles' middles and the gap repeaters, and the
-# lane stage reads them from the floorplan and leaves their tracks out.
+# tile row's foot up to the band height, and reach the registers and tile
+# pins on M7. Their repeaters stand in the gap rows at the height of the
+# net's own track. Power crosses the band on M6 and M7 only in its windows,
+# which feed the tiles' middles and the gap repeaters. The lane stage reads
+# the grid's rows from the floorplan and leaves their tracks out. Heights in
+# um above the tile row's foot.
 
 set top_lane_layers     M6-M7
 set top_lane_band       151.2
+set top_lane_windows    {{38.34 40.50} {78.30 80.46} {112.32 119.34}}
 set top_lane_spacing    128.304
 set top_lane_least      64.0
 
