@@ -351,15 +351,17 @@ below a tile output is needed because the tile's view allows 23.04 fF on its
 outputs, about 110 um of M6.
 
 The band is defined as below, with heights above the tile row's foot
-(y = 25.92 um). Power crosses it on M6 and M7 only in a few thin rows of
-via stacks, which feed the middle of each tile and the gap straps that
-supply the repeaters. The lane stage reads these rows from the floorplan
-and places no track within one M6 pitch of them.
+(y = 25.92 um). Power crosses it on M6 and M7 only in its three windows,
+where rows of via stacks feed the middle of each tile and the gap straps
+that supply the repeaters. The lane stage reads these rows from the
+floorplan and places no track within one M6 pitch of them.
 
 =====================  ============================================
 Item                   Value
 =====================  ============================================
 band                   0 to 151.2 um, the full width of the die
+power windows          38.34 to 40.50, 78.30 to 80.46 and 112.32 to
+                       119.34 um
 layers                 M6 along the row, M7 to the strip and the
                        tile pins
 track order            longest net first, each on the lowest track
@@ -371,9 +373,9 @@ repeaters
 
 Taking the longest nets first puts them lowest, so they climb least from
 the strip. Packed this way, the nets need as many tracks as cross the
-busiest cut. Spread evenly over the 139.3 um of the band that the B05 grid
-leaves free, 1,745 tracks stand 0.080 um apart and take 80% of the M6
-tracks.
+busiest cut. Spread evenly over the 144.6 um of the band that the grid
+leaves free, 1,744 tracks stand 0.083 um apart and take 77% of the M6
+tracks (run B06-lanes-d).
 
 The repeater is sized from the layer values that the layout tool uses for
 the kit's estimates.

@@ -210,14 +210,95 @@ At placement, the worst paths of B06-lanes-c end at the tiles'
 and the clock tree stage repairs them. The worst lane chain after routing
 runs from a tile output through the packet decoder's busy logic.
 
-5. Not Checked
+5. Final Grid
+=============
+
+B06-lanes-d is the final layout of this record: the T06-tile-d views and
+the power grid that crosses the lane band only in its windows. The lane
+stage found the grid's rows there and kept its tracks clear of them::
+
+    lanes: 144.58 um of the 151.20 um band between 10 power rows
+    lanes: 1744 tracks, 0.0829 um apart, 77% of the M6 tracks in the band
+    lanes: 2910 chains, 11163 repeaters, 3600 of them SLVT
+
+The five worst paths, at placement and global route and after routing,
+with the worst through a lane chain at each stage, are below in ps.
+
+=========================================  ======  ======  =====  =====  =====  =======
+Path (B06-lanes-d)                         Slack   Launch  Wire   Cells  Tile   Capture
+=========================================  ======  ======  =====  =====  =====  =======
+placed, tiles 0 to 2 ``req_accept``        -198.7  89.7    79.2   414.6  351.6  736.5
+                                           to      89.7    64.1   414.6  349.6  736.5
+                                           -181.5
+placed, ``rst_n`` to credit ``ready_q``    -137.1  445.0   46.5   453.6  0      809.1
+placed, ``rst_n`` to credit ``open_q``     -129.0  445.0   38.5   453.6  0      809.2
+placed, worst lane chain (credit)          +36.4   -189.4  93.4   563.3  305.4  809.1
+global route, ``scan_in[9]`` to tile 0     +13.1   859.7   30.7   27.1   98.5   1037.4
+global route, ``rst_n`` to quad 2 valid    +20.0   859.7   43.2   255.1  0      1185.5
+global route, ``rst_n`` to credit          +23.3   859.7   46.3   241.5  0      1178.2
+global route, ``scan_in[8]`` to tile 0     +33.6   859.7   29.9   36.0   71.1   1037.4
+global route, quad 0 to tile 0             +34.9   485.8   75.5   122.3  324.3  1042.8
+``req_accept``
+global route, worst lane chain (credit)    +63.0   201.2   81.1   530.6  307.4  1183.6
+routed, ``scan_in[9]`` to tile 0           +29.9   853.2   26.2   25.4   95.5   1037.7
+routed, ``rst_n`` to quad 3 valid          +31.5   853.2   36.9   249.2  0      1177.3
+routed, ``rst_n`` to quad 2 valid          +36.9   853.2   36.9   247.8  0      1181.1
+routed, ``rst_n`` to credit                +38.6   853.2   39.4   236.7  0      1174.4
+routed, ``issue_valid`` to ``port_beat``   +41.0   853.2   7.5    281.2  0      1183.8
+routed, worst lane chain (credit)          +77.1   201.2   74.8   519.4  307.2  1179.7
+=========================================  ======  ======  =====  =====  =====  =======
+
+Global routing left 38 tracks over the strip's reduced capacity and no
+edge short of tracks of its own. The router went from 11,408 violations
+after its first pass to none, and the final check of the routed layout
+found no violation. Sign-off gave::
+
+    FAIL  electrical   13 of 14 items passed, 91 s
+            fail pending/*: nothing fails under the pending row maracaibo_ta:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 91 s
+            fail pending/*: nothing fails under the pending row maracaibo_ta:slack: remove the row
+    figures: period_ns=0.88889 setup_slack_ns=0.022945 hold_slack_ns=0.004174
+    pass setup/func/SS 0.022945 ns (at least 0), scan_in[9] to gen_tile[0].u_tile/scan_in[1]
+    pass hold/func/FF 0.004174 ns (at least 0), gen_tile[12].u_tile/req_data[73] to
+         gen_quad[3].u_quad_stage.gen_group[7].skid_q[3]$_DFF_P_/D
+
+Every slack and electrical item passes, and both checks fail only on the
+B05 rows, which are removed with this record. The hold margin at FF is
+thin. The flow read +20.1 ps on the same layout, so sign-off reads the
+lanes from the tile outputs to the quad skid registers about 16 ps worse.
+A hold repair margin of 30 ps in place of 20 ps (B06-lanes-e) took the
+flow to +30.1 ps, but sign-off only to +5.2 ps, at the cost of about 6,000
+more hold buffers, so it was not kept. The cause of the difference was not
+found.
+
+=================================  ==================  ==================
+Figure                             B05                 B06-lanes-d
+=================================  ==================  ==================
+Die area                           187,889 um2         181,888 um2
+Setup WNS, func SS, sign-off       -192.7 ps           +22.9 ps
+Hold WNS, func FF, sign-off        +16.1 ps            +4.2 ps
+Slew over the limit, sign-off      2 pins              none, worst
+                                                       277.4 ps
+Extracted WNS, after repair        -60.3 ps            +29.9 ps
+(flow)
+Router and check markers           0 and 0             0 and 0
+SLVT cells, final DEF              0                   3,600 of 43,174
+                                                       (8.3%)
+=================================  ==================  ==================
+
+6. Not Checked
 ==============
 
-B06-lanes-a ran the slack, electrical, placement, macros, routing and
-clocks checks, with the T05 tile views and the B05 grid. The drop, DRC, LVS
+B06-lanes-d ran the slack and electrical checks only. Its static drop was
+not read, and the grid's own run (B07-power-b) read it on a layout of an
+earlier version of this flow. B06-lanes-a
+ran the slack, electrical, placement, macros, routing and clocks checks,
+with the T05 tile views and the B05 grid. The drop, DRC, LVS
 and flat-timing checks were not run on it. The goals check, run with the
 clocks check alone, ended in an error, because its figures come from
 checks that were not run in that call. The B05 figures at global route were not kept, so that
-stage has no before figure. The project's SLVT check was not run. Counted
-from the final DEF without taps, fill and decaps, the top holds 3,600
-SLVT cells among 38,755 (9.3%).
+stage has no before figure. The project's SLVT check and its flat-timing
+check were not run, and the GDS merge of these runs used the T05 tile
+layout. A strong clock driver beside each tile's ``clk`` pin was not added:
+in B06-lanes-a the pins' edges were 17.4 to 18.2 ps at SS with the views,
+so a driver there has nothing to sharpen.

@@ -30,6 +30,7 @@ B03          block       sign-off         -161.0    -38,713    -8.7      58,816 
 B04          block       detailed route   n/a       n/a        n/a       89,057 (s)  1,306    n/a
 B05          block       sign-off         -192.7    -106,794   +16.1     61,974 (s)  1        127,463
 B06-lanes-a  block       final, slack     +19.2     0          +18.9     44 (s)      0 (r)    130,226
+B06-lanes-d  block       final, slack     +22.9     0          +4.2      38 (s)      0 (r)    130,497
 ===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 is the tile that is handed over: the layout of T04 with timing views
@@ -38,8 +39,9 @@ slack was read with the tile as a black box, B02 was stopped in detailed
 routing, and B03 is the first routed block. B04 is the first block built by
 make from committed files, and failed in detailed routing. B05 is the block
 of the last whole sign-off run. B06-lanes-a has planned lane repeater
-chains and the smaller outline, and went through sign-off's slack and
-electrical checks only, so its DRC count (r) is the router's. For B03 and B05 the TNS is the flow's own,
+chains and the smaller outline, and B06-lanes-d adds the new tile views and
+power grid. Both went through sign-off's slack and electrical checks only,
+so their DRC counts (r) are the router's. For B03 and B05 the TNS is the flow's own,
 and WNS and hold are the sign-off command's; DRC counts the sign-off deck's
 markers in its sampled windows, and B04's count is the router's. Block
 overflow (s) counts against the reduced capacity that the global router
