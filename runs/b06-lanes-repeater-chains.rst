@@ -262,9 +262,16 @@ found no violation. Sign-off gave::
     pass hold/func/FF 0.004174 ns (at least 0), gen_tile[12].u_tile/req_data[73] to
          gen_quad[3].u_quad_stage.gen_group[7].skid_q[3]$_DFF_P_/D
 
-Every slack and electrical item passes, and both checks fail only on the
-B05 rows, which are removed with this record. The hold margin at FF is
-thin. The flow read +20.1 ps on the same layout, so sign-off reads the
+Every slack and electrical item passes, and both checks failed only on the
+B05 rows, which are removed with this record. The layout was built again
+from the clock tree stage with the committed settings, identical to the
+byte in its DEF, and the two checks then passed::
+
+    PASS  electrical   13 of 13 items passed, 121 s
+    PASS  slack        36 of 36 items passed, 122 s
+    figures: period_ns=0.88889 setup_slack_ns=0.022945 hold_slack_ns=0.004174
+
+The hold margin at FF is thin. The flow read +20.1 ps on the same layout, so sign-off reads the
 lanes from the tile outputs to the quad skid registers about 16 ps worse.
 A hold repair margin of 30 ps in place of 20 ps (B06-lanes-e) took the
 flow to +30.1 ps, but sign-off only to +5.2 ps, at the cost of about 6,000
