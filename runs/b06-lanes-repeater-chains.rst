@@ -264,8 +264,8 @@ found no violation. Sign-off gave::
 
 Every slack and electrical item passes, and both checks failed only on the
 B05 rows, which are removed with this record. The layout was built again
-from the clock tree stage with the committed settings, identical to the
-byte in its DEF, and the two checks then passed::
+from the clock tree stage with the committed settings, with a DEF of the
+same size and the same lane picture, and the two checks then passed::
 
     PASS  electrical   13 of 13 items passed, 121 s
     PASS  slack        36 of 36 items passed, 122 s
