@@ -75,43 +75,37 @@ electrical only. The five worst setup paths at SS, before and after, are
 listed below in ps. Placement is timed on estimates with ideal clocks, and
 the routed layouts on their own extraction, all by the same path report.
 
-=========================  =====  ======  =====  =====  ====  =======
-Path                       Slack  Launch  Wire   Cells  Tile  Capture
-=========================  =====  ======  =====  =====  ====  =======
-B05 placed, 1 (credit)     -492.9 -232.5  214.9  934.3  387.3 810.8
-B05 placed, 2 to 5 (skid)  -448.1 53.5    307.2  896.2  0     808.9
-                           to     to      to                  to
-                           -433.8 53.5    295.6  896.2  0     811.6
-B05 routed, 1 (quad main)  -221.7 198.0   240.5  565.8  415.1 1197.8
-B05 routed, 2 (quad skid)  -195.7 198.0   240.3  533.8  415.1 1191.6
-B05 routed, 3 (quad main)  -178.5 197.6   189.1  467.3  521.0 1196.7
-B05 routed, 4 (pix_data)   -174.1 532.9   161.5  452.0  64.8  1036.8
-B05 routed, 5 (pix_data)   -172.4 517.3   136.0  476.0  80.7  1037.5
-B06-lanes-a placed, 1, 2   -193.6 445.0   50.5   506.9  0     809.9
-(rst_n to credit)          -186.2 445.0   43.1   506.9  0     810.0
-B06-lanes-a placed, 3 to   -95.2  445.0   50.9   428.3  0     830.2
-5 (rst_n to quad valid)    to                                 to
-                           -92.8  445.0   50.9   427.4  0     831.6
-B06-lanes-a global route   +10.1  400.8   17.4   289.8  0     1164.9
-B06-lanes-a routed, 1      +21.9  840.2   15.2   281.6  0     1160.6
-(rst_n to credit)
-=========================  =====  ======  =====  =====  ====  =======
+===================================  ======  ======  =====  =====  =====  =======
+Path                                 Slack   Launch  Wire   Cells  Tile   Capture
+===================================  ======  ======  =====  =====  =====  =======
+B05 placed, credit ready_q           -492.9  -232.5  214.9  934.3  387.3  810.8
+B05 placed, quad 0 skid_full, 2nd    -448.1  53.5    307.2  896.2  0      808.9
+B05 placed, quad 0 skid_full, 5th    -433.8  53.5    295.6  896.2  0      811.6
+B05 routed, quad 0 main_q            -221.7  198.0   240.5  565.8  415.1  1197.8
+B05 routed, quad 0 skid_q            -195.7  198.0   240.3  533.8  415.1  1191.6
+B05 routed, quad 1 main_q            -178.5  197.6   189.1  467.3  521.0  1196.7
+B05 routed, tile 12 pix_data         -174.1  532.9   161.5  452.0  64.8   1036.8
+B05 routed, tile 11 pix_data         -172.4  517.3   136.0  476.0  80.7   1037.5
+B06-lanes-a placed, rst_n to credit  -193.6  445.0   50.5   506.9  0      809.9
+B06-lanes-a placed, 2nd              -186.2  445.0   43.1   506.9  0      810.0
+B06-lanes-a placed, rst_n to quad    -95.2   445.0   50.9   428.3  0      830.2
+B06-lanes-a placed, 5th              -92.8   445.0   50.9   427.4  0      831.6
+B06-lanes-a global route, worst      +10.1   400.8   17.4   289.8  0      1164.9
+B06-lanes-a routed, worst            +21.9   840.2   15.2   281.6  0      1160.6
+===================================  ======  ======  =====  =====  =====  =======
 
 After the change no lane path is among the five worst. The worst paths
 run from ``rst_n``, whose input budget is 445 ps, through the reset logic
 to the credit and quad valid registers, and the clock tree stage repairs
 them. The worst paths through the lane chains are listed below.
 
-=========================  =====  ======  =====  =====  ====  =======
-Path through a lane chain  Slack  Launch  Wire   Cells  Tile  Capture
-=========================  =====  ======  =====  =====  ====  =======
-placed, tile 0 req_valid   -80.2  -232.5  154.8  499.4  475.4 816.8
-to quad 0 skid_full
-routed, tile pix_credit    +44.4  197.2   82.7   441.6  399.8 1165.9
-to credit ready_q
-routed, tile req_valid to  +57.2  197.5   102.8  358.5  463.9 1179.8
-quad 2 valid_q
-=========================  =====  ======  =====  =====  ====  =======
+=====================================  =====  ======  =====  =====  =====  =======
+Path through a lane chain              Slack  Launch  Wire   Cells  Tile   Capture
+=====================================  =====  ======  =====  =====  =====  =======
+placed, tile 0 req_valid to skid_full  -80.2  -232.5  154.8  499.4  475.4  816.8
+routed, pix_credit to credit ready_q   +44.4  197.2   82.7   441.6  399.8  1165.9
+routed, req_valid to quad 2 valid_q    +57.2  197.5   102.8  358.5  463.9  1179.8
+=====================================  =====  ======  =====  =====  =====  =======
 
 The layout's figures are listed below, from the flow and from sign-off.
 
