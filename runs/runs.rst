@@ -34,6 +34,8 @@ T06-tile-b   tile        sign-off         -14.6     -614       +2.2      1      
 T06-tile-c   tile        sign-off         +5.3      0          -0.4      3           0        4,896
 T06-tile-d   tile        sign-off         +12.2     0          +10.1     1           0        4,948
 T06-tile-e   tile        sign-off         +10.7     0          +8.4      2           0        4,943
+B06-lanes-a  block       final, slack     +19.2     0          +18.9     44 (s)      0 (r)    130,226
+B06-lanes-d  block       final, slack     +22.9     0          +4.2      38 (s)      0 (r)    130,497
 ===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 is the tile that is handed over: the layout of T04 with timing views
@@ -41,7 +43,10 @@ that keep the scan arcs. Both whole sign-off runs gave SIGNOFF PASS. B01's
 slack was read with the tile as a black box, B02 was stopped in detailed
 routing, and B03 is the first routed block. B04 is the first block built by
 make from committed files, and failed in detailed routing. B05 is the block
-of the last whole sign-off run. For B03 and B05 the TNS is the flow's own,
+of the last whole sign-off run. B06-lanes-a has planned lane repeater
+chains and the smaller outline, and B06-lanes-d adds the new tile views and
+power grid. Both went through sign-off's slack and electrical checks only,
+so their DRC counts (r) are the router's. For B03 and B05 the TNS is the flow's own,
 and WNS and hold are the sign-off command's; DRC counts the sign-off deck's
 markers in its sampled windows, and B04's count is the router's. Block
 overflow (s) counts against the reduced capacity that the global router

@@ -16,12 +16,11 @@ set top_north_least   4.0
 set top_x_step        0.432
 set top_y_step        4.32
 
-# The south strip is 70% taller than first planned (20 um), because the
-# repeaters of the lane nets crowd it. With the tile's timing arcs in, the
-# trial global route overflowed at 21.6 and 25.9 um and closed at 30.2 um.
-# The detailed router then stalled at 2,500 violations in the strip's port
-# rows at 30.2 um, so it gets one more step of 4.32 um.
-set top_south_strip   34.5
+# The south strip holds the port, quad, credit and decoder logic and the
+# lane drivers beside their registers. The lane repeaters stand in the gaps,
+# so the strip is held to six steps of 4.32 um, which keeps the die under
+# its area goal.
+set top_south_strip   25.92
 
 # Rows stop short of the south and north edges. The south inset keeps the
 # strip's M5 straps off the M5 pins, and the north inset keeps the last rail
@@ -53,6 +52,29 @@ set top_route_seconds 3600
 set top_strip_adjust  {M2 0.3 M4 0.3 M6 0.5}
 
 # ============================================================================
+# Lane nets
+# ============================================================================
+# The lane nets run along the row on M6 in a band over the tiles, from the
+# tile row's foot up to the band height, and reach the registers and tile
+# pins on M7. Their repeaters stand in the gap rows at the height of the
+# net's own track. Power crosses the band on M6 and M7 only in its windows,
+# which feed the tiles' middles and the gap repeaters. The lane stage reads
+# the grid's rows from the floorplan and leaves their tracks out. Heights in
+# um above the tile row's foot.
+
+set top_lane_layers     M6-M7
+set top_lane_band       151.2
+set top_lane_windows    {{38.34 40.50} {78.30 80.46} {112.32 119.34}}
+set top_lane_spacing    128.304
+set top_lane_least      64.0
+
+# The chains of the longest nets get SLVT repeaters, up to a count that
+# keeps the top's SLVT share well under its limit, and the others LVT.
+set top_lane_cell       BUFx12f_ASAP7_75t_L
+set top_lane_fast_cell  BUFx12f_ASAP7_75t_SL
+set top_lane_fast_cells 3600
+
+# ============================================================================
 # Pins
 # ============================================================================
 
@@ -66,27 +88,26 @@ set top_pin_depth     0.192
 # Power
 # ============================================================================
 # M5 strap pairs repeat at a quarter of the tile pitch with one pair down the
-# middle of every gap and margin. M8 groups lie under the bump rows, and M9
-# columns follow the 50 um bump pitch in x. The south strip draws nearly half
-# the block's current, so its bump row has two groups of four pairs near
-# the ends of its cell rows, which keeps M5 runs short. No group lies just
-# above the tile edge, because its via stacks on every tile strap took the
-# M6 and M7 tracks where the lane nets reach the tile pins, and routing
-# failed there. Sign-off loads each tile at its middle, so a group without
-# bumps crosses the tile row there.
+# middle of every gap and margin, and each gap has two wider pairs on either
+# side of its middle pair for the lane repeaters. M8 groups lie at the ends
+# of the strip's cell rows, in the lane band's power windows and above the
+# band, and M9 columns follow the 50 um bump pitch in x. Three wide M9 straps
+# fill most of each 16 um bump pad, because the window at the tile middle
+# has no bump and is fed along M9 from the bump rows on either side.
 
 set top_m5_per_tile   4
 set top_m5_width      0.12
 set top_m5_spacing    0.072
+set top_gap_pairs     2
+set top_gap_width     0.312
+set top_gap_spacing   0.096
 set top_m8_width      0.544
 set top_m8_gap        0.5
 set top_m8_pairs      2
 set top_strip_pairs   4
-set top_strip_apart   15.0
-set top_middle_pairs  3
-set top_m9_width      1.6
-set top_m9_gap        4.0
-set top_m9_straps     2
+set top_m9_width      3.0
+set top_m9_gap        3.0
+set top_m9_straps     3
 set top_m9_pitch      50.0
 set top_bump_pitch    50.0
 set top_bump_pad      16.0
@@ -153,11 +174,14 @@ set top_effort              high
 # ============================================================================
 # Fill
 # ============================================================================
-# Largest first
+# Largest first, for each threshold in the layout, since a filled row takes
+# fill of its neighbours' implant
 
 set top_fill_cells {
-    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
-    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L  DECAPx4_ASAP7_75t_L  DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L   FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_R  DECAPx6_ASAP7_75t_R  DECAPx4_ASAP7_75t_R  DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R   FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+    DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+    DECAPx1_ASAP7_75t_SL  FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
 }
