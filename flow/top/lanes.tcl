@@ -349,7 +349,10 @@ foreach plan $plans {
         set cell [add_repeater $master $name {*}$point]
         dict set planned $name $point
         [$cell findITerm A] connect $feed
-        set feed [odb::dbNet_create $block $name]
+
+        # A net named as its driver breaks netlist readers, which take the
+        # two for one identifier
+        set feed [odb::dbNet_create $block ${name}_y]
         [$cell findITerm Y] connect $feed
         incr stage
     }
