@@ -114,14 +114,26 @@ The neighbours must meet these requirements:
 
 The block has one supply, VDD with VSS, and M8 and M9 carry only power over
 its area. The SoC must route no signal on M8 or M9 over the block. The grid
-is fed at bump sites on a 50 um pitch for each rail, on the M9 straps of the
-top. The bumps stand in 6 rows, the first 14.31 um above the die's lower
-edge, with VDD columns from x = 11.7 um and VSS columns 25 um east of them,
-and each pad is taken as 16 um wide. The final stage writes the feed points
-under each pad for the block's sign-off. The static drop budget of 2% per rail counts from those sites, as 0.8%
-in the tiles and 1.2% in the top, so the SoC must hold the supply at the
-bump sites. Power at the workload is taken from the sign-off run and is not
-given here until measured.
+is fed at bump sites, one bump for each rail in every 50 um square, on the
+M9 straps of the top. The bump sites and the drop budget are listed below,
+with x and y from the die's lower left corner.
+
+=====================  =====================================================
+Item                   Value
+=====================  =====================================================
+bump rows              5, at y = 9.99 + 50k um (k = 0 to 4)
+VDD bump columns       14, at x = 11.0 + 50k um (k = 0 to 13)
+VSS bump columns       14, at x = 36.0 + 50k um (k = 0 to 13)
+pad                    16 um wide, over three 3.0 um M9 straps of its rail
+feed points            504 for each rail, on the M9 straps under each pad
+static drop, tile      0.6% of the supply, from the tile's M5 straps
+static drop, top       1.4% of the supply, from the bump sites
+=====================  =====================================================
+
+The final stage writes the feed points under each pad for the block's
+sign-off. The SoC must hold the supply at the bump sites. Power at the
+workload is taken from the sign-off run and is not given here until
+measured.
 
 7. Scan
 =======

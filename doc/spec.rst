@@ -529,37 +529,169 @@ level's reset (Section 4.5), and ``scan_en`` drives the test enable. The
 =============
 
 The static drop of a tile adds to that of the top, so the 2% limit per rail
-is split between the levels as below.
+is shared between the levels as below. Sign-off takes the power of the
+workload at TT, where the supply is 0.7 V.
 
-=====  =========  ===================================  ======================
-Level  IR drop    Grid                                 Fed at
-=====  =========  ===================================  ======================
-tile   0.8%       M1 and M2 rails, M5 straps           the M5 straps, which
-                                                       are its power pins
-top    1.2%       M8 and M9 mesh, via stacks down to   bump sites on a 50 um
-                  the tile straps, strip rails and     pitch for each rail
-                  gap straps
-=====  =========  ===================================  ======================
+=====  =====  ========  ===================================  ==================
+Level  Share  At 0.7 V  Grid                                 Fed at
+=====  =====  ========  ===================================  ==================
+tile   0.6%   4.2 mV    M1 and M2 rails, M5 straps           its M5 straps,
+                                                             which are its
+                                                             power pins
+top    1.4%   9.8 mV    M8 and M9 mesh, via stacks down to   bump sites, one
+                        the tile straps, the strip's M5      for each rail in
+                        lattice and the gap straps           every 50 um square
+=====  =====  ========  ===================================  ==================
 
-Each gap carries a VDD and VSS strap pair tied to the mesh, which supplies
-the repeaters and clock buffers there. The bumps stand in rows 50 um apart,
-the first at the middle of the south strip's cell rows, with VDD and VSS
-columns alternating every 25 um, so each rail has 14 columns of 6 bumps on
-the die of Section 5. Every bump row has a group of M8 straps under it, so
-the current of a bump enters M8 within the 16 um pad. The south strip draws
-nearly half of the top's current, so it carries two groups of four strap
-pairs near the ends of its cell rows, and its M5 straps run no more than a
-few microns to M8. One more group crosses the middle of the tile row. No
-group may lie just above the tile edge, because its via stacks on every
-tile strap take the M6 and M7 tracks where the lane nets reach the tile
-pins (run B04).
-Each M8 strap is 0.544 um wide, because the M6 pads of its via stacks take
-its width and M6 may be at most 0.64 um wide. Elsewhere the mesh leaves
-most M6 and M7 tracks to the lane nets.
+8.1 Grid
+--------
 
-The final stage writes each bump as feed points where its M9 straps cross
-its own M8 straps under the pad, and these points are the power sources of
-the top's sign-off configuration (392 for each rail).
+The M1 and M2 rails of the block's rows are tied to M5 straps. In the
+south strip the M5 pairs repeat at a quarter of the tile pitch (10.692 um).
+Each gap and margin has a 0.12 um pair down its middle and two 0.312 um
+pairs on either side of it, 1.847 um apart, which carry the current of the
+lane repeaters along the lane band. M8 groups alternate VDD and VSS straps
+of 0.544 um, 0.5 um apart, because the M6 pads of the via stacks below take
+the strap's width and the kit allows M6 no wider than 0.544 um.
+
+Inside the lane band, M6 and M7 power may stand only in the band's three
+power windows (Section 5.4), so the stacks down to the tile straps and gap
+straps stand there, in the strip and above the band. The M8 groups are
+listed below, with y from the die's lower edge on the die of run B07-power.
+
+=====================  ==========  =====  ======================================
+Group                  Centre y    Pairs  Reason
+=====================  ==========  =====  ======================================
+strip, lower           5.006 um    4      lower end of the strip's cell rows
+strip, upper           14.974 um   4      upper end of the strip's cell rows
+first window           65.340 um   1      gap straps, bump row at 59.99 um
+second window          105.300 um  1      gap straps, bump row at 109.99 um
+tile middle window     141.885 um  3      tile current, centred on the tile
+                                          middle
+band edge              179.458 um  2      gap straps above the band
+bump row               209.990 um  2      bump row above the band
+=====================  ==========  =====  ======================================
+
+A window holds the most pairs whose straps fit inside it: one in each
+2.16 um window and three in the 7.02 um window. M9 runs in columns at the
+bump pitch, three 3.0 um straps to a column, 3.0 um apart, under each
+16 um pad. The generator drops a strap that lies within about 2 um of
+another one of its net, so closer straps are not possible with one call
+each.
+
+8.2 Loads
+---------
+
+The currents below come from the sign-off power of run B07-power at the
+workload. Each tile's 2.70 mW comes from its own run (T05), and sign-off
+draws it on the tile's straps at the middle of the tile.
+
+=========================  =========  ============  =============================
+Region                     Power      Current/rail  Note
+=========================  =========  ============  =============================
+south strip                22.8 mW    32.6 mA       port, quad, credit, decoder
+                                                    logic and lane drivers
+gap rows in the lane band  29.4 mW    42.0 mA       lane repeaters, up to 4.4 mA
+                                                    in one gap
+north strip and the rest   0.4 mW     0.6 mA        clock trunk, reset pipeline
+16 tiles                   43.2 mW    61.7 mA       3.86 mA each, at the middle
+=========================  =========  ============  =============================
+
+8.3 Wire Values
+---------------
+
+Sign-off takes the kit's resistances: 1.268, 0.832, 0.463 and 0.401 ohm a
+square on M1, M2, M5 and M8 to M9, and 11.8, 8.2, 8.2 and 6.3 ohm a cut on
+V5, V6, V7 and V8. The wires of the grid follow from them.
+
+=========================================  ============
+Wire                                       Resistance
+=========================================  ============
+M1 and M2 rails together, 0.018 um each    27.9 ohm/um
+M5 strap, 0.12 um                          3.86 ohm/um
+M5 strap, 0.312 um                         1.48 ohm/um
+gap straps of one rail (0.12 + 4 x 0.312)  0.338 ohm/um
+six tile straps of one rail                0.643 ohm/um
+M8 strap, 0.544 um                         0.737 ohm/um
+three M9 straps of one column, 3.0 um      0.0446 ohm/um
+=========================================  ============
+
+8.4 Drop Calculation
+--------------------
+
+The top's drop builds on three paths. The grid is sized so that each stays
+near 9 mV against the 9.8 mV of the top's share.
+
+Gap repeaters. A gap's repeaters spread over the 151.2 um of the band, and
+the gap straps are fed only where an M8 group crosses them. A span of
+length *L* between two feeds, carrying a current *j* per um on straps of *r*
+ohm per um, drops by j r L^2 / 8 at its middle. The longest span runs from
+the strip's upper group (18.9 um) to the first window, 46.4 um. With 4.4 mA
+in the busiest gap, j = 0.029 mA/um, and the span drops 4.9 mV with one
+0.312 um pair on either side of the middle pair (0.622 ohm/um) and 2.7 mV
+with two (0.338 ohm/um). The rest of the path is the one narrow M8 pair of
+the window, which takes the current of every gap from the M9 columns, and
+the rails of the gap rows, which run at most 0.9 um to a strap.
+
+Tile middles. Each tile's 3.86 mA enters its straps at its middle, so the
+tile middle window carries the whole tile row. The M9 columns of one rail
+bring it down 18.1 um from the bump row at 159.99 um and up 31.9 um from
+the one at 109.99 um, 0.52 ohm together, and share 61.7 mA among 14
+columns: 4.4 mA and 2.3 mV each. The window's three M8 straps of each rail
+carry each tile's current up to 25 um from the nearest column, and 18 via
+stacks of seven cuts a level (about 4.0 ohm each) join them to the six
+straps of each rail. The window's height bounds its M8 width, so more pairs do not
+fit there.
+
+South strip. The strip's rails run at most 5.35 um to a lattice strap. At
+32.6 mA over 694 um and 33 rails, a rail carries 1.4 uA/um on average,
+which drops 0.6 mV in the rails, and rows of port registers draw several
+times that. The two groups of four pairs at the ends of the cell rows keep
+the M5 runs to M8 under 4 um.
+
+8.5 Bumps and Feed Points
+-------------------------
+
+The bumps stand in rows 50 um apart, the first at the middle of the south
+strip's cell rows (y = 9.99 um), with VDD columns from x = 11.0 um and VSS
+columns 25 um east of them. A row stands wherever a pad still lies below
+the top of the tile row, five rows of 14 bumps for each rail. The final
+stage writes a feed point on each M9 strap under a pad where it crosses an
+M8 strap of its own net, because the pad joins that length of the strap.
+A pad over the lane band with no M8 strap under it (the row at 159.99 um)
+is fed at its centre. These points are the power sources of the top's
+sign-off configuration, 504 for each rail.
+
+8.6 Measured Drop
+-----------------
+
+The drop of both rails as sign-off read it on the routed block is listed
+below.
+
+============  ==============================  ==============  ==============
+Run           Grid                            VDD             VSS
+============  ==============================  ==============  ==============
+B05           before the lane band, strip     3.82%, 26.7 mV  3.49%, 24.4 mV
+              34.56 um
+B07-power-a   power windows, one side pair    1.68%, 11.8 mV  1.69%, 11.8 mV
+              in each gap
+B07-power-b   power windows, two side pairs   1.18%, 8.29 mV  1.26%, 8.83 mV
+              in each gap
+============  ==============================  ==============  ==============
+
+In B05 the worst cells were repeaters in the gap rows beside the pin band,
+at the top of the only 0.12 um strap pair of their gap. In both runs of
+B07-power they are lane repeaters in the gaps of the middle tiles, halfway
+between two feeds of the gap straps (lane_267_2 at y = 46.71 um on VDD and
+lane_708_2 at y = 84.24 um on VSS in B07-power-b). The tiles' load points
+read 1.08% on VDD and 1.10% on VSS there. The map below is drawn by
+scripts/drop_map.py from the voltages of B07-power-b, with the worst drop
+of each square micron and each tile's load point as a square.
+
+.. figure:: images/maracaibo_ta_drop.png
+
+   Static drop of VDD (above) and VSS (below) in run B07-power-b, from
+   blue (none) to red (1.4%), generated by scripts/drop_map.py.
 
 9. Scan Plan
 ============
