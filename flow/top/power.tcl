@@ -41,7 +41,7 @@ set gap_step   [expr {$gap_rows / (2 * $top_gap_pairs + 1)}]
 # stands only in the power windows, so each window holds the most pairs
 # that fit in it. The window at the tile middle feeds the tiles, whose
 # current sign-off draws there, and it is centred on that height. Above the
-# band one group lies at its edge and one at each bump row that it leaves.
+# band one group lies at its edge and one at each bump row above that.
 
 set m8_step    [expr {$top_m8_width + $top_m8_gap}]
 set strip_top  [expr {$south_strip - [lindex $top_tile_halo 1] - $top_pin_band}]
@@ -95,6 +95,9 @@ for {set side 1} {$side <= $top_gap_pairs} {incr side} {
 # Strip
 set groups {}
 set strip_group [group_height $top_strip_pairs]
+if {$strip_top - $core_y < 2 * $strip_group + $top_m8_gap} {
+    error "power: the strip's cell rows are too low for two groups of $top_strip_pairs pairs"
+}
 add_m8_group [expr {$core_y + $strip_group / 2}] $top_strip_pairs
 add_m8_group [expr {$strip_top - $strip_group / 2}] $top_strip_pairs
 
