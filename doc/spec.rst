@@ -575,8 +575,8 @@ bump row               209.990 um  2      bump row above the band
 A window holds the most pairs whose straps fit inside it: one in each
 2.16 um window and three in the 7.02 um window. M9 runs in columns at the
 bump pitch, three 3.0 um straps to a column under each 16 um pad. They
-stand 3.0 um apart, because the grid generator drops a strap that lies
-within about 2 um of one drawn by an earlier call.
+stand 3.0 um apart, because the grid generator drops an M9 strap that
+lies within about 2 um of one drawn by an earlier call.
 
 8.2 Loads
 ---------

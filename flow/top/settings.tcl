@@ -94,8 +94,8 @@ set top_pin_depth     0.192
 # band, and M9 columns follow the 50 um bump pitch in x. Three wide M9 straps
 # fill most of each 16 um bump pad, because the window at the tile middle
 # has no bump and is fed along M9 from the bump rows on either side. They
-# stand 3.0 um apart, since the generator drops a strap that lies within
-# about 2 um of one drawn by an earlier call.
+# stand 3.0 um apart, since the generator drops an M9 strap that lies
+# within about 2 um of one drawn by an earlier call.
 
 set top_m5_per_tile   4
 set top_m5_width      0.12
