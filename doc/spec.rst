@@ -581,14 +581,14 @@ lies within about 2 um of one drawn by an earlier call.
 8.2 Loads
 ---------
 
-The currents below come from the sign-off power of run B07-power at the
+The currents below come from the sign-off power of run B07-power-b at the
 workload. Each tile's 2.70 mW comes from its own run (T05), and sign-off
 draws it on the tile's straps at the middle of the tile.
 
 =========================  =========  ============  =============================
 Region                     Power      Current/rail  Note
 =========================  =========  ============  =============================
-south strip                22.8 mW    32.6 mA       port, quad, credit, decoder
+south strip                22.9 mW    32.7 mA       port, quad, credit, decoder
                                                     logic and lane drivers
 gap rows in the lane band  29.4 mW    42.0 mA       lane repeaters, up to 4.4 mA
                                                     in one gap
@@ -643,7 +643,7 @@ straps of each rail. The window's height bounds its M8 width, so more pairs do n
 fit there.
 
 South strip. The strip's rails run at most 5.35 um to a lattice strap. At
-32.6 mA over 694 um and 33 rails, a rail carries 1.4 uA/um on average,
+32.7 mA over 694 um and 33 rails, a rail carries 1.4 uA/um on average,
 which drops 0.6 mV in the rails, and rows of port registers draw several
 times that. The two groups of four pairs at the ends of the cell rows keep
 the M5 runs to M8 under 4 um.

@@ -94,7 +94,7 @@ Figure                             B05             B07-power-a     B07-power-b
 Static drop, VDD                   3.82%, 26.7 mV  1.68%, 11.8 mV  1.18%, 8.29 mV
 Static drop, VSS                   3.49%, 24.4 mV  1.69%, 11.8 mV  1.26%, 8.83 mV
 Tile load points, VDD / VSS        1.26% / 1.30%   n/a             1.08% / 1.10%
-Top power at the workload          39.6 mW         52.6 mW         52.6 mW
+Top power at the workload          39.6 mW         52.6 mW         52.7 mW
 Global route overflow (s)          61,974          43              37
 Router violations, first / final   n/a / 0         10,914 / 0      11,333 / 0
 Setup WNS, extracted (flow)        -60.3 ps        +26.3 ps        +26.4 ps
