@@ -628,25 +628,38 @@ ohm per um, drops by j r L^2 / 8 at its middle. The longest span runs from
 the strip's upper group (18.9 um) to the first window, 46.4 um. With 4.4 mA
 in the busiest gap, j = 0.029 mA/um, and the span drops 4.9 mV with one
 0.312 um pair on either side of the middle pair (0.622 ohm/um) and 2.7 mV
-with two (0.338 ohm/um). The rest of the path is the one narrow M8 pair of
-the window, which takes the current of every gap from the M9 columns, and
-the rails of the gap rows, which run at most 0.9 um to a strap.
+with two (0.338 ohm/um). The rest of the path, about 5.5 mV in sign-off's
+reading, is the window's one narrow M8 pair, which brings every gap's
+current from the M9 columns, and the rails of the gap rows, which run at
+most 0.9 um to a strap.
 
 Tile middles. Each tile's 3.86 mA enters its straps at its middle, so the
-tile middle window carries the whole tile row. The M9 columns of one rail
-bring it down 18.1 um from the bump row at 159.99 um and up 31.9 um from
-the one at 109.99 um, 0.52 ohm together, and share 61.7 mA among 14
-columns: 4.4 mA and 2.3 mV each. The window's three M8 straps of each rail
-carry each tile's current up to 25 um from the nearest column, and 18 via
-stacks of seven cuts a level (about 4.0 ohm each) join them to the six
-straps of each rail. The window's height bounds its M8 width, so more pairs do not
-fit there.
+tile middle window carries the whole tile row, 61.7 mA for each rail. The
+shares of its path are listed below.
+
+=============================================  ========
+Share                                          Drop
+=============================================  ========
+M9, 18.1 um from the bump row at 159.99 um     2.3 mV
+and 31.9 um from the one at 109.99 um
+(0.52 ohm), 4.4 mA a column
+M8, three straps of the rail (0.246 ohm/um),   3.4 mV
+0.089 mA/um over the 35 um between two
+columns' straps
+via stacks, 18 of seven cuts a level for each  0.9 mV
+tile (about 4.0 ohm each)
+tile straps, 0.52 um from the load point to    1.3 mV
+the nearest M8 strap of the rail
+total                                          7.9 mV
+=============================================  ========
+
+The window's height bounds its M8 width, so more pairs do not fit there.
 
 South strip. The strip's rails run at most 5.35 um to a lattice strap. At
 32.7 mA over 694 um and 33 rails, a rail carries 1.4 uA/um on average,
 which drops 0.6 mV in the rails, and rows of port registers draw several
 times that. The two groups of four pairs at the ends of the cell rows keep
-the M5 runs to M8 under 4 um.
+the M5 runs to M8 under 2 um.
 
 8.5 Bumps and Feed Points
 -------------------------
@@ -683,7 +696,8 @@ at the top of the only 0.12 um strap pair of their gap. In both runs of
 B07-power they are lane repeaters in the gaps of the middle tiles, halfway
 between two feeds of the gap straps (lane_267_2 at y = 46.71 um on VDD and
 lane_708_2 at y = 84.24 um on VSS in B07-power-b). The tiles' load points
-read 1.08% on VDD and 1.10% on VSS there. The map below is drawn by
+read 1.08% on VDD and 1.10% on VSS there (7.6 and 7.7 mV, against the
+7.9 mV of the calculation). The map below is drawn by
 scripts/drop_map.py from the voltages of B07-power-b, with the worst drop
 of each square micron and each tile's load point as a square.
 
