@@ -77,7 +77,9 @@ set m9_spacing   [expr {$top_m9_pitch / 2 - $top_m9_width}]
 # Grids
 # ============================================================================
 # Vias above M5 take a wider cut pitch than the generated default, which
-# breaks the kit's cut spacing on V6 and V8.
+# breaks the kit's cut spacing on V6 and V8. Stacks up from M5 keep to one
+# column of cuts, because the deck wants each V6 cut as wide as its M7 pad
+# (V6.M7.AUX.2), which the wider arrays on the 0.312 um gap straps broke.
 
 define_pdn_grid -name block -starts_with POWER -pins {M9}
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
@@ -136,7 +138,7 @@ for {set strap 0} {$strap < $top_m9_straps} {incr strap} {
 }
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
-add_pdn_connect -grid block -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid block -layers {M5 M8} -cut_pitch 0.08 -max_columns 1
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 
 # The tiles' M5 straps are their supply pins
