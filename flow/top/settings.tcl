@@ -88,7 +88,7 @@ set top_pin_depth     0.192
 # Power
 # ============================================================================
 # M5 strap pairs repeat at a quarter of the tile pitch with one pair down the
-# middle of every gap and margin, and each gap has two wider pairs on either
+# middle of every gap and margin, and each gap has three wider pairs on either
 # side of its middle pair for the lane repeaters. M8 groups lie at the ends
 # of the strip's cell rows, in the lane band's power windows and above the
 # band, and M9 columns follow the 50 um bump pitch in x. Three wide M9 straps
@@ -100,7 +100,7 @@ set top_pin_depth     0.192
 set top_m5_per_tile   4
 set top_m5_width      0.12
 set top_m5_spacing    0.072
-set top_gap_pairs     2
+set top_gap_pairs     3
 set top_gap_width     0.312
 set top_gap_spacing   0.096
 set top_m8_width      0.544
