@@ -548,11 +548,13 @@ top    1.4%   9.8 mV    M8 and M9 mesh, via stacks down to   bump sites, one
 
 The M1 and M2 rails of the block's rows are tied to M5 straps. In the
 south strip the M5 pairs repeat at a quarter of the tile pitch (10.692 um).
-Each gap and margin has a 0.12 um pair down its middle and two 0.312 um
-pairs on either side of it, 1.847 um apart, which carry the current of the
+Each gap and margin has a 0.12 um pair down its middle and three 0.312 um
+pairs on either side of it, 1.319 um apart, which carry the current of the
 lane repeaters along the lane band. M8 groups alternate VDD and VSS straps
 of 0.544 um, 0.5 um apart, because the M6 pads of the via stacks below take
-the strap's width and the kit allows M6 no wider than 0.544 um.
+the strap's width and the kit allows M6 no wider than 0.544 um. The stacks
+up from M5 have one column of cuts, because the kit's deck wants each V6
+cut as wide as its M7 pad.
 
 Inside the lane band, M6 and M7 power may stand only in the band's three
 power windows (Section 5.4), so the stacks down to the tile straps and gap
@@ -609,7 +611,7 @@ Wire                                       Resistance
 M1 and M2 rails together, 0.018 um each    27.9 ohm/um
 M5 strap, 0.12 um                          3.86 ohm/um
 M5 strap, 0.312 um                         1.48 ohm/um
-gap straps of one rail (0.12 + 4 x 0.312)  0.338 ohm/um
+gap straps of one rail (0.12 + 6 x 0.312)  0.233 ohm/um
 six tile straps of one rail                0.643 ohm/um
 M8 strap, 0.544 um                         0.737 ohm/um
 three M9 straps of one column, 3.0 um      0.0446 ohm/um
@@ -627,11 +629,12 @@ length *L* between two feeds, carrying a current *j* per um on straps of *r*
 ohm per um, drops by j r L^2 / 8 at its middle. The longest span runs from
 the strip's upper group (18.9 um) to the first window, 46.4 um. With 4.4 mA
 in the busiest gap, j = 0.029 mA/um, and the span drops 4.9 mV with one
-0.312 um pair on either side of the middle pair (0.622 ohm/um) and 2.7 mV
-with two (0.338 ohm/um). The rest of the path, about 5.5 mV in sign-off's
-reading, is the window's one narrow M8 pair, which brings every gap's
-current from the M9 columns, and the rails of the gap rows, which run at
-most 0.9 um to a strap.
+0.312 um pair on either side of the middle pair (0.622 ohm/um), 2.7 mV
+with two (0.338 ohm/um) and 1.8 mV with three (0.233 ohm/um). The rest of
+the path, about 6 mV in sign-off's reading, is the window's one narrow M8 pair,
+which brings every gap's current from the M9 columns, the stacks of one
+column of cuts at its crossings, and the rails of the gap rows, which run
+at most 0.7 um to a strap.
 
 Tile middles. Each tile's 3.86 mA enters its straps at its middle, so the
 tile middle window carries the whole tile row, 61.7 mA for each rail. The
@@ -680,30 +683,29 @@ sign-off configuration, 504 for each rail.
 The drop of both rails as sign-off read it on the routed block is listed
 below.
 
-============  ==============================  ==============  ==============
-Run           Grid                            VDD             VSS
-============  ==============================  ==============  ==============
-B05           before the lane band, strip     3.82%, 26.7 mV  3.49%, 24.4 mV
-              34.56 um
-B07-power-a   power windows, one side pair    1.68%, 11.8 mV  1.69%, 11.8 mV
-              in each gap
-B07-power-b   power windows, two side pairs   1.18%, 8.29 mV  1.26%, 8.83 mV
-              in each gap
-============  ==============================  ==============  ==============
+===========  ================================  ==============  ==============
+Run          Grid                              VDD             VSS
+===========  ================================  ==============  ==============
+B05          before the lane band              3.82%, 26.7 mV  3.49%, 24.4 mV
+B07-power-a  one side pair in each gap         1.68%, 11.8 mV  1.69%, 11.8 mV
+B07-power-b  two side pairs                    1.18%, 8.29 mV  1.26%, 8.83 mV
+B07-power-c  two side pairs, one cut column    1.24%, 8.68 mV  1.33%, 9.30 mV
+B07-power-d  three side pairs, one cut column  1.08%, 7.58 mV  1.14%, 7.98 mV
+===========  ================================  ==============  ==============
 
 In B05 the worst cells were repeaters in the gap rows beside the pin band,
-at the top of the only 0.12 um strap pair of their gap. In both runs of
-B07-power they are lane repeaters in the gaps of the middle tiles, halfway
-between two feeds of the gap straps (lane_267_2 at y = 46.71 um on VDD and
-lane_708_2 at y = 84.24 um on VSS in B07-power-b). The tiles' load points
-read 1.08% on VDD and 1.10% on VSS there (7.6 and 7.7 mV, against the
-7.9 mV of the calculation). The map below is drawn by
-scripts/drop_map.py from the voltages of B07-power-b, with the worst drop
-of each square micron and each tile's load point as a square.
+at the top of the only 0.12 um strap pair of their gap. In every run of
+B07-power they are lane repeaters in the gaps of the middle tiles, between
+two feeds of the gap straps (lane_705_2 at y = 83.97 um on VDD and
+lane_1442_3 at y = 84.24 um on VSS in B07-power-d). The tiles' load points
+read 1.07% on VDD and 1.09% on VSS there (7.5 and 7.6 mV, against the 7.9
+mV of the calculation). The map below is drawn by scripts/drop_map.py from
+the voltages of B07-power-d, with the worst drop of each square micron and
+each tile's load point as a square.
 
 .. figure:: images/maracaibo_ta_drop.png
 
-   Static drop of VDD (above) and VSS (below) in run B07-power-b, from
+   Static drop of VDD (above) and VSS (below) in run B07-power-d, from
    blue (none) to red (1.4%), generated by scripts/drop_map.py.
 
 9. Scan Plan
