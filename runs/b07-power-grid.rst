@@ -9,10 +9,10 @@ B07-power Block Grid Through the Windows
 B05 read a static drop of 3.82% on VDD and 3.49% on VSS against the top's
 share of 1.4%. The lane nets then moved into a band of M6 tracks over the
 tiles (B06-lanes), which no power wire on M6 or M7 may cross outside its
-power windows. B07-power sizes the block's grid for that floorplan. Both
-runs were built by make from floorplan to the final stage at 6 threads, on
-the lane floorplan of B06-lanes (strip 25.92 um, die 694.494 x 261.900 um),
-and their drop was read by sign-off's ir check alone.
+power windows. B07-power sizes the block's grid for that floorplan. Its
+four runs (a to d) were built by make from floorplan to the final stage at
+6 threads, on the lane floorplan of B06-lanes (strip 25.92 um, die
+694.494 x 261.900 um), and their drop was read by sign-off's ir check.
 
 1. Cause
 ========
@@ -60,7 +60,10 @@ In short:
 * A bump over the band with no M8 strap under its pad is fed at its
   centre, and the sign-off sources are the final stage's 504 points a rail.
 * Each gap has 0.312 um M5 pairs beside its 0.12 um middle pair, one on
-  either side in B07-power-a and two in B07-power-b.
+  either side in B07-power-a, two in B07-power-b and B07-power-c, and three
+  in B07-power-d.
+* From B07-power-c on, the stacks up from M5 have one column of cuts
+  (Section 4).
 
 3. Results
 ==========
@@ -84,44 +87,74 @@ B07-power-b took them::
     pass drop/VSS: 1.262 % (at most 1.4), 8.83 mV at lane_708_2 (261.684, 84.24)
     fail pending/*: nothing fails under the pending row maracaibo_ta:ir: remove the row
 
-The figures of the three runs are compared below. Global route overflow
-counts tracks over the strip's reduced capacity, and every such gcell edge
-of B07-power still had free tracks.
+B07-power-b passed, but the DRC run started on it found a class of marker
+that B05 did not have, in the first 48 of its windows::
 
-=================================  ==============  ==============  ==============
-Figure                             B05             B07-power-a     B07-power-b
-=================================  ==============  ==============  ==============
-Static drop, VDD                   3.82%, 26.7 mV  1.68%, 11.8 mV  1.18%, 8.29 mV
-Static drop, VSS                   3.49%, 24.4 mV  1.69%, 11.8 mV  1.26%, 8.83 mV
-Tile load points, VDD / VSS        1.26% / 1.30%   n/a             1.08% / 1.10%
-Top power at the workload          39.6 mW         52.6 mW         52.7 mW
-Global route overflow (s)          61,974          43              37
-Router violations, first / final   n/a / 0         10,914 / 0      11,333 / 0
-Setup WNS, extracted (flow)        -60.3 ps        +26.3 ps        +26.4 ps
-Hold WNS, extracted (flow)         +12.0 ps        +20.1 ps        +20.1 ps
-Router's check of the final stage  0               0               0
-=================================  ==============  ==============  ==============
+    V6.M7.AUX.2   4,676 markers: V6 must exactly be the same width as M7
+                  along the direction perpendicular to the M7 length
 
-At global route, B07-power-b read +3.6 ps of setup before repair and
-+8.6 ps after it. The router reported two lane nets that leave the layers
-set for them (first ``lane_391_4``). The drop map of
-B07-power-b is in Maracaibo-TA Specification, Section 8.6.
+All of them lay on the stacks of the 0.312 um gap straps, whose M7 pads
+were 0.272 um wide over four columns of cuts. A stack on a 0.12 um strap
+has one column and an M7 pad as wide as its cut (0.032 um). B07-power-c
+held every stack up from M5 to one column, which cost margin::
+
+    pass drop/VDD: 1.2401 % (at most 1.4), 8.68 mV at lane_268_2 (389.988, 46.71)
+    pass drop/VSS: 1.3291 % (at most 1.4), 9.3 mV at lane_709_2 (261.684, 84.24)
+
+B07-power-d added a third side pair on either side of each gap's middle
+pair::
+
+    pass drop/VDD: 1.0833 % (at most 1.4), 7.58 mV at lane_705_2 (389.988, 83.97)
+    pass drop/VSS: 1.1404 % (at most 1.4), 7.98 mV at lane_1442_3 (261.684, 84.24)
+    fail pending/*: nothing fails under the pending row maracaibo_ta:ir: remove the row
+
+The runs are compared below. Global route overflow counts tracks over the
+strip's reduced capacity, and every such gcell edge of B07-power still had
+free tracks. Router gives the router's violations after its first pass and
+at the end. Setup and hold are the flow's own, on extracted wires after
+repair, and the router's check of the final stage found no marker in any
+run.
+
+===========  ==========  ==============  ==============  ============  =========  ========  ========
+Run          Side pairs  VDD             VSS             Overflow (s)  Router     Setup     Hold
+===========  ==========  ==============  ==============  ============  =========  ========  ========
+B05          none        3.82%, 26.7 mV  3.49%, 24.4 mV  61,974        n/a, 0     -60.3 ps  +12.0 ps
+B07-power-a  1           1.68%, 11.8 mV  1.69%, 11.8 mV  43            10,914, 0  +26.3 ps  +20.1 ps
+B07-power-b  2           1.18%, 8.29 mV  1.26%, 8.83 mV  37            11,333, 0  +26.4 ps  +20.1 ps
+B07-power-c  2 (1)       1.24%, 8.68 mV  1.33%, 9.30 mV  39            11,058, 0  +22.2 ps  +20.2 ps
+B07-power-d  3 (1)       1.08%, 7.58 mV  1.14%, 7.98 mV  35            12,384, 0  +26.5 ps  +20.2 ps
+===========  ==========  ==============  ==============  ============  =========  ========  ========
+
+(1) with one column of cuts in the stacks up from M5. The top drew 39.6 mW
+in B05 and 52.6 to 52.7 mW in B07-power, and its tiles' load points read
+1.26% and 1.30% in B05 and 1.07% and 1.09% in B07-power-d. At global route,
+B07-power-b read +3.6 ps of setup before repair and +8.6 ps after it. The
+router reported two lane nets that leave the layers set for them (first
+``lane_391_4``). The drop map of B07-power-d is in Maracaibo-TA
+Specification, Section 8.6.
 
 4. Not Checked
 ==============
 
 * Sign-off's gatesim, which the power and ir checks need, could not read
-  the final netlist of either run. The lane stage names each repeater
-  after the net that it drives, and the netlist then declares one name for
-  both. The ir check was run on a copy of each final DEF with the repeater
-  instances renamed (a suffix ``_r``), which changes no shape or
+  the final netlist of any of these runs. The lane stage names each
+  repeater after the net that it drives, and the netlist then declares one
+  name for both. The ir check was run on a copy of each final DEF with the
+  repeater instances renamed (a suffix ``_r``), which changes no shape or
   connection. The instance names above are given without the suffix.
-* On B07-power-b sign-off ran the ir and grid checks, and grid passed::
+* Sign-off's grid and routing checks passed on B07-power-b::
 
       PASS  grid         7 of 7 items passed, 167 s
+      PASS  routing      6 of 6 items passed, 478 s
 
-  The routing and DRC checks were started on it and had not finished when
-  this record was written. Timing, LVS and the rest were not run.
+  They were not repeated on B07-power-c or B07-power-d, whose grids differ
+  only in the gap straps and the cut columns of the stacks.
+* The DRC run on B07-power-b was stopped after 48 of its 378 windows,
+  because it would not have ended in time, and no DRC run was made on
+  B07-power-c or B07-power-d. Apart from V6.M7.AUX.2, those windows showed
+  only classes that B05 also had, and the V6 vias of B07-power-c and
+  B07-power-d are of the kind that B05 carried without that class. LVS,
+  timing and the rest of sign-off were not run on any of them.
 * The drop counts the power of one workload at TT, and the tiles' power as
   their own run states it. The tile's M5 straps are not part of the tile's
   own drop, which its check feeds over their whole length, so their share
