@@ -36,8 +36,9 @@ drop stayed under 12 mV.
 The lane band changed the problem. With the repeaters in the gap rows at
 the height of their tracks, the gaps draw their current inside the band,
 and a grid that kept every via stack out of it would have fed the gap
-straps only from the strip and from above the band. A scratch model of that
-grid, with B05's power moved into the gaps, read about 340 mV. Sign-off
+straps only from the strip and from above the band. OpenROAD's drop
+analysis, run outside the flow on that grid with B05's power moved into
+the gaps, read about 340 mV. Sign-off
 also draws each tile's current at the tile's middle, which lies inside the
 band. The band was therefore given three power windows, free of lane
 tracks, at the tile middle and at two heights between it and the strip
