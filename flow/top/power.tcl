@@ -41,7 +41,7 @@ set gap_step   [expr {$gap_rows / (2 * $top_gap_pairs + 1)}]
 # stands only in the power windows, so each window holds the most pairs
 # that fit in it. The window at the tile middle feeds the tiles, whose
 # current sign-off draws there, and it is centred on that height. Above the
-# band one group lies at its edge and one at each bump row that it leaves.
+# band one group lies at its edge and one at each bump row above that.
 
 set m8_step    [expr {$top_m8_width + $top_m8_gap}]
 set strip_top  [expr {$south_strip - [lindex $top_tile_halo 1] - $top_pin_band}]
@@ -77,7 +77,9 @@ set m9_spacing   [expr {$top_m9_pitch / 2 - $top_m9_width}]
 # Grids
 # ============================================================================
 # Vias above M5 take a wider cut pitch than the generated default, which
-# breaks the kit's cut spacing on V6 and V8.
+# breaks the kit's cut spacing on V6 and V8. Stacks up from M5 keep to one
+# column of cuts, because the deck wants each V6 cut as wide as its M7 pad
+# (V6.M7.AUX.2), which the wider arrays on the 0.312 um gap straps broke.
 
 define_pdn_grid -name block -starts_with POWER -pins {M9}
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
@@ -95,6 +97,9 @@ for {set side 1} {$side <= $top_gap_pairs} {incr side} {
 # Strip
 set groups {}
 set strip_group [group_height $top_strip_pairs]
+if {$strip_top - $core_y < 2 * $strip_group + $top_m8_gap} {
+    error "power: the strip's cell rows are too low for two groups of $top_strip_pairs pairs"
+}
 add_m8_group [expr {$core_y + $strip_group / 2}] $top_strip_pairs
 add_m8_group [expr {$strip_top - $strip_group / 2}] $top_strip_pairs
 
@@ -133,7 +138,7 @@ for {set strap 0} {$strap < $top_m9_straps} {incr strap} {
 }
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
-add_pdn_connect -grid block -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid block -layers {M5 M8} -cut_pitch 0.08 -max_columns 1
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 
 # The tiles' M5 straps are their supply pins
