@@ -600,15 +600,6 @@ The static drop of a tile adds to that of the top, so the 2% limit per rail
 is shared between the levels as below. Sign-off takes the power of the
 workload at TT, where the supply is 0.7 V.
 
-Level  IR drop    Grid                                 Fed at
-=====  =========  ===================================  ======================
-tile   0.6%       M1 and M2 rails, M5 straps           the M5 straps, which
-                                                       are its power pins
-top    1.2%       M8 and M9 mesh, via stacks down to   bump sites on a 50 um
-                  the tile straps, strip rails and     pitch for each rail
-                  gap straps
-=====  =========  ===================================  ======================
-=======
 =====  =====  ========  ===================================  ==================
 Level  Share  At 0.7 V  Grid                                 Fed at
 =====  =====  ========  ===================================  ==================
@@ -1017,8 +1008,8 @@ lock, design, bench, coverage, mutants      yes    yes    tile with its own
 gatesim, size, equiv, rtl, structure        yes    yes
 crossings                                   yes    yes    none listed, one
                                                           clock
-placement, grid, routing, power, ir         yes    yes    drop 0.8% tile,
-                                                          1.2% top
+placement, grid, routing, power, ir         yes    yes    drop 0.6% tile,
+                                                          1.4% top
 macros                                      n/a    yes    the 16 tile instances
 drc, lvs                                    yes    yes
 corners, parasitics, slack, clocks,         yes    yes    both modes
