@@ -35,7 +35,7 @@ views-tile: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)
 # Clock tree and routing
 # ============================================================================
 
-$(TILE_DIR)/cts.odb: $(TILE_DIR)/placed.odb flow/tile/cts.tcl $(TILE_STAGE)
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/placed.odb flow/tile/cts.tcl flow/common/clock.tcl $(TILE_STAGE)
 	MODE=func SDC=$(TILE_SDC) STAGE_IN=$< STAGE_OUT=$@ \
 	    $(PNR_RUN) flow/tile/cts.tcl 2>&1 | tee $(TILE_DIR)/logs/cts.log
 
@@ -53,7 +53,7 @@ $(TILE_DIR)/eco.odb: $(TILE_DIR)/routed.odb flow/tile/eco.tcl $(TILE_STAGE)
 # ============================================================================
 
 $(TILE_FINAL).odb $(TILE_FINAL).def $(TILE_FINAL).v $(TILE_FINAL).spef &: \
-        $(TILE_DIR)/eco.odb flow/tile/finish.tcl $(TILE_STAGE)
+        $(TILE_DIR)/eco.odb flow/tile/finish.tcl flow/common/summary.tcl $(TILE_STAGE)
 	mkdir -p $(@D)
 	MODE=func SDC=$(TILE_SDC) STAGE_IN=$< STAGE_OUT=$(TILE_FINAL).odb \
 	    $(PNR_RUN) flow/tile/finish.tcl 2>&1 | tee $(TILE_DIR)/logs/finish.log

@@ -159,16 +159,4 @@ foreach scene {slow fast shift_slow shift_fast} {
 set channel [open $report a]
 puts $channel "\nRegister arrivals, midway between early and late\n[register_arrivals]\n"
 close $channel
-report_worst_slack -max -digits 1                                    >> $report
-report_tns -digits 1                                                 >> $report
-report_worst_slack -min -digits 1                                    >> $report
-report_tns -min -digits 1                                            >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_checks -path_delay max -fields {cap slew fanout} -digits 1    >> $report
-report_checks -path_delay min -fields {cap slew fanout} -digits 1    >> $report
-
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+source flow/common/summary.tcl

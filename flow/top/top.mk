@@ -152,7 +152,7 @@ TOP_STAGE_RUN       = MODE=func SDC=$(TOP_SDC) LIB_FILES="$(TOP_LIB_FILES)" \
 
 cts-top: $(TOP_DIR)/cts.odb
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/top/cts.tcl $(TOP_STAGE)
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/top/cts.tcl flow/common/clock.tcl $(TOP_STAGE)
 	STAGE_IN=$< STAGE_OUT=$@ $(TOP_STAGE_RUN) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/cts.log
 
 # ============================================================================
@@ -183,7 +183,7 @@ TOP_BLOCK_GDS := $(TILE_DIR)/final/$(TILE).gds
 final-top: $(TOP_FINAL).gds $(TOP_DIR)/final.png $(TOP_DIR)/lanes.png
 
 $(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL).bumps.toml &: \
-        $(TOP_DIR)/routed.odb flow/top/finish.tcl $(TOP_STAGE)
+        $(TOP_DIR)/routed.odb flow/top/finish.tcl flow/common/summary.tcl $(TOP_STAGE)
 	mkdir -p $(@D)
 	STAGE_IN=$< STAGE_OUT=$(TOP_FINAL).odb $(TOP_STAGE_RUN) flow/top/finish.tcl \
 	    2>&1 | tee $(TOP_DIR)/logs/finish.log
