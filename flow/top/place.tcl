@@ -94,7 +94,7 @@ foreach bterm [$block getBTerms] {
         if {[$iterm isOutputSignal] && [[$iterm getInst] isBlock]} {
             regexp {\[(\d+)\]} [$bterm getName] -> index
             set buffer [odb::dbInst_create $block $buffer_master scan_out_port_$index]
-            set driven [odb::dbNet_create $block scan_out_port_$index]
+            set driven [odb::dbNet_create $block scan_out_port_${index}_y]
             $bterm disconnect
             $bterm connect $driven
             [$buffer findITerm A] connect $net
