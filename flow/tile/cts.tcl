@@ -132,37 +132,44 @@ puts "cts: [llength $gates] gates in [expr {[llength $leaves] - $index}] copies,
 # ============================================================================
 # Trunk and branches
 # ============================================================================
-# The root stands under the clk pin and drives the feed down the middle of
-# the tile to five spine buffers. Four of them drive one quarter of the
-# trunk each, and the fifth drives the lane band at the south edge. The
-# spines tap the feed at the heights of tile_clock_spine_heights, or at half
-# height, so that the north quarter does not run down to the middle and back
-# and the south ones share the length between feed and trunk. The leaves
-# are grouped by 16 equal steps of the height, and each group gets branch
-# buffers on the trunk of its quarter within its step. All of it runs on M5
-# at the least width, since sign-off extracts a wider wire with the
-# resistance of the least width.
+# Two roots stand side by side under the clk pin, and each drives a feed
+# down the middle of the tile. The far root feeds the spines of the two
+# outer south trunks and of the lane band, and the near root those of the
+# trunks listed in tile_clock_near_trunks, so that the long feed to the
+# south carries three spine inputs and no others. Each spine drives one
+# trunk, which serves the steps of the height given in tile_clock_trunks,
+# and taps its feed at the height given there. The south half has four
+# trunks of two steps each, because one spine for 12 branches and their
+# trunk was the slowest stage of the tree. The leaves are grouped by 16
+# equal steps of the height, and each group gets branch buffers on its
+# trunk within its step. All of it runs on M4 and M5 at the least width,
+# since sign-off extracts a wider wire with the resistance of the least
+# width.
 
 set root_master   [$db findMaster $tile_clock_root_cell]
 set spine_master  [$db findMaster $tile_clock_spine_cell]
 set branch_master [$db findMaster $tile_clock_branch_cell]
 set pin_box       [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set middle        [expr {([$die yMin] + [$die yMax]) / 2}]
 
 set root [place_cell $root_master clock_root $centre [expr {[$pin_box yMin] - [$root_master getHeight]}]]
 [$root findITerm A] connect $clock_net
 set feed [drive_sinks [$root findITerm Y] clock_feed {}]
 
-set parts  {south_outer south_inner north_inner north_outer}
-set trunks {}
-foreach part [concat $parts lane] {
-    set height $middle
-    if {[dict exists $tile_clock_spine_heights $part]} {
-        set height [expr {round([$die yMin] + [dict get $tile_clock_spine_heights $part] * [$die dy])}]
-    }
-    set spine [place_cell $spine_master clock_spine_$part $centre $height]
-    [$spine findITerm A] connect $feed
+set near_master [$db findMaster $tile_clock_near_root_cell]
+set near_root   [place_cell $near_master clock_root_near $centre [expr {[$pin_box yMin] - [$near_master getHeight]}]]
+[$near_root findITerm A] connect $clock_net
+set near_feed [drive_sinks [$near_root findITerm Y] clock_feed_near {}]
+
+set trunks   [dict create]
+set trunk_of [dict create]
+foreach {part first height} [concat $tile_clock_trunks lane $tile_clock_branches $tile_clock_lane_spine] {
+    set y     [expr {round([$die yMin] + $height * [$die dy])}]
+    set spine [place_cell $spine_master clock_spine_$part $centre $y]
+    [$spine findITerm A] connect [expr {$part in $tile_clock_near_trunks ? $near_feed : $feed}]
     dict set trunks $part [drive_sinks [$spine findITerm Y] clock_trunk_$part {}]
+    for {set k $first} {$k < $tile_clock_branches} {incr k} {
+        dict set trunk_of $k $part
+    }
 }
 
 set step       [expr {double([$die dy]) / $tile_clock_branches}]
@@ -198,7 +205,7 @@ proc add_branches {trunk low high sinks limit} {
 
 set count 0
 foreach k [lsort -integer [dict keys $loads]] {
-    set trunk [dict get $trunks [lindex $parts [expr {4 * $k / $tile_clock_branches}]]]
+    set trunk [dict get $trunks [dict get $trunk_of $k]]
     set low   [expr {[$die yMin] + $k * $step}]
     add_branches $trunk $low [expr {$low + $step}] [dict get $loads $k] $tile_clock_branch_loads
 }
@@ -217,6 +224,26 @@ foreach inst [concat [lrange $tree $lane_first end] [lmap leaf $leaves {expr {[i
     $lane_group addInst $inst
 }
 puts "cts: $count branch buffers on the trunk, [llength $lane_loads] lane band leaves"
+
+# ============================================================================
+# Trunk spacing
+# ============================================================================
+# The feed, the trunks and the branch nets keep their least width but get
+# wider spacing, because M4 and M5 at their least spacing take most of
+# their capacitance from the wires beside them. A wider wire would not
+# help, since sign-off extracts every width at the resistance of the least.
+
+create_ndr -name clock_trunk -spacing $tile_clock_trunk_spacing -width {M4:M5 *1}
+set spaced [concat $feed $near_feed [dict values $trunks]]
+foreach net [$block getNets] {
+    if {[string match clock_band_* [$net getName]]} {
+        lappend spaced $net
+    }
+}
+foreach net $spaced {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "cts: [llength $spaced] clock nets with wider spacing"
 
 # ============================================================================
 # Legalize and keep

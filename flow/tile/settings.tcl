@@ -43,22 +43,41 @@ set tile_lane_buffer        BUFx2_ASAP7_75t_L
 # Clock tree
 # Every clock cell is SLVT, which is about 7 ps a stage faster than LVT at
 # SS. Spines and branches are BUFx12, whose input is half that of BUFx16f or
-# BUFx24, so that the feed and the trunks carry less load.
-set tile_clock_root_cell    BUFx16f_ASAP7_75t_SL
-set tile_clock_spine_cell   BUFx12_ASAP7_75t_SL
-set tile_clock_branch_cell  BUFx12_ASAP7_75t_SL
-set tile_clock_branches     16
-set tile_clock_branch_loads 12
-set tile_clock_band_loads   10
-set tile_clock_gate_cell    ICGx5_ASAP7_75t_SL
-set tile_clock_leaf_cell    BUFx4_ASAP7_75t_SL
-set tile_clock_leaf_sinks   24
-set tile_clock_band_sinks   12
-set tile_clock_leaf_reach   20.0
-set tile_trunk_layer        M5
+# BUFx24, so that the feed and the trunks carry less load. The second root
+# is a BUFx12 too, since every fF more on the clk pin delays both feeds.
+set tile_clock_root_cell      BUFx16f_ASAP7_75t_SL
+set tile_clock_near_root_cell BUFx12_ASAP7_75t_SL
+set tile_clock_spine_cell     BUFx12_ASAP7_75t_SL
+set tile_clock_branch_cell    BUFx12_ASAP7_75t_SL
+set tile_clock_branches       16
+set tile_clock_branch_loads   12
+set tile_clock_band_loads     10
+set tile_clock_gate_cell      ICGx5_ASAP7_75t_SL
+set tile_clock_leaf_cell      BUFx4_ASAP7_75t_SL
+set tile_clock_leaf_sinks     24
+set tile_clock_band_sinks     12
+set tile_clock_leaf_reach     20.0
+set tile_trunk_layer          M5
 
-# Spine heights as fractions of the tile height, half height if not named
-set tile_clock_spine_heights {north_outer 0.75 south_outer 0.40 lane 0.40}
+# Spacing of the feeds, trunks and branch nets, as a multiple of the least.
+# Five times the least puts the neighbours at 0.12 um, where the kit's
+# extraction rules give M5 about a third of its coupling at 0.024 um.
+set tile_clock_trunk_spacing  {M4:M5 *5}
+
+# Trunks by the first of the 16 height steps that they serve, with the
+# height of their spine as a fraction of the tile height. The lane band
+# has a trunk of its own. The trunks of the north half and of the inner
+# south quarter hang on the second root.
+set tile_clock_trunks {
+    south_edge    0   0.40
+    south_outer   2   0.40
+    south_inner   4   0.50
+    south_centre  6   0.50
+    north_inner   8   0.50
+    north_outer   12  0.75
+}
+set tile_clock_lane_spine     0.40
+set tile_clock_near_trunks    {north_outer north_inner south_centre south_inner}
 
 # Timing repair, in ps
 # The hold margin covers sign-off's extraction, which read the lane inputs
