@@ -122,7 +122,7 @@ include scripts/checks.mk
 .PHONY: checks
 
 checks: check-floorplan-tile check-scan-tile check-scan-top check-reset check-flat \
-        check-insertion check-liberty check-slvt
+        check-insertion check-liberty check-slvt bad-inputs
 
 # ============================================================================
 # Hand-off

@@ -104,7 +104,7 @@ check_corner   = CORNER=$(1) CORNER_LIBS="$(call CHECK_LIBS,$(1))" \
 
 .PHONY: check-flat check-insertion check-liberty
 
-check-flat check-insertion check-liberty check-slvt bad-insertion: THREADS = $(CHECK_THREADS)
+check-flat check-insertion check-liberty check-slvt bad-insertion bad-liberty: THREADS = $(CHECK_THREADS)
 
 check-flat:
 	$(CHECK_RUNS) flat_timing scripts/flat_timing.tcl $(CHECK_DIR)/flat \
@@ -145,11 +145,15 @@ check-slvt:
 # Each exit-criteria check is run once on an input that it must reject, and
 # the target passes only on the expected FAIL line. The bad tile has
 # scan_out[3] one M4 track above scan_in[3]. The bad block run lacks its
-# parasitics, which the insertion check must not pass over.
+# parasitics, which the insertion check must not pass over. The bad model
+# run times the block at SS with the tile's FF view, against the flat table
+# that check-liberty wrote.
 
 BAD_DIR := $(CHECK_DIR)/bad
 
-.PHONY: bad-floorplan-tile bad-insertion
+.PHONY: bad-inputs bad-floorplan-tile bad-insertion bad-liberty
+
+bad-inputs: bad-floorplan-tile bad-insertion bad-liberty
 
 bad-floorplan-tile:
 	mkdir -p $(BAD_DIR)
@@ -166,3 +170,12 @@ bad-insertion:
 	    $(CHECK_DESIGN) MODE=func $(call check_corner,SS) TOP_SPEF=$(BAD_DIR)/missing.spef \
 	    > $(BAD_DIR)/insertion.log 2>&1 || true
 	grep '^FAIL  block parasitics SS' $(BAD_DIR)/insertion.log
+
+bad-liberty:
+	mkdir -p $(BAD_DIR)
+	cp $(CHECK_DIR)/liberty/func.SS.tsv $(BAD_DIR)/liberty.func.SS.tsv
+	$(CHECK_RUNS) liberty_vs_flat scripts/liberty_vs_flat.tcl $(BAD_DIR)/liberty \
+	    $(CHECK_DESIGN) MODE=func VIEW=model $(call check_corner,SS) \
+	    TABLE=$(BAD_DIR)/liberty.func.SS.tsv TILE_LIB=$(call CHECK_TILE_LIB,FF) \
+	    > $(BAD_DIR)/liberty.log 2>&1 || true
+	grep '^FAIL  func SS setup  ' $(BAD_DIR)/liberty.log
