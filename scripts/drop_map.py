@@ -10,8 +10,8 @@ Each square of the die (1 um on a side) shows the largest drop of any cell
 pin in it, as a share of the supply. VDD is drawn above VSS. The colour runs
 from blue (no drop) through green and yellow to red at the limit, and grey
 marks squares without cell pins. Each tile's load point is an outlined
-square. The image is generated, and its text chunk
-names this script, the run and the folder that it was drawn from.
+square. The image is generated, and its text chunk names this script, the
+run and the folder that it was drawn from.
 """
 
 import argparse

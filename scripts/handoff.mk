@@ -48,7 +48,7 @@ $(SIGNOFF_OUT)/$(TOP)/parasitics/%.spef: $(TOP_FINAL).def
 # ============================================================================
 # Netlists and constraints
 # ============================================================================
-# Written from the final databases, one session for each mode. The block's
+# Written from the final databases, one tool run for each mode. The block's
 # netlist comes with and without its physical-only cells.
 
 HANDOFF_WRITTEN := $(HANDOFF)/$(TILE).v $(HANDOFF)/$(TILE)_func.sdc $(HANDOFF)/$(TILE)_shift.sdc \

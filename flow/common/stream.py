@@ -1,5 +1,5 @@
 # ============================================================================
-# stream.py : GDS of a routed design with its cells' and blocks' layouts
+# stream.py : GDS of a routed design with drawn cells
 # ============================================================================
 
 import os

@@ -68,7 +68,7 @@ $(TILE_DIR)/final.png: $(TILE_FINAL).def flow/common/picture.tcl
 # ============================================================================
 # Views
 # ============================================================================
-# Each view is written in a session of its own. The timing views read the
+# Each view is written in a tool run of its own. The timing views read the
 # constraints without the inputs' driving cell, and each reads only the
 # libraries of its corner. Their parasitics are extracted again from the
 # DEF as sign-off extracts them, so that the block's timing on the views

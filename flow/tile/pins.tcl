@@ -1,5 +1,5 @@
 # ============================================================================
-# pins.tcl : tile pins on the south, west, east and north edges
+# pins.tcl : tile pins on all four edges
 # ============================================================================
 
 set block  [ord::get_db_block]

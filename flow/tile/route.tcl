@@ -50,7 +50,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_checks -path_delay max -group_path_count 20 -format end > $reports/global.txt
+report_checks -path_delay max -group_path_count 20 -format end     > $reports/global.txt
 report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/global.txt
 
 # ============================================================================

@@ -5,7 +5,7 @@
 # Outline
 # The block's floorplan, grid and routing stand on the tile's pins, so the
 # outline stays at the hand-off size of 613 sites by 859 rows. The measured
-# cell area must keep utilization within a point of the plan.
+# cell area must keep utilization within a point of 58%.
 set tile_utilization        0.58
 set tile_aspect             7.0
 set tile_sites              613

@@ -1,7 +1,7 @@
 # ============================================================================
 # views.tcl : tile abstract, view parasitics or one corner's timing
 # ============================================================================
-# One view per session. With several corners loaded, every timing view
+# One view per tool run. With several corners loaded, every timing view
 # would take the slow clock-to-output, which hides hold at the block.
 
 set view   $::env(VIEW)

@@ -17,8 +17,8 @@ global_route -congestion_report_file [file rootname $::env(REPORT)].rpt -verbose
 
 set report $::env(REPORT)
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1  > $report
-report_tns -digits 1              >> $report
+report_worst_slack -max -digits 1          > $report
+report_tns -digits 1                      >> $report
 report_wire_length -summary -global_route >> $report
 split_paths 5 [file rootname $report].paths.txt
 split_paths 5 [file rootname $report].lanes.txt -through [get_nets lane_*]

@@ -13,7 +13,7 @@ unset_dont_use $top_hold_cells
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set_wire_rc -clock -layer $top_clock_layer
 
-# Estimates foretell the extraction of the kit's rules
+# Estimates from the kit's extraction rules
 estimate_by_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_repair_price $top_area_per_period $top_effort
 

@@ -5,9 +5,9 @@
 # The worst setup paths, one per endpoint, each split into the launch (clock
 # arrival or input delay, and the block register's clock-to-output), the
 # wires, the block's cells, the tile's share (its clock-to-output or its
-# setup) and the capture (period, clock arrival and uncertainty less a block register's
-# setup). Slack is capture less the rest. Times in ps. Further arguments go
-# to the path report, such as the scene.
+# setup) and the capture (period, clock arrival and uncertainty less a block
+# register's setup). Slack is capture less the rest. Times in ps. Further
+# arguments go to the path report, such as the scene.
 proc split_paths {count file args} {
     with_output_to_variable text {
         report_checks -path_delay max -group_path_count $count -fields {input_pins} -digits 1 {*}$args

@@ -10,7 +10,7 @@ source flow/top/lane_report.tcl
 source tools/hooks.tcl
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
-# Estimates foretell the extraction of the kit's rules
+# Estimates from the kit's extraction rules
 estimate_by_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_repair_price $top_area_per_period
 
