@@ -4,7 +4,6 @@
 
 source flow/common/open.tcl
 source flow/top/settings.tcl
-source flow/top/lane_nets.tcl
 source flow/top/lane_report.tcl
 source tools/hooks.tcl
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers

@@ -4,7 +4,6 @@
 
 source flow/common/scenes.tcl
 source flow/top/settings.tcl
-source flow/top/lane_nets.tcl
 source flow/top/lane_report.tcl
 source tools/hooks.tcl
 
