@@ -52,7 +52,7 @@ TILE_DIR := build/$(TILE)
 TILE_RTL := $(call design_files,$(TILE))
 TILE_SDC := constraints/$(TILE).sdc
 
-.PHONY: synth-tile floorplan-tile place-tile report-tile picture-tile equiv-tile ci-tile
+.PHONY: synth-tile floorplan-tile place-tile equiv-tile ci-tile
 
 synth-tile: $(TILE_DIR)/synth/$(TILE).v
 floorplan-tile: $(TILE_DIR)/floorplan.odb
@@ -83,9 +83,8 @@ $(TILE_DIR)/reports/placed.%.txt: $(TILE_DIR)/placed.odb flow/common/report.tcl
 	    $(PNR_RUN) flow/common/report.tcl 2>&1 | tee $(TILE_DIR)/logs/report.$*.log
 
 $(TILE_DIR)/placed.png: $(TILE_DIR)/placed.odb flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(TILE_DIR)/placed.def IMAGE=$@ \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/picture.tcl \
-	    2>&1 | tee $(TILE_DIR)/logs/picture.log
+	DEF_IN=$(TILE_DIR)/placed.def IMAGE=$@ \
+	    $(PICTURE_RUN) flow/common/picture.tcl 2>&1 | tee $(TILE_DIR)/logs/picture.log
 
 $(TILE_DIR)/equiv/passed: $(TILE_DIR)/placed.odb
 	rm -f $@

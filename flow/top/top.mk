@@ -115,9 +115,8 @@ $(TOP_DIR)/reports/regions.txt: $(TOP_DIR)/placed.odb flow/top/regions.tcl
 	    $(PNR_RUN) flow/top/regions.tcl 2>&1 | tee $(TOP_DIR)/logs/regions.log
 
 $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP_DIR)/placed.def IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/picture.tcl \
-	    2>&1 | tee $(TOP_DIR)/logs/picture.log
+	DEF_IN=$(TOP_DIR)/placed.def IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
+	    $(PICTURE_RUN) flow/top/picture.tcl 2>&1 | tee $(TOP_DIR)/logs/picture.log
 
 # ============================================================================
 # Trial global route
