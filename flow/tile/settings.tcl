@@ -41,10 +41,10 @@ set tile_lane_density       0.6
 set tile_lane_buffer        BUFx2_ASAP7_75t_L
 
 # Clock tree
-# Every clock cell is SLVT, which is about 7 ps a stage faster than LVT at
-# SS. Spines and branches are BUFx12, whose input is half that of BUFx16f or
-# BUFx24, so that the feed and the trunks carry less load. The second root
-# is a BUFx12 too, since every fF more on the clk pin delays both feeds.
+# Every clock cell is SLVT, for its shorter stage delay at SS. Spines and
+# branches are BUFx12, whose input is half that of BUFx16f or BUFx24, so
+# that the feed and the trunks carry less load. The second root is a BUFx12
+# too, since every fF more on the clk pin delays both feeds.
 set tile_clock_root_cell      BUFx16f_ASAP7_75t_SL
 set tile_clock_near_root_cell BUFx12_ASAP7_75t_SL
 set tile_clock_spine_cell     BUFx12_ASAP7_75t_SL
@@ -87,7 +87,7 @@ set tile_hold_margin        10
 set tile_hold_cells         {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # Slew repair stops 10% short of the limit, since sign-off's extraction read
-# six pins 0.4 ps over a limit that the flow saw as met
+# six pins 0.4 ps over a limit that the flow saw as met (run T04-tile-signoff)
 set tile_slew_margin        10
 
 # Fill, largest first

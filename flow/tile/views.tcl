@@ -38,7 +38,7 @@ if {$view eq "rc"} {
     # routed tile: the kit's rules and via resistance, read from the DEF. The
     # final stage's own extraction reads about 10% more capacitance and puts
     # the tile's mean clock arrival 6 ps early at SS, which the block then
-    # sees at every port.
+    # sees at every port (run V01-views-vs-flat).
 
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {
@@ -79,8 +79,9 @@ if {$view eq "rc"} {
     # of their own, or the block's router takes that space for its wires
     # and leaves M3 spacing faults at the tiles' lower edge. Each keeps its
     # drawn width as design rule width. Taken as part of the closed layer,
-    # it would ask for wide-metal spacing, which pushed M4 wires 60 nm off
-    # the edge for no fault in the layout.
+    # it would ask for wide-metal spacing, and the router's check flagged M4
+    # wires 60 nm below the edge where the layout had no fault (run
+    # V01-views-vs-flat).
     set beyond [dict create]
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {

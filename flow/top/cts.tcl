@@ -200,15 +200,16 @@ foreach tile $tiles {
 # into 32 taps along the strip. Each gate copy and leaf buffer hangs on the
 # tap above its span directly, so every register lies the same number of
 # cells below the root. A tree builder under the taps had added one or two
-# levels below the busiest taps only, and their port registers arrived up
-# to 75 ps after the mean.
+# levels below the busiest taps only, and their port registers arrived well
+# after the mean.
 
 set gap_buffer [place_cell $top_clock_gap_cell clock_gap $centre $gap_y]
 [$gap_buffer findITerm A] connect $root_net
 set gap_net [drive_sinks [$gap_buffer findITerm Y] clock_gap_clk {}]
 
 # The buffers ahead of the south root bring the mean arrival at the block's
-# registers to that of the tiles' flops, about 213 ps after their clk pins.
+# registers to that of the tiles' flops, which follows their clk pins by the
+# tile's own insertion delay.
 set south_feed $gap_net
 set index 0
 foreach master $top_clock_feed_cells {
@@ -246,8 +247,8 @@ check_placement -verbose
 
 # The trunk nets run on M6 and M7 at double spacing. Routed freely, the
 # south trunk took detours on the lower layers of the crowded strip and
-# reached the taps 60 ps later than planned. Double width too made the
-# routed south root net slower (82 against 53 fF, 6.4 against 4.7 kohm).
+# reached the taps later than planned. Double width made the routed south
+# root net slower too, with more capacitance and more resistance.
 create_ndr -name clock_trunk -spacing *2
 set trunk_nets [get_nets clock_*_clk]
 foreach net $trunk_nets {

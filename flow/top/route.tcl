@@ -110,7 +110,8 @@ repair_routed $top_routed_margin $top_hold_margin $top_routed_rounds \
     [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] $route_args
 
 # No timing repair follows, so only true slew misses are mended here. With
-# the margin, buffers put on late lanes at this point cost up to 110 ps.
+# a margin, the repair put buffers on late lanes at this point, which cost
+# them setup that no later step wins back.
 global_route -start_incremental
 repair_design_all_nets 0
 detailed_placement

@@ -152,18 +152,18 @@ set top_trunk_layers        M6-M7
 # Timing repair
 # ============================================================================
 # Margins in ps, slew margin in percent. Hold keeps 20 ps, because sign-off
-# read the hold of the issue port registers at FF 14 ps worse than the flow
-# did, and flat timing reads hold inside the tiles somewhat worse than the
-# tile's own views.
+# reads hold at FF worse than the flow does (by about 16 ps on the lanes into
+# the quad skid registers in run B06-lanes-d), and flat timing reads hold
+# inside the tiles somewhat worse than the tile's own views.
 
 set top_setup_margin        0
 set top_hold_margin         20
 set top_slew_margin         20
 set top_hold_cells          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
-# Sign-off reads the routed lanes up to 30 ps slower than the flow's own
-# extraction, so the repair on extracted wires aims past zero. Aimed at
-# 35 ps, it stopped after one to three rounds on every layout tried.
+# Sign-off reads the routed lanes slower than the flow's own extraction, so
+# the repair on extracted wires aims past zero. A higher aim made the repair
+# stop after a few rounds.
 set top_routed_margin       20
 set top_routed_rounds       6
 
