@@ -7,8 +7,8 @@ STREAM_RUN = klayout -zz -r
 
 # Parasitics of the tile's timing views, by the extractor that sign-off
 # runs, so that the views agree with flat timing. laypnr's own extraction
-# read 10% more capacitance on the tile (T05) and put its mean clock
-# arrival 6.3 ps early. OpenROAD cannot read laypnr's database, so the
+# read 10% more capacitance on the T05 tile and put its mean clock arrival
+# 6.3 ps early (run V01-views-vs-flat). OpenROAD cannot read laypnr's database, so the
 # script starts from the DEF.
 EXTRACT_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 

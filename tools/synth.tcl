@@ -21,9 +21,9 @@ foreach vt [lrange $::env(VT_TAGS) 1 end] {
     lappend barred "DFF*_ASAP7_75t_$vt"
 }
 
-# The full adder FAx1 takes 45 to 85 ps a stage at the slow corner with
-# output slews over 100 ps, and its chains set the worst tile paths after
-# placement. Barring it moved the placed tile from -60 to -27 ps.
+# The full adder FAx1 is slow at the slow corner, and its chains set the
+# worst tile paths after placement. Barring it, with the margin below, moved
+# the placed tile from -83.9 to -27.3 ps (run T02-tile-placement).
 lappend barred FAx1*
 
 # SLVT is left to layout, which places it by name where a wire or the clock
@@ -57,8 +57,8 @@ read_sdc -read_dir $::env(SDC_SOURCE_DIR) $::env(SDC)
 # tree to come must not be charged to port paths. A zero latency says so.
 set_clock_latency 0 [all_clocks]
 
-# Layout swaps every flop for a scan flop, which costs about 20 ps of setup
-# and clock-to-output, and placement adds wire. Synthesis aims inside the
+# Layout swaps every flop for a scan flop, which costs setup and
+# clock-to-output, and placement adds wire. Synthesis aims inside the
 # constraints' 27 ps of setup uncertainty by a margin, 40 ps for the tile.
 set margin 40
 if {[info exists ::env(SYNTH_MARGIN)]} {

@@ -7,8 +7,6 @@ THREADS := 6
 
 SYNTH := gatesyn
 PNR   := laypnr
-SIM   := poppy
-EQUIV := eqcheck
 
 # ============================================================================
 # Synthesis
