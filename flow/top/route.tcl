@@ -4,7 +4,6 @@
 
 source flow/common/scenes.tcl
 source flow/top/settings.tcl
-source flow/top/lane_nets.tcl
 source flow/top/lane_report.tcl
 source tools/hooks.tcl
 
@@ -17,7 +16,7 @@ read_modes
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 set_wire_rc -clock -layer $top_clock_layer
 
-# Estimates foretell the extraction of the kit's rules
+# Estimates from the kit's extraction rules
 estimate_by_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_repair_price $top_area_per_period
 
@@ -111,7 +110,8 @@ repair_routed $top_routed_margin $top_hold_margin $top_routed_rounds \
     [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] $route_args
 
 # No timing repair follows, so only true slew misses are mended here. With
-# the margin, buffers put on late lanes at this point cost up to 110 ps.
+# a margin, the repair put buffers on late lanes at this point, which cost
+# them setup that no later step wins back.
 global_route -start_incremental
 repair_design_all_nets 0
 detailed_placement
