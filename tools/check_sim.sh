@@ -3,10 +3,12 @@
 # check_sim.sh : simulator command lines of the project checks
 # ============================================================================
 # Usage: tools/check_sim.sh compile FOLDER TOP FILES...
+#        tools/check_sim.sh start FOLDER TOP ARGUMENTS...
 #        tools/check_sim.sh run FOLDER TOP FILES...
 #
-# compile builds a two-state executable FOLDER/run, and run simulates in
-# four states and prints the output.
+# compile builds a two-state executable FOLDER/run, start runs it with the
+# first seed of its random start, and run simulates in four states and
+# prints the output.
 
 set -euo pipefail
 
@@ -28,6 +30,9 @@ compile)
         exit 1
     }
     cp "$folder/obj/run" "$folder/run"
+    ;;
+start)
+    "$folder/run" +verilator+seed+1 "$@"
     ;;
 run)
     # Four-state from an unknown start: registers begin at x
