@@ -83,7 +83,10 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_p
 
 # The tile row chains leave tile 15 straight for their ports, and the
 # functional mode holds the tiles' scan outputs low, which the port
-# buffering passes over too. Each gets a buffer below its pin.
+# buffering passes over too. Each gets a buffer below its pin. The port
+# keeps the net of its own name, and the tile's output moves to a new net,
+# because a net named as a port but not joined to it reads as that port in
+# sign-off's netlist and closes a loop through the buffer.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -94,11 +97,13 @@ foreach bterm [$block getBTerms] {
         if {[$iterm isOutputSignal] && [[$iterm getInst] isBlock]} {
             regexp {\[(\d+)\]} [$bterm getName] -> index
             set buffer [odb::dbInst_create $block $buffer_master scan_out_port_$index]
-            set driven [odb::dbNet_create $block scan_out_port_${index}_y]
-            $bterm disconnect
-            $bterm connect $driven
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $driven
+            set chain  [odb::dbNet_create $block scan_out_tile_$index]
+            foreach load [$net getITerms] {
+                $load disconnect
+                $load connect $chain
+            }
+            [$buffer findITerm A] connect $chain
+            [$buffer findITerm Y] connect $net
             set pin [[lindex [$bterm getBPins] 0] getBBox]
             $buffer setLocation [$pin xCenter] [expr {[$pin yMin] - 2 * [$buffer_master getHeight]}]
             $buffer setPlacementStatus PLACED
