@@ -131,11 +131,17 @@ set top_chain_limit   800
 # two tile clk pins. The feed cells stand ahead of the south root, which
 # halves the tile row five times to 32 taps, and each tap drives the gate
 # copies and leaf buffers within its span directly.
+#
+# The feed cells set the mean arrival at the block's registers to that of
+# the tiles' flops, which the port budgets assume. With the tile's two-root
+# tree there is none: at the clock-tree stage the block's registers then
+# average 351.5 ps at SS against about 352 ps for the tile flops (clk pin
+# plus the tile's mean insertion), where one BUFx16f put them 16 ps later.
 
 set top_clock_root_cell     BUFx24_ASAP7_75t_L
 set top_clock_gap_cell      BUFx16f_ASAP7_75t_L
 set top_clock_trunk_cells   {BUFx16f_ASAP7_75t_L}
-set top_clock_feed_cells    {BUFx16f_ASAP7_75t_L}
+set top_clock_feed_cells    {}
 set top_clock_north_cells   {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set top_clock_south_cells   {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
                              BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
