@@ -134,7 +134,8 @@ include scripts/handoff.mk
 # ============================================================================
 # Both levels are built side by side, two layout runs at a time. The block
 # starts from the committed tile views, and only its GDS merge waits for the
-# tile's GDS. Its sign-off follows the tile's, whose verdict it reads. A
+# tile's GDS. Its sign-off follows the tile's, whose verdict it reads. Both
+# sign-off runs apply the release bars, so that an open item fails. A
 # sign-off miss is recorded and passed over, and the checks run whatever the
 # levels gave, so that one run shows every miss. The hand-off needs both
 # routed levels, so a level that failed to build leaves it out and a stage
@@ -146,6 +147,7 @@ RELEASE_DIR  := build/release
 ifdef RELEASE_RUN
 signoff-top: | signoff-tile
 SIGNOFF_KEEP := -
+SIGNOFF_RUN  += --release
 endif
 
 .PHONY: signoff release-verdict
