@@ -163,7 +163,7 @@ signoff:
 	else \
 	    echo "handoff: not written, since a level was not built" | tee $(RELEASE_DIR)/handoff.log; \
 	fi
-	$(MAKE) --no-print-directory release-verdict
+	$(MAKE) --no-print-directory release-verdict 2>&1 | tee $(RELEASE_DIR)/verdict.log
 
 # One line for each part, and a failure for any miss
 release-verdict:
