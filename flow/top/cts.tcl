@@ -5,6 +5,7 @@
 source flow/common/scenes.tcl
 source flow/top/settings.tcl
 source flow/common/clock.tcl
+source flow/top/row.tcl
 source tools/hooks.tcl
 
 # The kit's hold buffers give more delay for their area than plain buffers,
@@ -74,13 +75,7 @@ proc tap_at {taps x} {
 # The tile row spans from half a gap west of tile 0 to half a gap east of
 # tile 15. The trunk buffers stand in the middle of the north strip.
 
-set tiles {}
-foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
-        lappend tiles [list [[$inst getBBox] xMin] $inst]
-    }
-}
-set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
+set tiles [row_tiles]
 set first [[lindex $tiles 0] getBBox]
 set last  [[lindex $tiles end] getBBox]
 set gap   [expr {[[[lindex $tiles 1] getBBox] xMin] - [$first xMax]}]

@@ -7,6 +7,7 @@ foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF_IN)
+source flow/top/row.tcl
 
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -27,13 +28,7 @@ lappend options -display_option {"Blockages/Placement" false}
 lappend options -display_option {"Misc/Instances/Names" false}
 
 # Four tiles at the middle of the row, from the die's foot to above the band
-set tiles {}
-foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
-        lappend tiles [list [[$inst getBBox] xMin] $inst]
-    }
-}
-set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
+set tiles [row_tiles]
 set west  [[[lindex $tiles 6] getBBox] xMin]
 set east  [[[lindex $tiles 9] getBBox] xMax]
 set north [expr {[[[lindex $tiles 0] getBBox] yMin] + round(170 * $micron)}]

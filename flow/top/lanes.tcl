@@ -5,6 +5,7 @@
 source flow/common/open.tcl
 source flow/top/settings.tcl
 source flow/top/lane_nets.tcl
+source flow/top/row.tcl
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
 set db     [ord::get_db]
@@ -26,13 +27,7 @@ global_placement -density $top_density
 # Repeaters stand in the columns between the tiles and in the margins at the
 # ends of the row, each column given by its middle.
 
-set tiles {}
-foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
-        lappend tiles [list [[$inst getBBox] xMin] $inst]
-    }
-}
-set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
+set tiles [row_tiles]
 set foot  [[[lindex $tiles 0] getBBox] yMin]
 set die   [$block getDieArea]
 

@@ -7,6 +7,7 @@ source flow/top/settings.tcl
 source flow/common/scan.tcl
 source flow/top/scan.tcl
 source flow/top/lane_report.tcl
+source flow/top/row.tcl
 source tools/hooks.tcl
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
 
@@ -15,13 +16,7 @@ estimate_by_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_repair_price $top_area_per_period
 
 set block [ord::get_db_block]
-set tiles {}
-foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
-        lappend tiles [list [[$inst getBBox] xMin] $inst]
-    }
-}
-set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
+set tiles [row_tiles]
 
 # ============================================================================
 # Scan chains

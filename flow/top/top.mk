@@ -85,8 +85,8 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/$(TOP).v $(TILE_LEF) $(TOP_SDC) \
 lanes-top: $(TOP_DIR)/lanes.odb
 
 $(TOP_DIR)/lanes.odb: $(TOP_DIR)/floorplan.odb flow/top/lanes.tcl flow/top/lane_nets.tcl \
-                      flow/top/lane_report.tcl flow/top/settings.tcl flow/common/open.tcl \
-                      tools/hooks.tcl
+                      flow/top/lane_report.tcl flow/top/row.tcl flow/top/settings.tcl \
+                      flow/common/open.tcl tools/hooks.tcl
 	MODE=func SDC=$(TOP_SDC) STAGE_IN=$< STAGE_OUT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
 	    $(PNR_RUN) flow/top/lanes.tcl 2>&1 | tee $(TOP_DIR)/logs/lanes.log
 
@@ -99,8 +99,8 @@ place-top: $(TOP_DIR)/placed.odb $(TOP_DIR)/reports/placed.func.txt \
            $(TOP_DIR)/placed.png
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/lanes.odb flow/top/place.tcl flow/top/scan.tcl \
-                       flow/top/settings.tcl flow/common/scan.tcl flow/common/open.tcl \
-                       tools/hooks.tcl
+                       flow/top/lane_report.tcl flow/top/row.tcl flow/top/settings.tcl \
+                       flow/common/scan.tcl flow/common/open.tcl tools/hooks.tcl
 	MODE=func SDC=$(TOP_SDC) STAGE_IN=$< STAGE_OUT=$@ LIB_FILES="$(TOP_LIB_FILES)" \
 	    $(PNR_RUN) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/logs/place.log
 
@@ -151,7 +151,8 @@ TOP_STAGE_RUN       = MODE=func SDC=$(TOP_SDC) LIB_FILES="$(TOP_LIB_FILES)" \
 
 cts-top: $(TOP_DIR)/cts.odb
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/top/cts.tcl flow/common/clock.tcl $(TOP_STAGE)
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/top/cts.tcl flow/common/clock.tcl flow/top/row.tcl \
+                    $(TOP_STAGE)
 	STAGE_IN=$< STAGE_OUT=$@ $(TOP_STAGE_RUN) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/cts.log
 
 # ============================================================================
@@ -198,7 +199,7 @@ $(TOP_DIR)/final.png: $(TOP_FINAL).def flow/common/picture.tcl
 	    $(PICTURE_RUN) flow/common/picture.tcl 2>&1 | tee $(TOP_DIR)/logs/final_picture.log
 
 # The routed lane-net band over four tiles at the middle of the row
-$(TOP_DIR)/lanes.png: $(TOP_FINAL).def flow/top/lane_picture.tcl
+$(TOP_DIR)/lanes.png: $(TOP_FINAL).def flow/top/lane_picture.tcl flow/top/row.tcl
 	DEF_IN=$< IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
 	    $(PICTURE_RUN) flow/top/lane_picture.tcl 2>&1 | tee $(TOP_DIR)/logs/lane_picture.log
 
