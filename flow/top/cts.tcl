@@ -162,9 +162,9 @@ puts "cts: [llength $gates] gates and $copies copies, $buffers leaf buffers"
 # the row, and each buffer of the last level feeds the clk pins of the two
 # tiles on either side of its gap, so every tile sees the same wire.
 
-# The trunk starts one buffer after the root, which delays the tile pins by
-# as much. A tile's flops then fall on either side of the block's own
-# registers, and the block skew stays close to that of the tile alone.
+# The trunk starts after the root and the trunk cells, which delay the tile
+# pins by as much. A tile's flops then fall on either side of the block's
+# own registers, and the block skew stays close to that of the tile alone.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root    [place_cell $top_clock_root_cell clock_root [$pin_box xCenter] $north_y]
 [$root findITerm A] connect $clock_net

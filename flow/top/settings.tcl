@@ -132,15 +132,18 @@ set top_chain_limit   800
 # halves the tile row five times to 32 taps, and each tap drives the gate
 # copies and leaf buffers within its span directly.
 #
-# The feed cells set the mean arrival at the block's registers to that of
-# the tiles' flops, which the port budgets assume. With the tile's two-root
-# tree there is none: at the clock-tree stage the block's registers then
-# average 351.5 ps at SS against about 352 ps for the tile flops (clk pin
-# plus the tile's mean insertion), where one BUFx16f put them 16 ps later.
+# The port budgets count from the mean arrival at the block's registers,
+# which a flat analysis takes over the tiles' flops as well. The trunk
+# cells delay the tile clk pins and the feed cells the block's own
+# registers, so that both means agree at the sign-off extraction. With one
+# trunk cell and no feed cell the block's registers averaged 370.9 ps at SS
+# and the tiles' flops 342.9 ps, 28 ps apart (run B08-clock-a). A second
+# BUFx16f brings the estimate to about 5 ps at SS and 2 ps at FF, where a
+# third overshot to about -11 ps (runs B08-clock-b to B08-clock-d).
 
 set top_clock_root_cell     BUFx24_ASAP7_75t_L
 set top_clock_gap_cell      BUFx16f_ASAP7_75t_L
-set top_clock_trunk_cells   {BUFx16f_ASAP7_75t_L}
+set top_clock_trunk_cells   {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set top_clock_feed_cells    {}
 set top_clock_north_cells   {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set top_clock_south_cells   {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
