@@ -71,10 +71,16 @@ set_load 4  [concat $cache_out $test_out]
 # ============================================================================
 # Port budgets
 # ============================================================================
-# Delays count from the mean clock arrival at this block's registers.
+# Delays count from the mean clock arrival at this block's registers. An
+# analysis that compares two timing models of the block names the reference
+# register itself, so that both take the same one.
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::port_reference_pin]} {
+    set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 if {$mode eq "func"} {
     # Shader issue port, distant issue logic

@@ -54,6 +54,16 @@ tree is built and the register nearest the mean arrival after it. The
 budgets therefore assume that the register on the far side of a port is
 clocked at the same mean arrival, within the block's skew of 100 ps.
 
+The block's constraints take a named register in place of that choice
+when the variable ``port_reference_pin`` is set. Only the project's check
+of the tile views against flat timing sets it, so that its two analyses
+count from the same register: flat, the register nearest the mean can be a
+tile flop, whose clock path the paths to and from that tile's ports share,
+and clock reconvergence then credits them by up to 33 ps at SS, which the
+views cannot give (run B08-clock-d). The check takes the block's own
+register nearest the mean of the block's own registers, and fails unless
+that is the register which the constraints choose with the views.
+
 Every minimum delay is 0. A hold check at a port then asks only that the
 data leave the near register after the clock edge, and the far register's
 early arrival is left to the skew budget.

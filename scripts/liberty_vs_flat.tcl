@@ -9,6 +9,55 @@ set table     $::env(TABLE)
 set scene     "$::env(MODE) $corner"
 file mkdir [file dirname $table]
 
+# ============================================================================
+# Port reference
+# ============================================================================
+# The constraints take the register nearest the mean clock arrival as the
+# reference of the port budgets. Flat, that can be a tile flop, whose clock
+# path is shared with the paths to and from that tile's ports, and clock
+# reconvergence then credits those paths with the shared part, which the
+# model cannot. Both analyses therefore take the block's own register
+# nearest the mean arrival of the block's own registers, which with the
+# views must be the constraints' own choice. The two means are compared
+# below.
+
+set reference [mean_clock_arrival clk]
+set own_choice [expr {[llength $::outside] == 4 ? [get_full_name [lindex $::outside 3]] : "none"}]
+
+proc own_reference_pin {tiles} {
+    set prefixes [lmap tile $tiles { string cat [get_full_name $tile] / }]
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            set early [get_property $pin arrival_min_rise]
+            set late  [get_property $pin arrival_max_rise]
+            lappend pins [list $name [expr {($early + $late) / 2.0}]]
+        }
+    }
+    if {![llength $pins]} {
+        return ""
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / [llength $pins]}]
+    set ranked [lsort -real -index 1 [lmap pin $pins { list [lindex $pin 0] [expr {abs([lindex $pin 1] - $mean)}] }]]
+    return [lindex $ranked 0 0]
+}
+
+set ::port_reference_pin [own_reference_pin $tiles]
+if {$::port_reference_pin eq ""} {
+    item 0 "$scene reference register" "no register of the block outside the tiles"
+    exit 1
+}
+read_sdc $::env(SDC)
+puts "$scene port reference register $::port_reference_pin"
+
 # Unconstrained pins read as INF
 proc slack_of {pin side} {
     set value [get_property $pin slack_$side]
@@ -60,8 +109,8 @@ proc port_slack {pin side} {
 }
 
 # The block port at the far end of a tile port's worst path, or "-" where
-# the path starts and ends at registers. Such a path moves with the port
-# reference of the block's constraints.
+# the path starts and ends at registers. Such a path counts from the port
+# reference register.
 proc far_port {pin side} {
     set ends [find_timing_paths -through $pin -path_delay $side]
     if {![llength $ends]} {
@@ -92,13 +141,13 @@ foreach tile $tiles {
     }
 }
 
-# The port budgets of the constraints count from the mean clock arrival at
-# the registers, which a flat design takes over the tile flops as well.
-set reference [mean_clock_arrival clk]
+# The mean clock arrival, from which the port budgets count, was read
+# above. A flat design takes it over the tile flops as well.
 
 if {$view eq "flat"} {
     set channel [open $table w]
     puts $channel "reference\t$reference"
+    puts $channel "register\t$::port_reference_pin"
     foreach row $rows {
         puts $channel [join $row \t]
     }
@@ -122,13 +171,15 @@ foreach line [split [string trim [read $channel]] \n] {
     lassign [split $line \t] name setup hold
     if {$name eq "reference"} {
         set flat_reference $setup
+    } elseif {$name eq "register"} {
+        set flat_register $setup
     } else {
         dict set flat $name [list $setup $hold]
     }
 }
 close $channel
-if {![info exists flat_reference] || ![dict size $flat]} {
-    item 0 "$scene comparison" "flat table $table holds no reference or no port"
+if {![info exists flat_reference] || ![info exists flat_register] || ![dict size $flat]} {
+    item 0 "$scene comparison" "flat table $table holds no reference, no register or no port"
     exit 1
 }
 
@@ -139,25 +190,17 @@ item [expr {![llength $unknown]}] "$scene model ports" \
     "[llength $rows] tile ports with the model, [dict size $flat] flat,\
      [llength $unknown] flat only[expr {[llength $unknown] ? ", first [lindex $unknown 0]" : ""}]"
 
+# The register that the block's sign-off takes sits this far from the
+# mean over all the flops of the block
 set gap [expr {$reference - $flat_reference}]
 item [expr {abs($gap) <= $tolerance}] "$scene port reference" \
-    "mean clock arrival [ps $flat_reference] ps flat, [ps $reference] ps with the model,\
-     which moves the paths to and from block ports by [ps $gap] ps"
-
-# A later reference makes the model launch later from a block input and
-# capture later at a block output. The share is printed beside each
-# difference, and the difference is judged whole.
-proc reference_share {pin check far} {
-    if {$far eq "-"} {
-        return 0.0
-    }
-    set input [expr {[get_property [get_pins $pin] direction] eq "input"}]
-    set sign  [expr {($check eq "setup") == $input ? -1 : 1}]
-    return [expr {$sign * $::gap}]
-}
+    "mean clock arrival [ps $flat_reference] ps flat, [ps $reference] ps with the model, [ps $gap] ps apart"
+item [expr {$flat_register eq $::port_reference_pin && $own_choice eq $::port_reference_pin}] \
+    "$scene reference register" \
+    "$::port_reference_pin with the model, $flat_register flat, the constraints' own $own_choice"
 
 set report [open [file rootname $table].compared.tsv w]
-puts $report "port\tcheck\tflat\tmodel\tdifference\tblock port\treference share"
+puts $report "port\tcheck\tflat\tmodel\tdifference\tblock port"
 foreach {check index} {setup 1 hold 2} {
     set compared 0
     set free 0
@@ -188,8 +231,7 @@ foreach {check index} {setup 1 hold 2} {
         }
         incr compared
         set difference [expr {$model - $timed}]
-        set share      [reference_share $name $check $far]
-        puts $report "$name\t$check\t[ps $timed]\t[ps $model]\t[ps $difference]\t$far\t[ps $share]"
+        puts $report "$name\t$check\t[ps $timed]\t[ps $model]\t[ps $difference]\t$far"
 
         # Largest difference of each instance
         if {![dict exists $instances $tile,worst] || abs($difference) > abs([dict get $instances $tile,worst])} {
@@ -207,7 +249,7 @@ foreach {check index} {setup 1 hold 2} {
         if {abs($difference) > $tolerance} {
             set fault "$name [ps $difference] ps"
             if {$far ne "-"} {
-                append fault " from $far, [ps $share] ps of it the port reference"
+                append fault " from $far"
             }
             lappend faults $fault
         }
