@@ -60,18 +60,50 @@ own extraction, and adds the offsets of B08-clock-a between that
 extraction and sign-off's (+4.4 ps for the top's mean and -2.3 ps for the
 tile pins at SS, +4.6 ps and -1.0 ps at FF).
 
-===========  ===================================  ===========  ===========
-Run          Buffers after the root               Gap SS (est) Gap FF (est)
-===========  ===================================  ===========  ===========
-B08-clock-a  one BUFx16f                          +26.5 ps     +15.7 ps
-                                                  (sign-off)   (sign-off)
-B08-clock-b  three BUFx16f                        about -11 ps about -7 ps
-B08-clock-c  BUFx16f, BUFx4, BUFx16f              about -14 ps about -7 ps
-B08-clock-d  two BUFx16f                          about +5.5   about +2.3
-                                                  ps           ps
-===========  ===================================  ===========  ===========
+===========  =========================  ====================  ====================
+Run          Buffers after the root     Gap SS                Gap FF
+===========  =========================  ====================  ====================
+B08-clock-a  one BUFx16f                +26.5 ps (sign-off)   +15.7 ps (sign-off)
+B08-clock-b  three BUFx16f              about -11 ps (est)    about -7 ps (est)
+B08-clock-c  BUFx16f, BUFx4, BUFx16f    about -14 ps (est)    about -7 ps (est)
+B08-clock-d  two BUFx16f                about +5.5 ps (est)   about +2.3 ps (est)
+===========  =========================  ====================  ====================
 
-The gap is the mean with the views less the flat mean. B08-clock-d's
+The gap is the mean with the views less the flat mean, and (est) marks
+the estimate above. B08-clock-d's
 flow slack was +28.8 ps setup and +20.2 ps hold, against +22.6 ps and
 +20.5 ps for B08-clock-a. Its sign-off figures are those of the release
 run B08, in the run table.
+
+4. Reference Register
+=====================
+
+With the means 7.8 ps apart in B08-clock-d, the functional mode passed at
+every port, but the shift mode still failed at the ``scan_out`` pins of
+tile 15, whose paths end at the block's ``scan_out[15:8]`` ports:
+
+.. code-block:: text
+
+   FAIL  shift SS hold   ... largest difference 40.1 ps at
+                         gen_tile[15].u_tile/scan_out[7] (flat 176.5,
+                         model 136.4)
+   FAIL  shift SS setup  ... largest difference 26.6 ps at
+                         gen_tile[15].u_tile/scan_out[6]
+
+B08-clock-a had failed there as well, by up to 43.3 ps, behind the
+functional misses. The two hold paths of ``scan_out[15]``, taken term by
+term, launch from the same flop through the same clock buffers and differ
+in the capture clock. Flat, the register nearest the mean arrival was a
+flop inside tile 15, whose clock path shares the block's north trunk and
+the tile's own root and spine with the launch, so clock reconvergence
+credited the path with 38.4 ps. With the views the reference was a
+register of the block, sharing only the root, and the credit was 5.3 ps.
+The views were not at fault: the two analyses counted the port budgets
+from different registers.
+
+The comparison now takes the same register in both analyses: the block's
+own register nearest the mean arrival of the block's own registers. The
+check fails unless that is the register which the constraints choose
+with the views, and it compares the two means as before. On the rehearsal
+build of B08-clock-d all 228 items passed, with the largest port
+difference 4.4 ps (tile 15 ``scan_out[1]``, shift mode, setup at SS).

@@ -36,9 +36,16 @@ T06-tile-d   tile        sign-off         +12.2     0          +10.1     1      
 T06-tile-e   tile        sign-off         +10.7     0          +8.4      2           0        4,943
 B06-lanes-a  block       final, slack     +19.2     0          +18.9     44 (s)      0 (r)    130,226
 B06-lanes-d  block       final, slack     +22.9     0          +4.2      38 (s)      0 (r)    130,497
+B07-power-d  block       final            +26.5     0          +20.2     35 (s)      0 (r)    n/a
+T07-clock    tile        sign-off         +11.1     0          +10.4     2           0        4,990
+B08-clock-a  block       sign-off, part   +22.6     0          +20.5     n/a         0 (r)    130,487
+B08-clock-b  block       final            +31.8     0          +20.2     n/a         n/a      n/a
+B08-clock-c  block       final            +44.3     0          +20.2     n/a         n/a      n/a
+B08-clock-d  block       final            +28.8     0          +20.2     n/a         0 (r)    130,419
+B08          block       sign-off         +16.9     0          +17.6     35 (s)      0        129,518
 ===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
-T05 is the tile that is handed over: the layout of T04 with timing views
+T05 was the first tile handed over: the layout of T04 with timing views
 that keep the scan arcs. Both whole sign-off runs gave SIGNOFF PASS. B01's
 slack was read with the tile as a black box, B02 was stopped in detailed
 routing, and B03 is the first routed block. B04 is the first block built by
@@ -56,8 +63,53 @@ tiles and the top's own cells.
 
 T06-tile-a to T06-tile-e rebuilt the tile with the lane registers beside
 their pins, tighter lane budgets and an SLVT clock tree. T06-tile-e
-replaces T05 as the tile that is handed over. T06-tile-a was routed, and
+replaced T05, and T07-clock, with a clock tree of two roots, replaced
+T06-tile-e as the tile that is handed over. T06-tile-a was routed, and
 only its clock tree was judged by sign-off, so its slack, TNS and hold are
 the flow's own. For the other four the TNS is the flow's and WNS and hold
 are the sign-off command's. Tile overflow is the global router's last
 count, which detailed routing cleared in every run.
+
+B07-power-a to B07-power-d sized the block's power grid for the lane band,
+and their slack and hold are the flow's own. T07-clock and B08 are the
+tile and block of the release build of release 1.0, one
+``make signoff`` from a clean checkout, and their figures are the sign-off
+command's. B08 is the first block whose whole sign-off run passed, and
+its area counts the 16 tile outlines and the top's cells as sign-off
+reads them.
+
+B08-clock-a to B08-clock-d balanced the block's clock tree for the port
+reference. B08-clock-a is a rehearsal build of the commit before that
+change, whose whole sign-off run at the block was stopped in its DRC step
+with every earlier check passed, so its DRC count is the router's. Its
+slack and hold, like those of B08-clock-b to B08-clock-d, are the flow's
+own. B08-clock-b and B08-clock-c were judged on the flow's extraction
+alone, and B08-clock-d is the layout that B08 rebuilt.
+
+2. Records
+==========
+
+Each record is titled by its run, as listed below.
+
+=================================================  =========================
+Record                                             Runs
+=================================================  =========================
+T01 Tile Trial Synthesis, Queue Depth              T01
+T02 Tile Placement Timing                          T02
+T03 Tile Clock Tree, Route, Sign-off               T03
+T04 Tile Sign-off Pass                             T04
+T05 Tile Views with Scan Arcs                      T05
+B01 Block Placement, Strips                        B01
+B02 Block Clock Tree, Route                        B02
+B03 Block Routed to GDS                            B03
+B04 Block with the Dense Strip Grid                B04
+B05 Block Rebuilt and Signed Off                   B05
+T06-tile-a to T06-tile-e, five records             T06-tile-a to T06-tile-e
+B06-lanes Planned Lane Repeater Chains             B06-lanes-a to B06-lanes-d
+B07-power Block Grid Through the Windows           B07-power-a to B07-power-d
+T06-views Tile Views Against Flat Timing           T06-views on B05
+R01 Credit Term, Bench Package and CI              benches, mutants and CI
+T07-clock Tile Clock Two Roots                     T07-clock
+B08-clock Block Clock and Port Reference           B08-clock-a to B08-clock-d
+Release 1.0                                        T07-clock and B08
+=================================================  =========================

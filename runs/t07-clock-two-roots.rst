@@ -63,7 +63,7 @@ Setup WNS SS                       +10.7 ps             +11.1 ps
 Hold WNS FF                        +8.4 ps              +10.4 ps
 Mean clock arrival SS / TT / FF    172 / 140 / 124 ps   162.8 / 130.6 /
                                                         114.4 ps
-Latest flop, late arrival SS       210.4 ps             @LATEST@
+Latest flop, late arrival SS       210.4 ps             182.0 ps
 Skew inside the tile               54 ps                36.8 ps
 Port register skew                 32 ps                22.8 ps
 Clock pin slew TT                  35 ps                34.5 ps
