@@ -14,36 +14,95 @@ unit, and the SoC carries 60 copies. It takes beats of 16 shader lanes from
 shader issue and sends line requests to the texture cache, both on its
 south edge, and it runs on the memory fabric clock of 1.125 GHz, as do
 both neighbours. The block is a hardened top ``maracaibo_ta`` with 16
-instances of the lane tile ``ta_tile`` in one row. Its planned size is
-698 um by 258 um. The ports and transfer rules are specified in
-Maracaibo-TA Interface and Function, and the floorplan and clocking in
-Maracaibo-TA Specification.
+instances of the lane tile ``ta_tile`` in one row, on a die of 694.494 um
+by 261.900 um (181,888 um2). The ports and transfer rules are specified in
+Maracaibo-TA Interface and Function, and the floorplan, clocking and power
+grid in Maracaibo-TA Specification.
+
+Every figure below that was measured names its run. The release runs are
+recorded in the project's run records, with the commit that they were
+built from.
 
 2. Hand-off Views
 =================
 
-The Makefile builds every view below from a clean checkout and the
-installed tools. No view is committed to the repository. The views come
-from the signed-off database of each level.
+``make handoff``, which ``make signoff`` runs at its end, writes every view
+below into ``build/handoff`` from the routed databases and the sign-off
+parasitics of one build. A manifest in the same folder lists each file
+with its size and SHA-256 checksum and the commit of the build. Only the
+tile's LEF and Liberty files are also committed, because the block is built
+against them. The tile's sign-off checks that they are rebuilt equal.
 
-==========  =====  ============  ============================================
-View        Level  Corners       Contents
-==========  =====  ============  ============================================
-LEF         tile   none          abstract with pins, M5 straps as power
-                                 pins, obstruction on M1 to M5
-GDS         tile   none          layout
-Liberty     tile   SS, TT, FF    timing of every tile port, one file per
-                                 corner
-GDS         top    none          layout merged with the tile layout
-netlist     both   none          final netlists with scan chains stitched
-SPEF        both   one RC set    extracted parasitics of the final layout
-SDC         top    none          ``func`` and ``shift`` modes
-==========  =====  ============  ============================================
+====================================  =====  ===========  ==========================================
+File                                  Level  Corners      Contents
+====================================  =====  ===========  ==========================================
+``ta_tile.lef``                       tile   none         abstract with pins, M5 straps as power
+                                                          pins, obstruction on M1 to M5 only
+``ta_tile.gds``                       tile   none         layout
+``ta_tile_{ss,tt,ff}.lib``            tile   SS, TT, FF   timing of every tile port, one file per
+                                                          corner
+``ta_tile.v``                         tile   none         final netlist with the scan chains
+``ta_tile_{ss,tt,ff}.spef``           tile   SS, TT, FF   sign-off extraction of the final layout,
+                                                          one extraction for all three
+``ta_tile_{func,shift}.sdc``          tile   none         constraints of each mode
+``maracaibo_ta.gds``                  top    none         layout merged with the tile layout
+``maracaibo_ta.v``                    top    none         final netlist without physical-only cells
+``maracaibo_ta_physical.v``           top    none         final netlist with fill, tap and decap
+                                                          cells
+``maracaibo_ta_{ss,tt,ff}.spef``      top    SS, TT, FF   sign-off extraction of the final layout,
+                                                          one extraction for all three
+``maracaibo_ta_{func,shift}.sdc``     top    none         constraints of each mode
+``manifest.txt``                      both   none         sizes, checksums and commit
+====================================  =====  ===========  ==========================================
 
-Each Liberty file is written with one corner loaded and with no driving
-cell on ``clk``, so its arcs contain no clock driver delay. Timing of the
-top with these models must agree with flat timing within 10 ps at every
-tile port, and a check of the project holds them to it. The SDC files use the port budgets of Maracaibo-TA Constraints.
+Each Liberty file is written from the sign-off extraction of the tile, with
+one corner loaded and with no driving cell on ``clk``, so its arcs contain
+no clock driver delay. The written SDC files hold plain delay values, the
+port budgets of Maracaibo-TA Constraints counted from the reference
+register that the release build chose.
+
+2.1 View accuracy
+-----------------
+
+The block was timed on the tile's Liberty views and flat, with the tile
+netlist and its extraction under every instance, at every tile port in both
+modes, at SS, TT and FF, for setup and hold. The table gives the largest
+difference of port slack and the number of ports beyond 10 ps, from run
+B08.
+
+=====  ======  ======  =======  ====================  =========================================
+Mode   Corner  Check   Ports    Largest difference    At
+=====  ======  ======  =======  ====================  =========================================
+func   SS      setup   5,799    1.3 ps                tile 7 ``cfg_out_data[52]``
+func   SS      hold    5,799    1.4 ps                tile 14 ``req_valid``
+func   TT      setup   5,799    1.4 ps                tile 14 ``req_valid``
+func   TT      hold    5,799    1.8 ps                tile 14 ``req_valid``
+func   FF      setup   5,799    2.1 ps                tile 3 ``cfg_out_data[52]``
+func   FF      hold    5,799    1.8 ps                tile 14 ``req_valid``
+shift  SS      setup   6,047    4.4 ps                tile 15 ``scan_out[1]``
+shift  SS      hold    6,047    1.4 ps                tile 14 ``req_valid``
+shift  TT      setup   6,047    2.3 ps                tile 15 ``scan_out[1]``
+shift  TT      hold    6,047    1.8 ps                tile 14 ``req_valid``
+shift  FF      setup   6,047    1.9 ps                tile 11 ``req_data[0]``
+shift  FF      hold    6,047    1.8 ps                tile 14 ``req_valid``
+=====  ======  ======  =======  ====================  =========================================
+
+No port differs by more than 10 ps. The ports that neither analysis
+constrains (329 in ``func``, 81 in ``shift``) are left out, and no port is
+constrained in one analysis only.
+
+Both analyses count the port budgets from the same register, the block's
+own register nearest the mean clock arrival of the block's registers,
+which is the one the constraints choose with the views. Flat, the mean
+over all 102,868 flops lies 7.8 ps (SS), 7.0 ps (TT) and 3.9 ps (FF)
+before the mean over the block's own registers, because the tiles' flops
+are clocked slightly earlier. An integrator who times the block flat
+against the delivered constraints therefore sees the reference register
+of the views, and one who lets ``at_mean_arrival`` choose again on a flat
+design may get a tile flop, whose shared clock path credits that tile's
+port paths with clock reconvergence that the views do not give (up to
+33 ps at SS in the rehearsal build, Maracaibo-TA Constraints, Section
+2.1).
 
 3. South Edge Pin Order
 =======================
@@ -69,28 +128,64 @@ Pin index      Port                       Rule
 
 The descriptor of a packet therefore arrives on pins 0 to 511.
 
-4. Port Timing
+4. North Edge Pins
+==================
+
+The north edge holds 35 pins on M7 at a pitch of 0.64 um, as below. Each x
+is the pin's placement point from the die's west edge, read from the final
+layout of run B08, and every pin stands on the north edge at
+y = 261.804 um.
+
+=====================  =====  ===================  ==============================
+Ports                  Pins   x, um                Placement
+=====================  =====  ===================  ==============================
+``scan_in[8:15]``      8      24.272 to 28.752     above tile 0, from bit 8
+``scan_in[7:0]``       8      341.456 to 345.936   beside ``clk``, from bit 7
+``rst_n``              1      346.576
+``clk``                1      347.216              middle of the edge
+``scan_en``            1      347.856
+``scan_out[0:7]``      8      348.496 to 352.976   beside ``clk``, from bit 0
+``scan_out[8:15]``     8      665.744 to 670.224   above tile 15, from bit 8
+=====================  =====  ===================  ==============================
+
+The east and west edges carry no pins.
+
+5. Port Timing
 ==============
 
-The port budgets of Maracaibo-TA Interface and Function, Section 10, count
-from the mean clock arrival at the block's own registers, at each corner.
-A neighbour must clock its port registers at the block's insertion delay,
-within the tolerance below. Both figures are planned, and the insertion
-delay will be replaced by the value measured after clock tree synthesis.
+The port budgets count from the mean clock arrival at the block's own
+registers, at each corner (Maracaibo-TA Interface and Function, Section
+10). A neighbour must therefore clock its port registers at the block's
+insertion delay, within the tolerance below. The insertion delay is the
+mean arrival at the block's registers from the ``clk`` pin, measured on the
+sign-off extraction of run B08, and the tolerance is half the
+block's skew limit of 100 ps.
 
-=====================================  =======  ============================
-Figure                                 Planned  Basis
-=====================================  =======  ============================
-insertion delay, ``clk`` pin to flop   550 ps   350 ps to the tile pin plus
-                                                200 ps inside the tile
-tolerance on the neighbour's arrival   100 ps   skew limit of the block
-=====================================  =======  ============================
+=======  ================================  ===========
+Corner   Insertion delay, ``clk`` to flop  Tolerance
+=======  ================================  ===========
+SS       369.1 ps                            50 ps
+TT       292.0 ps                            50 ps
+FF       247.5 ps                            50 ps
+=======  ================================  ===========
 
-Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver. The load is 10 fF
-on the shader port and 4 fF on the other ports. A neighbour must drive no
-weaker and load no more.
+The budgets are listed below in ps. Each input is timed with a
+``BUFx4_ASAP7_75t_R`` driver, and each output with the load given. A
+neighbour must drive no weaker and load no more. Every minimum delay is 0.
 
-5. Clocking and Reset
+==========  =====  ======  ======  =====  ============================================
+Group       Dir    func    shift   Load   Ports
+==========  =====  ======  ======  =====  ============================================
+issue       in     445     5000           ``issue_valid``, ``issue_kind``,
+                                          ``issue_slot``, ``issue_data``
+issue       out    445     5000    10 fF  ``issue_ready``
+cache       in     355     5000           ``req_ready``
+cache       out    355     5000    4 fF   ``req_valid``, ``req_data``
+test        in     445     5000           ``rst_n``, ``scan_en``, ``scan_in``
+test        out    445     5000    4 fF   ``scan_out``
+==========  =====  ======  ======  =====  ============================================
+
+6. Clocking and Reset
 =====================
 
 The neighbours must meet these requirements:
@@ -109,7 +204,16 @@ The neighbours must meet these requirements:
   unchanged until the edge that transfers it.
 * ``scan_en`` is held low in the ``func`` mode.
 
-6. Power
+Reset behaves as Maracaibo-TA Interface and Function, Section 9, states.
+``issue_ready`` and ``req_valid`` are low from the first edge at which
+``rst_n`` is sampled low, and ``issue_ready`` rises at the fourth edge
+after ``rst_n`` is sampled high again. Reset discards every beat, packet,
+pixel and request held in the block, and both descriptor slots of every
+tile read as all zeros afterwards. No control output is unknown after
+reset in simulation of the RTL or of the final netlists from unknown flop
+states (run B08).
+
+7. Power
 ========
 
 The block has one supply, VDD with VSS, and M8 and M9 carry only power over
@@ -131,26 +235,83 @@ static drop, top       1.4% of the supply, from the bump sites
 =====================  =====================================================
 
 The final stage writes the feed points under each pad for the block's
-sign-off. The SoC must hold the supply at the bump sites. Power at the
-workload is taken from the sign-off run and is not given here until
-measured.
+sign-off. The SoC must hold the supply at the bump sites. The tile's drop
+is measured from its own straps and adds to the top's.
 
-7. Scan
+The power at the workload and the static drop are listed below, as the
+sign-off runs of the release build read them at TT and 0.7 V. The block's
+power counts each tile with the power of the tile's own sign-off run.
+
+=========================  ================  ==================================
+Figure                     Tile              Block
+=========================  ================  ==================================
+power at the workload      3.50 mW           108.33 mW
+of which the tiles                           56.05 mW, 16 times the tile's run
+of which the top's cells                     52.29 mW
+clock network              2.09 mW           2.73 mW in the top's cells
+leakage                    0.050 mW          0.20 mW in the top's cells
+static drop, VDD           0.410%, 2.87 mV   1.368%, 9.58 mV, limit 1.4%
+static drop, VSS           0.444%, 3.11 mV   1.385%, 9.69 mV, limit 1.4%
+=========================  ================  ==================================
+
+The tile's drop is measured from its own M5 straps (limit 0.6%). The
+block's worst points are the load points of tiles 6 (VDD) and 9 (VSS), so
+a tile's flops can see both shares, up to 1.83% in all.
+
+8. Scan
 =======
 
 Every flop is a scan flop, and shift runs at up to 100 MHz with
-``scan_en`` high. The chains are hooked up as below. Planned lengths are
-replaced by the counts of the stitched netlists.
+``scan_en`` high. Every clock gate is open while ``scan_en`` is high. The
+chains are listed below with the flop counts of the final netlists of run
+B08.
 
-==================  ===================  ======  =========================
-Scan inputs         Scan outputs         Chains  Flops per chain, planned
-==================  ===================  ======  =========================
-``scan_in[7:0]``    ``scan_out[7:0]``    8       700, at most 800
-``scan_in[15:8]``   ``scan_out[15:8]``   8       12,200, 16 tile segments
-                                                 of at most 800 each
-==================  ===================  ======  =========================
+==================  =====================  ========================  ================  =========
+Chains              In                     Out                       Flops             Inverts
+==================  =====================  ========================  ================  =========
+top, 0 to 7         ``scan_in[7:0]``       ``scan_out[7:0]``         687 (six),        yes
+                                                                     685 (two)
+tile row, 8 to 15   ``scan_in[15:8]``      ``scan_out[15:8]``        12,176 (seven),   no
+                                                                     12,144 (one)
+==================  =====================  ========================  ================  =========
+
+A tile row chain is 16 segments of 761 flops, or 759 for chain 15, one in
+each tile from tile 0 to tile 15. Chain *k* of the top is bit *k* of both
+ports.
 
 ``scan_in[15:8]`` enter above tile 0 and ``scan_out[15:8]`` leave above
-tile 15. The other scan pins stand beside ``clk`` at the middle of the
-north edge. Every scan port is timed at half the 10 ns period in the
-``shift`` mode.
+tile 15. A tile row chain runs through chain *k* of every tile, from tile 0
+to tile 15, for ``scan_in[8 + k]``. The scan flops have only an inverted
+output, so the top's chains invert, and a tile row chain, which passes 16
+inverting tile segments, does not: the pattern at ``scan_out`` after *n*
+shifts is the one shifted in, inverted as the table gives. Every scan port is timed at half the 10 ns period in
+the ``shift`` mode.
+
+9. Open Items
+=============
+
+Release 1.0 passed both sign-off runs with the release bars and every own
+check (run B08). Nothing is waived or pending. What an integrator should
+know of its margins and limits is listed below.
+
+=====================================  =====================================================
+Item                                   State
+=====================================  =====================================================
+block static drop                      1.385% on VSS against 1.4%, with 0.015% of margin;
+                                       the SoC's supply at the bump sites must match the
+                                       ideal sources that sign-off assumed
+block setup and hold                   +16.9 ps setup at SS and +17.6 ps hold at FF on the
+                                       views, the worst paths at the ports
+extraction corners                     the kit gives one set of RC rules, so the SS, TT and
+                                       FF parasitics files are the same extraction
+port reference                         the delivered constraints name the reference
+                                       register; a flat analysis that lets
+                                       ``at_mean_arrival`` choose again may count from a
+                                       tile flop (Section 2.1)
+block power                            52.29 mW in the top's own cells, most of it in the
+                                       lane repeaters, whose sizing was not optimized for
+                                       power
+chain data outputs while not valid     ``cfg_out_slot``, ``cfg_out_word`` and
+                                       ``cfg_out_data`` keep the last word, which the
+                                       interface leaves open (tile mutant 8 survives on it)
+=====================================  =====================================================
