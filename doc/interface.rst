@@ -430,18 +430,18 @@ high.
 This section gives the outcome wherever two requests meet on one address or
 resource.
 
-=============================================  ================================
-Case                                           Outcome
-=============================================  ================================
-Taps of one pixel in one line                  one request, all taps in its map
-Taps of both mips in one line                  one request, taps of both mips
-Two lanes need one line                        each lane requests it
-Two pixels of a lane need one line             one request for each pixel
-Packet for slot *s*, beat for slot *s* offered beat waits for the load
-Packet for slot *s*, beat for the other slot   beat proceeds
-Packet for *s* with beats of *s* in flight     load starts after they leave
-Two packets back to back                       second waits for the first
-=============================================  ================================
+==============================================  ================================
+Case                                            Outcome
+==============================================  ================================
+Taps of one pixel in one line                   one request, all taps in its map
+Taps of both mips in one line                   one request, taps of both mips
+Two lanes need one line                         each lane requests it
+Two pixels of a lane need one line              one request for each pixel
+Packet for slot *s*, beat for slot *s* offered  beat waits for the load
+Packet for slot *s*, beat for the other slot    beat proceeds
+Packet for *s* with beats of *s* in flight      load starts after they leave
+Two packets back to back                        second waits for the first
+==============================================  ================================
 
 9. Reset
 ========

@@ -455,13 +455,17 @@ Edge   Ports                    Pins   Layer   Placement
 =====  =======================  =====  ======  ================================
 south  ``issue_*``, ``req_*``   3,532  M5, M7  0.192 um pitch from x = 10.0 to
                                                688.0 um, layers alternate
-north  ``clk``                  1      M7      middle of the edge, x = 349 um
+north  ``clk``                  1      M7      middle of the edge, x = 347.216
+                                               um
 north  ``rst_n``, ``scan_en``   2      M7      beside ``clk``
 north  ``scan_in[7:0]``,        16     M7      beside ``clk``
        ``scan_out[7:0]``
 north  ``scan_in[15:8]``        8      M7      above tile 0
 north  ``scan_out[15:8]``       8      M7      above tile 15
 =====  =======================  =====  ======  ================================
+
+The north pins stand at a pitch of 0.64 um. Their exact places are listed
+in Maracaibo-TA Integration Notes, Section 4.
 
 The pitch of 0.192 um is four M5 tracks or three M7 tracks, and the south
 pins span exactly the tile row. Alternating layers leave 0.384 um between
@@ -502,21 +506,26 @@ along the north strip to the ``clk`` pin of each tile, at the middle of its
 north edge, and one branch down the gap between tiles 7 and 8 to an H-tree
 along the south strip. Each tile builds its own tree from its ``clk`` pin
 (Section 7.1). The top's own registers are balanced to the tile flops, so
-paths between the levels see only the block skew.
+paths between the levels see only the block skew, and the mean arrival
+over all the block's registers is the same whether the tiles are timed by
+their views or flat. Two buffers after the root delay the north trunk, and
+so every tile ``clk`` pin, until the tiles' flops and the top's registers
+share their mean arrival at the sign-off extraction. With one buffer they
+were 28 ps apart at SS (run B08-clock-a).
 
-The budgets below are planned figures for the insertion delay and limits
-for the rest. The measured values replace the planned ones after clock tree
-synthesis.
+The budgets and the figures measured by the project's insertion check on
+the sign-off extraction of run B08 are listed below, at SS, as late
+arrivals with the 5% derate; a range runs over the 16 tiles.
 
-=================================  =======  =======
-Budget                             Planned  Limit
-=================================  =======  =======
-block ``clk`` pin to tile ``clk``  350 ps
-tile ``clk`` pin to tile flop      200 ps   200 ps
-block ``clk`` pin to any flop      550 ps   590 ps
-skew across the block                       100 ps
-skew inside a tile                          80 ps
-=================================  =======  =======
+=================================  =======  ==================  =======
+Budget                             Planned  Measured            Limit
+=================================  =======  ==================  =======
+block ``clk`` pin to tile ``clk``  350 ps   218.8 to 220.5 ps
+tile ``clk`` pin to tile flop      200 ps   181.8 to 182.0 ps   200 ps
+block ``clk`` pin to any flop      550 ps   410.1 ps            590 ps
+skew across the block                       50.9 ps             100 ps
+skew inside a tile                          41.3 to 41.4 ps     80 ps
+=================================  =======  ==================  =======
 
 Clock gates are instances of ``ta_clock_gate``. In the tile they gate the
 pipeline stages under the pipeline enable, and in the top they gate the
@@ -535,12 +544,17 @@ are listed below.
 Stage   Cell                      Count  Placement and load
 ======  ========================  =====  ===================================
 root    ``BUFx16f_ASAP7_75t_SL``  1      under the ``clk`` pin, drives the
-                                         feed down the middle of the tile
-spine   ``BUFx12_ASAP7_75t_SL``   5      on the feed, one trunk each: the
-                                         north outer quarter at 0.75 of the
-                                         height, the inner quarters at
-                                         0.5, the south outer quarter and
-                                         the lane band at 0.4
+                                         far feed down the middle of the
+                                         tile to three spines
+root    ``BUFx12_ASAP7_75t_SL``   1      beside the first, drives the near
+                                         feed to four spines
+spine   ``BUFx12_ASAP7_75t_SL``   7      on a feed, one trunk each: two
+                                         height steps of the south edge,
+                                         two of the south outer quarter,
+                                         two of the south inner quarter,
+                                         two of the centre, four of the
+                                         north inner and four of the north
+                                         outer quarter, and the lane band
 branch  ``BUFx12_ASAP7_75t_SL``   51     on a trunk, spread evenly over each
                                          of 16 steps of the height, at most
                                          12 leaves each (10 in the lane
@@ -550,48 +564,49 @@ leaf    ``ICGx5_ASAP7_75t_SL``,   491,   at the centre of a cluster of at
                                          (12 in the lane band)
 ======  ========================  =====  ===================================
 
-A leaf is a copy of a stage clock gate, which shares the gate's enable, or
-a buffer for registers on the free-running clock. Every wire of the tree
-runs on M5 at the least width, because sign-off extracts a wider wire with
-the resistance of the least width.
+The far feed serves the spines of the south edge, the south outer quarter
+and the lane band, and the near feed the other four. The spines of the
+south half stand at 0.4 and 0.5 of the height, that of the north inner
+quarter at 0.5 and that of the north outer quarter at 0.75, so that no
+trunk runs down to the middle and back. A leaf is a copy of a stage clock
+gate, which shares the gate's enable, or a buffer for registers on the
+free-running clock. Every wire of the tree runs on M4 and M5 at the least
+width, because sign-off extracts a wider wire with the resistance of the
+least width. The feeds, the trunks and the band's nets are spaced at five
+times the least spacing, where the kit's extraction rules give M5 about a
+third of the coupling at the least.
 
-The choices follow from the paths of runs T06-tile-a to T06-tile-d. SLVT
-cells are about 7 ps a stage faster than LVT at SS. The spines and
-branches are ``BUFx12``, whose input is half that of ``BUFx16f`` or
-``BUFx24``, because the wire of the feed and of the trunks sets the slew
-at their far ends. The north outer spine taps the feed at three quarters
-of the height, so that its quarter does not run down to the middle and
-back. The lane band has a trunk of its own with lighter branches and
-leaves, so that the lane registers are clocked at about the mean arrival,
-which the port budgets assume (Maracaibo-TA Constraints, Section 2.2). The
-band's branches and leaves are members of the band's placement group and
-stand inside it, and the branches of one step share its height. Gathered
-at one point of the trunk or along the band's edge, they had set the
-tile's worst supply drop.
+The choices follow from the paths of runs T06-tile-a to T06-tile-e and
+T07-clock. SLVT cells are faster than LVT at SS. The spines and branches
+are ``BUFx12``, whose input is half that of ``BUFx16f`` or ``BUFx24``,
+because the wire of the feed and of the trunks sets the slew at their far
+ends. In T06-tile-e one spine drove the whole south quarter, a trunk of up
+to 85 um with 12 branch buffers, and it was the slowest stage of the tree.
+The second root is a ``BUFx12``, since every fF added on the ``clk`` pin
+delays both feeds. The lane band has a trunk of its own with lighter
+branches and leaves, so that the lane registers are clocked at about the
+mean arrival, which the port budgets assume (Maracaibo-TA Constraints,
+Section 2.2). The band's branches and leaves are members of the band's
+placement group and stand inside it.
 
 The measured figures are listed below, at SS unless named, from the
 sign-off command's parasitics of each run. The latest flop is given as
 its late rising arrival with the 5% derate, as the project's insertion
 check reads it.
 
-==================================  ========  ===================  =======
-Figure                              T05       T06-tile-e           Limit
-==================================  ========  ===================  =======
-mean clock arrival SS / TT / FF     213 ps    172 / 140 / 124 ps
-latest flop, late arrival           223 ps    210.4 ps             200 ps
-skew inside the tile                60 ps     54 ps                80 ps
-port register skew SS               25 ps     32 ps                44 ps
-clock pin slew TT                             35 ps                60 ps
-SLVT cells                          0         562 (1.8%)           25%
-==================================  ========  ===================  =======
+==================================  ========  ===================  ===================  =======
+Figure                              T05       T06-tile-e           T07-clock            Limit
+==================================  ========  ===================  ===================  =======
+mean clock arrival SS / TT / FF     213 ps    172 / 140 / 124 ps   162.8 / 130.6 /
+                                                                   114.4 ps
+latest flop, late arrival           223 ps    210.4 ps             182.0 ps             200 ps
+skew inside the tile                60 ps     54 ps                36.8 ps              80 ps
+port register skew SS               25 ps     32 ps                22.8 ps              44 ps
+clock pin slew TT                             35 ps                34.5 ps              60 ps
+==================================  ========  ===================  ===================  =======
 
-The latest flop still misses the 200 ps limit and stands in the pending
-list. Most of what is left is the 116 um feed from the north edge to the
-spines, about 31 ps of wire with a slow slew at its end. With the ``clk``
-pin moved to mid-height, the same tree read 180 ps at the latest flop at
-the clock-tree stage, against 212 ps with the north pin on the same
-placement (run T06-tile-a). The tile pins are fixed by the block's
-floorplan, so the pin has not been moved.
+The T07-clock figures come from the release build, whose tile is the
+layout of that run.
 
 8. Power Plan
 =============
@@ -759,6 +774,7 @@ B07-power-a  one side pair in each gap         1.68%, 11.8 mV  1.69%, 11.8 mV
 B07-power-b  two side pairs                    1.18%, 8.29 mV  1.26%, 8.83 mV
 B07-power-c  two side pairs, one cut column    1.24%, 8.68 mV  1.33%, 9.30 mV
 B07-power-d  three side pairs, one cut column  1.08%, 7.58 mV  1.14%, 7.98 mV
+B08          as B07-power-d, release build     1.37%, 9.58 mV  1.38%, 9.69 mV
 ===========  ================================  ==============  ==============
 
 In B05 the worst cells were repeaters in the gap rows beside the pin band,
@@ -767,14 +783,20 @@ B07-power they are lane repeaters in the gaps of the middle tiles, between
 two feeds of the gap straps (lane_705_2 at y = 83.97 um on VDD and
 lane_1442_3 at y = 84.24 um on VSS in B07-power-d). The tiles' load points
 read 1.07% on VDD and 1.09% on VSS there (7.5 and 7.6 mV, against the 7.9
-mV of the calculation). The map below is drawn by scripts/drop_map.py from
-the voltages of B07-power-d, with the worst drop of each square micron and
-each tile's load point as a square.
+mV of the calculation). In B08 the worst points of both rails are the
+load points of tiles 6 (VDD) and 9 (VSS), and the worst cells read 1.08%.
+B08 counts each tile with the 3.50 mW of the tile's own sign-off run,
+56.0 mW for the 16 tiles against the 43.2 mW of the loads above, and the
+drop at the load points grew about as that current did (7.9 mV of the
+calculation times 56.0 / 43.2 gives 10.2 mV). The limit of 1.4% is met
+with 0.015% to spare on VSS. The map below is drawn by
+scripts/drop_map.py from the voltages of B08, with the worst drop of each
+square micron and each tile's load point as a square.
 
 .. figure:: images/maracaibo_ta_drop.png
 
-   Static drop of VDD (above) and VSS (below) in run B07-power-d, from
-   blue (none) to red (1.4%), generated by scripts/drop_map.py.
+   Static drop of VDD (above) and VSS (below) in run B08, from blue (none)
+   to red (1.4%), generated by scripts/drop_map.py.
 
 9. Scan Plan
 ============
@@ -783,20 +805,25 @@ Every flop is a scan flop. The chains inside each tile and the top's own
 chains are stitched after the floorplan, and the top's RTL joins the tile
 chains into row chains, so that equivalence checks see the same links in
 the RTL and the netlist. ``scan_en`` forces every clock gate open, and
-shift runs at 100 MHz. The
-chains are listed below, with the planned lengths to be replaced by the
-counts of the stitched netlists.
+shift runs at 100 MHz. The chains are listed below with the flop counts
+that the project's scan shift check read from the final netlists of run
+B08, the release build.
 
-===========  ======  ==============================  =======  ======
-Chain        Count   Path                            Planned  Limit
-===========  ======  ==============================  =======  ======
-tile         8       ``scan_in`` on the west edge    763      800
-                     to ``scan_out`` on the east
-tile row     8       ``scan_in[15:8]``, tiles 0 to   12,200   12,800
-                     15, ``scan_out[15:8]``
-top          8       ``scan_in[7:0]`` to             700      800
-                     ``scan_out[7:0]``
-===========  ======  ==============================  =======  ======
+===========  ======  ==============================  =======  =============  ======
+Chain        Count   Path                            Planned  Measured       Limit
+===========  ======  ==============================  =======  =============  ======
+tile         8       ``scan_in`` on the west edge    763      761 (seven),   800
+                     to ``scan_out`` on the east              759 (one)
+tile row     8       ``scan_in[15:8]``, tiles 0 to   12,200   12,176         12,800
+                     15, ``scan_out[15:8]``                   (seven),
+                                                              12,144 (one)
+top          8       ``scan_in[7:0]`` to             700      687 (six),     800
+                     ``scan_out[7:0]``                        685 (two)
+===========  ======  ==============================  =======  =============  ======
+
+Every tile chain inverts, because the scan flops have only an inverted
+output; a tile row chain passes 16 of them and does not invert. The top's
+chains invert.
 
 A tile row chain joins the same chain of every tile, and each of its 16
 segments is held to the 800-flop limit. A tile therefore holds at most
@@ -1029,12 +1056,14 @@ frozen, faults                              n/a    n/a    no ECO, no fault liste
 
 The RTL was frozen at the commit that registers rst_n at the tile edge,
 after the first pass to GDS. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. One change has
-been made since: the top's RTL now joins the tile row chains, because the
+report, a review or a failing test, named in its commit. Two changes have
+been made since. The top's RTL joins the tile row chains, because the
 equivalence checks of run B03 found the 128 tile ``scan_in`` pins rewired
-by the scan stitching and so unequal to the RTL. The tile is signed
-off with the tightened lane budgets and the SLVT clock tree (run
-T06-tile-e), with its clock insertion still over the limit. The block is routed to GDS, and its whole sign-off
-run (B05) misses setup on the lane nets, two slew limits and the static
-drop. These and the misses of the project's own checks stand in the
-pending list with their figures.
+by the scan stitching and so unequal to the RTL. The term
+``&(credit_two_q & pix_credit)`` of ``room_after_beat`` was removed after
+block mutant 102 showed it to be always 0, with an assertion that holds
+this over every bench run (Section 11.4).
+
+Release 1.0 is the build of run B08 for the block and T07-clock for the
+tile, one ``make signoff`` from a clean checkout. Its verdicts and the own
+checks are recorded in the project's run records (Release 1.0).

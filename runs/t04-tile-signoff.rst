@@ -32,19 +32,19 @@ seen, and the whole sign-off run passed::
 
 The table compares T03 with the handed-over tile.
 
-===============================  ===================  ====================
-Figure                           T03                  T04
-===============================  ===================  ====================
-Setup WNS SS / TT / FF ps        +0.7 / +85.8 / +127.9  +23.4 / +128.5 / +164.5
-Hold WNS FF / TT / SS ps         +5.2 / +12.0 / +17.4   +7.4 / +14.2 / +24.5
-Mean insertion SS / TT / FF ps   206 / 164 / 141      213 / 170 / 146
-Clock skew, port skew ps         52, 26               60, 25
-Cell area, utilization           4,840 um2, 63.7%     4,849 um2, 64.0%
-Outline                          33.156 x 232.200     33.102 x 231.930 um
-IR drop, power                   0.46%, 2.66 mW       0.48%, 2.70 mW
-Coverage, lines and branches     n/a                  99.8%, 99.4%
-Mutants, all and control         n/a                  96.7%, 100%
-===============================  ===================  ====================
+===============================  ======================  ========================
+Figure                           T03                     T04
+===============================  ======================  ========================
+Setup WNS SS / TT / FF ps        +0.7 / +85.8 / +127.9   +23.4 / +128.5 / +164.5
+Hold WNS FF / TT / SS ps         +5.2 / +12.0 / +17.4    +7.4 / +14.2 / +24.5
+Mean insertion SS / TT / FF ps   206 / 164 / 141         213 / 170 / 146
+Clock skew, port skew ps         52, 26                  60, 25
+Cell area, utilization           4,840 um2, 63.7%        4,849 um2, 64.0%
+Outline                          33.156 x 232.200        33.102 x 231.930 um
+IR drop, power                   0.46%, 2.66 mW          0.48%, 2.70 mW
+Coverage, lines and branches     n/a                     99.8%, 99.4%
+Mutants, all and control         n/a                     96.7%, 100%
+===============================  ======================  ========================
 
 The record check was not judged in this run, which wrote the run table.
 Still open: the 200 ps insertion limit inside the tile is missed at the
