@@ -10,77 +10,103 @@ line requests for the texture cache. The block is built in ASAP7 for
 1.125 GHz: a top `maracaibo_ta` places 16 copies of one hardened lane tile
 `ta_tile` in a row.
 
-![Routed block](doc/images/maracaibo_ta_final.png)
+<img src="doc/images/maracaibo_ta_final.png" width="640" alt="Routed block: 16 tiles in a row between the north and south strips">
 
-**The block is not signed off.** The tile passes its whole sign-off run.
-The block top is rebuilt by the committed stages and routed to GDS without
-router markers. Its whole sign-off run and a re-run of the checks that
-had failed on stale pending rows pass every check but slack (setup on the
-lane nets), electrical (two slew misses), ir (static drop) and drc (one
-marker); `signoff/pending` lists these and the misses of the project's
-own checks, each with its figure.
+## Release 1.0
+
+Release 1.0 is commit 34d8090. One `make signoff` from a clean
+checkout of that commit, at the pinned thread count, gave the verdicts
+below (run B08 for the block, T07-clock for the tile; the record is
+`runs/release-1.0.rst`, and excerpts of the logs are in `runs/excerpts/`).
+
+```
+ta_tile        SIGNOFF PASS ta_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+maracaibo_ta   SIGNOFF PASS maracaibo_ta: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+levels         exit 0
+checks         exit 0
+handoff        exit 0
+release: every level signed off, every check passed
+```
+
+Both sign-off runs applied the release bars (`--release`) against the
+locked limits, with nothing pending. The hand-off folder `build/handoff`
+and its manifest come from the same build.
 
 ## Targets and results
 
-Each figure names the run that gave it. The records are in `runs/`, and
-excerpts of the sign-off logs in `runs/excerpts/`. Tile figures come from
-commit fe42b41 (run T05), block figures from commit c05e715 (run B05),
-unless marked. Block drop figures are estimates, because the tiles' power
-comes from their timing views.
+Every figure comes from the release build of commit 34d8090: the
+sign-off runs T07-clock (tile) and B08 (block), and the project's own
+checks in the same build.
 
 | Target                                  | Limit                  | Measured                            | Run |
 |-----------------------------------------|------------------------|-------------------------------------|-----|
-| Throughput, workload run                | at least 8.0 px/cycle  | 8.000                               | bench workload |
-| First request after a beat              | at most 24 cycles      | 23, largest over every beat         | bench workload |
-| Tile sign-off                           | SIGNOFF PASS           | SIGNOFF PASS, 28 checks             | T05 |
-| Tile setup / hold slack                 | at least 0             | +23.4 ps (SS) / +7.4 ps (FF)        | T05 |
-| Tile clock insertion                    | at most 200 ps         | mean 213 ps, latest flop 223 ps alone, 260 ps in the block: **missed** | T03, T05, B05 |
-| Tile clock skew                         | at most 80 ps          | 60 ps alone, 68 ps in the block     | T05, B05 |
-| Tile cells                              | about 28,000           | 26,525 synthesized (5.3% under)     | T05 |
-| Tile flops, scan chains                 | 8 chains of at most 800 | 6,086 flops, longest chain 761     | T05 |
-| Tile outline, utilization               | about 7:1, 58%         | 33.102 x 231.930 um, 57.9% placed, 64.0% final | T02, T05 |
-| Tile static IR drop                     | at most 0.8%           | 0.48%                               | T05 |
-| Tile coverage, lines / branches         | at least 90%           | 99.8% / 99.4%                       | T05 |
-| Tile mutants, all / control             | 26 of 30 / 14 of 20    | 96.7% / 100%                        | T05 |
-| Tile views against flat timing          | within 10 ps           | up to 25.7 ps apart: **missed**     | B05 |
-| SLVT share, tile and block              | at most 25%            | 0% and 0%                           | own check, B05 |
-| Block cells, synthesized                | about 16,000           | 12,466, 5,492 flops                 | B05 |
-| Block outline                           | about 2.7:1            | 694.494 x 270.540 um die, 2.57      | B05 |
-| Block setup / hold slack, routed        | at least 0             | -192.7 ps (SS): **missed** / met (FF) | B05 |
-| Block clock insertion / skew            | at most 590 ps / 100 ps | 454.9 ps / 72.8 ps                 | B05 |
-| Block port skew                         | within 44.4 ps of the mean | met                             | B05 |
-| Block static IR drop (estimate)         | at most 1.2%           | 3.82% VDD, 3.49% VSS: **missed**    | B05 |
-| Block routing                           | no marker              | 0 router markers, GDS merged with the tile's | B05 |
-| Scan shift, both levels                 | every chain            | 8 tile chains, 16 block chains shift | B05 |
-| Four-state reset                        | no unknown control output | none in RTL and netlist          | B05 |
+| Throughput, workload run                | at least 8.0 px/cycle  | 8.000                               | B08 bench |
+| First request after a beat              | at most 24 cycles      | 23, largest over every beat         | B08 bench |
+| Tile sign-off                           | SIGNOFF PASS           | SIGNOFF PASS, 29 checks, release bars | T07-clock |
+| Block sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 30 checks, release bars | B08 |
+| Tile setup / hold slack                 | at least 0             | +11.1 ps (SS) / +10.4 ps (FF)       | T07-clock |
+| Block setup / hold slack                | at least 0             | +16.9 ps (SS) / +17.6 ps (FF)       | B08 |
+| Tile clock insertion, from its clk pin  | at most 200 ps         | 181.8 to 182.0 ps, latest flop in each of the 16 tiles | own check, B08 |
+| Block clock insertion                   | at most 590 ps         | 410.1 ps, latest flop               | own check, B08 |
+| Skew, block / inside a tile             | at most 100 ps / 80 ps | 50.9 ps / 41.4 ps                   | own check, B08 |
+| Block port skew                         | within 44.4 ps of the mean | 13.3 ps                         | B08 |
+| Tile views against flat timing          | within 10 ps           | 4.4 ps at most over every constrained tile port, both modes, SS, TT and FF | own check, B08 |
+| Tile cells                              | about 28,000           | 26,445 synthesized, 6,086 flops     | T07-clock |
+| Block cells                             | about 16,000           | 12,428 synthesized, 5,492 flops     | B08 |
+| Tile outline                            | about 7:1, at most 7,750 um2 | 33.102 x 231.930 um, 7,677 um2 | T07-clock |
+| Block outline                           | about 2.7:1, at most 184,000 um2 | 694.494 x 261.900 um, 181,888 um2, 2.65:1 | B08 |
+| Static drop, tile / top share           | at most 0.6% / 1.4%    | 0.444% / 1.385% (VSS, worse rail)   | T07-clock, B08 |
+| Power at the workload, TT               | none                   | 3.50 mW a tile, 108.3 mW the block  | T07-clock, B08 |
+| SLVT share, tile / block                | at most 25%            | 1.7% / 8.5% of cells                | own check, B08 |
+| DRC                                     | no marker              | 0 in the sampled windows at both levels | T07-clock, B08 |
+| Scan chains                             | at most 800 flops a segment | tile 761, top 687; 8 tile chains and 16 block chains shift | own check, B08 |
+| Four-state reset                        | no unknown control output | none in RTL and netlists         | own check, B08 |
+| Coverage, lines / branches              | at least 90%           | tile 99.75% / 99.37%, block 99.81% / 99.54% | T07-clock, B08 |
+| Mutants caught, all / control           | 85% / 70%              | tile 96.7% / 100%, block 93.3% / 100% | T07-clock, B08 |
 
 ## Status
 
-The specification, reference model, RTL, benches, constraints and both
-levels' flows have landed. The RTL was frozen at commit 8c03f05; a later
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit, as the top's join of the tile scan chains has.
+Both levels are signed off: release 1.0 passed the tile's and the block's
+whole sign-off runs with the release bars, every project check, and the
+hand-off, from one clean build. The pending lists are empty. The RTL was
+frozen at commit 8c03f05; two changes have been made since, each with its
+reason in its commit and in the specification, Section 12.
 
-Open, with their figures in `signoff/pending`: setup on the lane nets
-between the port and quad registers and the tiles, two slew misses, the
-static drop and one DRC marker of the block, the tiles' insertion limit of
-200 ps, and the agreement of the tile's timing views with flat timing.
+Closed for this release, with their records in `runs/`: setup on the lane
+nets (planned repeater chains, B06-lanes), the tile's clock insertion (a
+clock tree of two roots, T07-clock), the block's static drop (a grid sized
+for the lane band, B07-power), and the agreement of the tile views with
+flat timing (a block clock tree balanced for the port reference, and one
+reference register in both analyses, B08-clock).
+
+Margins worth knowing: the block's drop leaves 0.015% of its 1.4% share
+on VSS, and setup and hold at both levels keep 10 to 18 ps. The three
+extraction corners of the kit share one set of RC rules, so the hand-off's
+SS, TT and FF parasitics are one extraction. Block mutants 11 and 15 and
+tile mutant 8 survive, with their reasons in the specification, Section
+11.4. The integration notes list these for chip integration.
+
+Not run: the DRC deck covers the windows that sign-off samples (36 of 96
+at the tile, 378 of 1,890 at the block), not the whole die, and the
+release was built once; `runs/release-1.0.rst` says what else was read
+and what was not.
 
 ## Use
 
 The project needs the sign-off command `signoff`, a synthesis tool, a
 place-and-route tool that takes OpenROAD's commands, a simulator and an
 equivalence checker, all as `tools/README.rst` names them with their
-versions and steps.
+versions and steps. Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command                | What it does                                           |
 |------------------------|--------------------------------------------------------|
 | `bash scripts/ci`      | the test command that CI runs: benches, coverage and mutants at both levels, the tile through placement with its equivalence proof and floorplan rules, and early sign-off at both levels |
-| `make signoff`         | both levels from RTL to GDS, each level's whole sign-off, then the own checks |
+| `make signoff`         | the release build: both levels from RTL to GDS, each level's whole sign-off with the release bars, the own checks, then the hand-off views; the verdict lines end `build/release/verdict.log` |
 | `make signoff-tile`    | tile from RTL to GDS and views, then its whole sign-off |
 | `make signoff-top`     | block top to GDS with the tile as a hardened block, then its whole sign-off |
 | `make place-top`       | block top through global placement                     |
-| `make checks` and the single `check-*` targets | the project's own checks beside sign-off |
+| `make checks` and the single `check-*` targets | the project's own checks beside sign-off, after both sign-off runs |
+| `make handoff`         | the views, netlists, parasitics and constraints for chip integration in `build/handoff`, with a manifest |
 | `scripts/bench`        | both benches in the simulator, outside sign-off        |
 
 ## Documents
