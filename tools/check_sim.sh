@@ -5,12 +5,29 @@
 # Usage: tools/check_sim.sh compile FOLDER TOP FILES...
 #        tools/check_sim.sh start FOLDER TOP ARGUMENTS...
 #        tools/check_sim.sh run FOLDER TOP FILES...
+#        tools/check_sim.sh faults LOG
+#        tools/check_sim.sh output LOG
 #
 # compile builds a two-state executable FOLDER/run, start runs it with the
 # first seed of its random start, and run simulates in four states and
-# prints the output.
+# prints the output. faults prints the first error line of the simulator in
+# a run's log and fails if there is one, and output prints the log without
+# the simulator's closing lines.
 
 set -euo pipefail
+
+case ${1:-} in
+faults)
+    if grep -m 1 '^%Error\|^%Fatal' "$2"; then
+        exit 1
+    fi
+    exit 0
+    ;;
+output)
+    grep -v '^- ' "$2" || true
+    exit 0
+    ;;
+esac
 
 action=$1
 folder=$2
