@@ -30,7 +30,10 @@ release: every level signed off, every check passed
 
 Both sign-off runs applied the release bars (`--release`) against the
 locked limits, with nothing pending. The hand-off folder `build/handoff`
-and its manifest come from the same build.
+and its manifest come from the same build. The commits after 34d8090
+change documents, run records, the stand-alone bench script and two new
+actions of the simulator hook in `tools/`, and no file of the design, its
+constraints or its flow.
 
 ## Targets and results
 
