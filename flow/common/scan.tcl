@@ -161,3 +161,171 @@ proc stitch_scan_chains {chains column_width limit} {
     }
     puts "scan: $count flops in $chains chains, the longest $longest"
 }
+
+# ============================================================================
+# Chains in clock-leaf order
+# ============================================================================
+# After the clock tree, each chain is put in order of the clock leaves of
+# its flops, so that most links join two flops on one leaf and need no hold
+# padding. Leaves follow each other by the mean place of their flops in the
+# stitched order, and flops on one leaf keep that order. A link that the
+# placement repairs had buffered is joined directly again, and the buffers
+# and inverters that no longer drive anything are removed.
+
+proc scan_path_cell {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Flop or port behind a scan input, and the path cells on the way
+proc scan_source {iterm} {
+    set block [ord::get_db_block]
+    set net   [$iterm getNet]
+    set cells {}
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return [list port [lindex [$net getBTerms] 0] $cells]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            error "scan: no driver on [$net getName]"
+        }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            return [list flop $inst $cells]
+        }
+        if {![scan_path_cell $inst]} {
+            error "scan: [$inst getName] on the scan path to [[$iterm getInst] getName] is no buffer"
+        }
+        lappend cells $inst
+        set net [[other_input $inst] getNet]
+    }
+}
+
+proc other_input {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getSigType] eq "SIGNAL"} {
+            return $pin
+        }
+    }
+    error "scan: [$inst getName] has no input"
+}
+
+proc order_chains_by_leaf {chains} {
+    set block     [ord::get_db_block]
+    set after     [dict create]
+    set first_net [dict create]
+    set path      {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [scan_source [$inst findITerm SI]] kind source cells
+        lappend path {*}[lmap cell $cells {$cell getName}]
+        dict set after [$source getName] $inst
+        dict set first_net [$inst getName] [[$inst findITerm SI] getNet]
+    }
+
+    set joined 0
+    set links  0
+    for {set k 0} {$k < $chains} {incr k} {
+        set port "scan_in\[$k\]"
+        if {![dict exists $after $port]} {
+            error "scan: no flop behind $port"
+        }
+        set gate [$block findInst scan_out_gate_$k]
+        if {$gate eq "NULL"} {
+            error "scan: no scan_out_gate_$k"
+        }
+        lassign [scan_source [$gate findITerm A]] kind last cells
+        lappend path {*}[lmap cell $cells {$cell getName}]
+
+        # Stitched order
+        set order {}
+        set inst  [dict get $after $port]
+        set head  [dict get $first_net [$inst getName]]
+        while {1} {
+            lappend order $inst
+            if {$inst eq $last} {
+                break
+            }
+            if {![dict exists $after [$inst getName]]} {
+                error "scan: chain $k ends at [$inst getName], not at its output gate"
+            }
+            set inst [dict get $after [$inst getName]]
+        }
+
+        # Leaves by the mean place of their flops
+        set members [dict create]
+        set index 0
+        foreach inst $order {
+            dict lappend members [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+            incr index
+        }
+        set ranked {}
+        dict for {leaf entries} $members {
+            set total 0
+            foreach entry $entries {
+                incr total [lindex $entry 0]
+            }
+            lappend ranked [list [expr {double($total) / [llength $entries]}] $leaf]
+        }
+        set chain {}
+        foreach entry [lsort -real -index 0 $ranked] {
+            foreach member [dict get $members [lindex $entry 1]] {
+                lappend chain [lindex $member 1]
+            }
+        }
+
+        # Links in the new order
+        set source $head
+        set previous ""
+        foreach inst $chain {
+            set input [$inst findITerm SI]
+            $input disconnect
+            $input connect $source
+            if {$previous ne "" && [[[$previous findITerm CLK] getNet] getName] ne
+                                   [[[$inst findITerm CLK] getNet] getName]} {
+                incr joined
+            }
+            incr links
+            set previous $inst
+            set source [scan_output_net [$inst findITerm QN]]
+        }
+        set input [$gate findITerm A]
+        $input disconnect
+        $input connect $source
+        puts "scan: chain $k holds [llength $chain] flops on [dict size $members] clock leaves"
+    }
+
+    # Path cells left without a load
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach name [lsort -unique $path] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set output ""
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set output [$pin getNet]
+                }
+            }
+            if {$output ne "" && $output ne "NULL" && [llength [$output getBTerms]] == 0 &&
+                [llength [lmap pin [$output getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+                set changed 1
+            }
+        }
+    }
+    puts "scan: $links links, $joined between clock leaves, $removed path cells removed"
+}

@@ -5,6 +5,7 @@
 source flow/common/scenes.tcl
 source flow/tile/settings.tcl
 source flow/common/clock.tcl
+source flow/common/scan.tcl
 
 # The kit's hold buffers give more delay for their area than plain buffers,
 # so the hold repairs may use them.
@@ -244,6 +245,12 @@ foreach net $spaced {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "cts: [llength $spaced] clock nets with wider spacing"
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+order_chains_by_leaf $tile_chains
 
 # ============================================================================
 # Legalize and keep

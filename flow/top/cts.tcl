@@ -6,6 +6,7 @@ source flow/common/scenes.tcl
 source flow/top/settings.tcl
 source flow/common/clock.tcl
 source flow/top/row.tcl
+source flow/common/scan.tcl
 source tools/hooks.tcl
 
 # The kit's hold buffers give more delay for their area than plain buffers,
@@ -231,6 +232,14 @@ if {$left != 1} {
     error "cts: $left pins left on the clock net beside the root"
 }
 puts "cts: [llength $north_taps] north taps for [llength $tiles] tiles, [llength $south_taps] south taps for [llength $leaves] leaves"
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# The block's own chains only. The tile row chains pass through the tiles
+# and keep their order.
+
+order_chains_by_leaf $top_chains
 
 # ============================================================================
 # Trunk wires
