@@ -187,6 +187,21 @@ foreach leaf $leaves {
     dict lappend loads $k $input
 }
 
+set fast_gate [$db findMaster $tile_clock_fast_gate_cell]
+set fast      0
+dict for {k inputs} $loads {
+    if {[dict get $trunk_of $k] ni $tile_clock_fast_trunks} {
+        continue
+    }
+    foreach input $inputs {
+        if {[[$input getInst] findITerm GCLK] ne "NULL"} {
+            [$input getInst] swapMaster $fast_gate
+            incr fast
+        }
+    }
+}
+puts "cts: $fast gate copies under the far trunks in [$fast_gate getName]"
+
 # Branch buffers on a trunk between two heights, each for at most limit
 # leaves. They share the span evenly, because a cluster of SLVT branches at
 # one point of the trunk set the tile's worst supply drop.

@@ -41,10 +41,13 @@ set tile_lane_density       0.6
 set tile_lane_buffer        BUFx2_ASAP7_75t_L
 
 # Clock tree
-# Every clock cell is SLVT, for its shorter stage delay at SS. Spines and
-# branches are BUFx12, whose input is half that of BUFx16f or BUFx24, so
-# that the feed and the trunks carry less load. The second root is a BUFx12
-# too, since every fF more on the clk pin delays both feeds.
+# Spines and branches are SLVT BUFx12, for their shorter stage delay at SS
+# and an input half that of BUFx16f or BUFx24, so that the feed and the
+# trunks carry less load. The second root is a BUFx12 too, since every fF
+# more on the clk pin delays both feeds. Gate copies serve up to 32
+# registers across the tile's width and are LVT, which halves their
+# internal power, except under the two outer trunks of the far feed, whose
+# flops are the latest.
 set tile_clock_root_cell      BUFx16f_ASAP7_75t_SL
 set tile_clock_near_root_cell BUFx12_ASAP7_75t_SL
 set tile_clock_spine_cell     BUFx12_ASAP7_75t_SL
@@ -52,11 +55,13 @@ set tile_clock_branch_cell    BUFx12_ASAP7_75t_SL
 set tile_clock_branches       16
 set tile_clock_branch_loads   12
 set tile_clock_band_loads     10
-set tile_clock_gate_cell      ICGx5_ASAP7_75t_SL
+set tile_clock_gate_cell      ICGx5_ASAP7_75t_L
+set tile_clock_fast_gate_cell ICGx5_ASAP7_75t_SL
+set tile_clock_fast_trunks    {south_edge south_outer}
 set tile_clock_leaf_cell      BUFx4_ASAP7_75t_SL
-set tile_clock_leaf_sinks     24
+set tile_clock_leaf_sinks     32
 set tile_clock_band_sinks     12
-set tile_clock_leaf_reach     20.0
+set tile_clock_leaf_reach     34.0
 set tile_trunk_layer          M5
 
 # Spacing of the feeds, trunks and branch nets, as a multiple of the least.
