@@ -310,23 +310,72 @@ proc add_repeater {master name x y} {
     return $inst
 }
 
-set fast_master [$db findMaster $top_lane_fast_cell]
-set slow_master [$db findMaster $top_lane_cell]
+# Stage lengths in um, from the strip along the track to the sink
+proc stage_lengths {plan y stops} {
+    dict with plan {}
+    set points [list [list $xs $ys]]
+    foreach column $stops {
+        lappend points [list $column $y]
+    }
+    lappend points [list $xt $yt]
+    set lengths {}
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lappend lengths [expr {(abs([lindex $to 0] - [lindex $from 0]) +
+                                abs([lindex $to 1] - [lindex $from 1])) / double($::micron)}]
+    }
+    return $lengths
+}
+
+# Delay at SS of a chain of one repeater type, in ps (Maracaibo-TA
+# Specification, Section 5.4)
+proc chain_delay {model lengths} {
+    lassign $model drive input intrinsic
+    lassign $::top_lane_wire r c
+    set total 0.0
+    foreach length $lengths {
+        set total [expr {$total + $intrinsic + $drive * ($c * $length + $input) +
+                         0.38 * $r * $c * $length * $length + 0.69 * $r * $length * $input}]
+    }
+    return $total
+}
+
+# Every chain takes the cheapest repeater that keeps it within the delay of
+# the longest chain in the fastest repeater, less a margin. SLVT stops at a
+# count that keeps the top's share well under its limit.
+set fastest [lindex $top_lane_cells end-1]
+set budget  0.0
+set index   0
+foreach plan $plans {
+    set y       [expr {$foot + [track_height [dict get $plan track]] - $row_h / 2}]
+    set stops   [chain_columns $plan $y]
+    set lengths [stage_lengths $plan $y $stops]
+    set budget  [expr {max($budget, [chain_delay [dict get $top_lane_cells $fastest] $lengths])}]
+    lset plans $index [dict replace $plan y $y stops $stops lengths $lengths]
+    incr index
+}
+set budget [expr {$budget - $top_lane_budget_margin}]
+puts [format "lanes: chain budget %.1f ps" $budget]
+
 set planned   {}
 set open_ends {}
 set chain     0
 set repeaters 0
 set fast      0
+set by_cell   [dict create]
 foreach plan $plans {
     dict with plan {}
-    set y [expr {$foot + [track_height $track] - $row_h / 2}]
-    set stops [chain_columns $plan $y]
-
-    # The longest nets come first and take SLVT while the budget lasts
-    set master $slow_master
-    if {$fast + [llength $stops] + 1 <= $top_lane_fast_cells} {
-        set master $fast_master
+    set choice $fastest
+    foreach {cell model} $top_lane_cells {
+        if {[string match *_SL $cell] && $fast + [llength $stops] + 1 > $top_lane_fast_cells} {
+            continue
+        }
+        set choice $cell
+        if {[chain_delay $model $lengths] <= $budget} {
+            break
+        }
     }
+    set master [$db findMaster $choice]
+    dict incr by_cell $choice [expr {[llength $stops] + 1}]
 
     set points [list [list $xs $ys]]
     foreach column $stops {
@@ -359,12 +408,15 @@ foreach plan $plans {
     }
 
     incr repeaters $stage
-    if {$master eq $fast_master} {
+    if {[string match *_SL $choice]} {
         incr fast $stage
     }
     incr chain
 }
 puts "lanes: $chain chains, $repeaters repeaters, $fast of them SLVT"
+dict for {cell count} $by_cell {
+    puts "lanes: $count repeaters $cell"
+}
 
 # ============================================================================
 # Legal places

@@ -68,11 +68,22 @@ set top_lane_windows    {{38.34 40.50} {78.30 80.46} {112.32 119.34}}
 set top_lane_spacing    128.304
 set top_lane_least      64.0
 
-# The chains of the longest nets get SLVT repeaters, up to a count that
-# keeps the top's SLVT share well under its limit, and the others LVT.
-set top_lane_cell       BUFx12f_ASAP7_75t_L
-set top_lane_fast_cell  BUFx12f_ASAP7_75t_SL
-set top_lane_fast_cells 3600
+# Repeaters by energy, cheapest first, each with its drive resistance
+# (kohm), input capacitance (fF) and intrinsic delay (ps) at SS, and the M6
+# wire (kohm/um, fF/um), as the specification's stage table derives them.
+# Each chain takes the first repeater that keeps it within the delay of the
+# longest chain in the last, less the margin (ps), since the weaker cells'
+# slower edges lengthen the next stage beyond the model. SLVT stops at a
+# count that keeps the top's share well under its limit.
+set top_lane_cells {
+    BUFx6f_ASAP7_75t_L   {0.860 1.16 19.1}
+    BUFx6f_ASAP7_75t_SL  {0.730 1.20 15.5}
+    BUFx12f_ASAP7_75t_L  {0.449 2.26 19.2}
+    BUFx12f_ASAP7_75t_SL {0.384 2.34 15.8}
+}
+set top_lane_wire          {0.01186 0.176}
+set top_lane_budget_margin 10.0
+set top_lane_fast_cells    5400
 
 # ============================================================================
 # Pins
