@@ -155,6 +155,11 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb flow/top/cts.tcl flow/common/clock.tcl
                     $(TOP_STAGE)
 	STAGE_IN=$< STAGE_OUT=$@ $(TOP_STAGE_RUN) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/cts.log
 
+# Cells and clock tree over the tile row, drawn before routing hides them
+$(TOP_DIR)/overview.png: $(TOP_DIR)/cts.odb flow/top/overview_picture.tcl
+	DEF_IN=$(TOP_DIR)/cts.def IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
+	    $(PICTURE_RUN) flow/top/overview_picture.tcl 2>&1 | tee $(TOP_DIR)/logs/overview_picture.log
+
 # ============================================================================
 # Routing
 # ============================================================================
@@ -180,7 +185,7 @@ TOP_BLOCK_GDS := $(TILE_DIR)/final/$(TILE).gds
 
 .PHONY: final-top
 
-final-top: $(TOP_FINAL).gds $(TOP_DIR)/final.png $(TOP_DIR)/lanes.png
+final-top: $(TOP_FINAL).gds $(TOP_DIR)/final.png $(TOP_DIR)/lanes.png $(TOP_DIR)/overview.png
 
 $(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL).bumps.toml &: \
         $(TOP_DIR)/routed.odb flow/top/finish.tcl flow/common/summary.tcl $(TOP_STAGE)
