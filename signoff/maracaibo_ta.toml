@@ -41,6 +41,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# Goals of release 1.1: power at TT on the workload, and a static drop
+# that leaves 0.1 point of the top's 1.4% share on each rail
+[[goal]]
+figure = "power_mw"
+max = 92.0
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.30
+
 # Bump sites as feed points for the drop analysis, on each M9 strap under a
 # bump's pad where it crosses an M8 strap of its own net, or at the pad's
 # centre over the lane band where no M8 strap lies under it. The final

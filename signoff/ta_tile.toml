@@ -79,6 +79,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Power goal of release 1.1 at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 3.1
+
 # Hand-off views, written by the flow from the routed tile
 [[rebuilt]]
 committed = "views/ta_tile.lef"
