@@ -168,7 +168,9 @@ proc stitch_scan_chains {chains column_width limit} {
 # After the clock tree, each chain is put in order of the clock leaves of
 # its flops, so that most links join two flops on one leaf and need no hold
 # padding. Leaves follow each other by the mean place of their flops in the
-# stitched order, and flops on one leaf keep that order. A link that the
+# stitched order, and flops on one leaf keep that order. The leaves of the
+# first and the last flop stay at the ends, so that the links to the scan
+# ports keep their length. A link that the
 # placement repairs had buffered is joined directly again, and the buffers
 # and inverters that no longer drive anything are removed.
 
@@ -267,12 +269,20 @@ proc order_chains_by_leaf {chains} {
             incr index
         }
         set ranked {}
+        set ends   [list [[[lindex $order 0] findITerm CLK] getNet] [[[lindex $order end] findITerm CLK] getNet]]
         dict for {leaf entries} $members {
             set total 0
             foreach entry $entries {
                 incr total [lindex $entry 0]
             }
-            lappend ranked [list [expr {double($total) / [llength $entries]}] $leaf]
+            set rank [expr {double($total) / [llength $entries]}]
+            if {$leaf eq [[lindex $ends 1] getName]} {
+                set rank [expr {$rank + [llength $order]}]
+            }
+            if {$leaf eq [[lindex $ends 0] getName]} {
+                set rank [expr {$rank - [llength $order]}]
+            }
+            lappend ranked [list $rank $leaf]
         }
         set chain {}
         foreach entry [lsort -real -index 0 $ranked] {
