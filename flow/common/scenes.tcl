@@ -33,11 +33,24 @@ read_db $::env(STAGE_IN)
 # The functional mode holds the two corners above. Scan shift gets two scenes
 # of its own, since only that mode times the hold of the scan inputs.
 
+# A level that sets scan_hold_uncertainty times the hold of the scan links
+# in the shift mode alone, with that uncertainty in place of the
+# constraints' own. The functional mode times the same links through the
+# same clock paths, and its padding would take the full hold margin.
 proc read_modes {} {
     foreach mode {func shift} {
         set ::MODE $mode
         read_sdc -mode $mode $::env(SDC)
+        if {[info exists ::scan_hold_uncertainty]} {
+            set_mode $mode
+            if {$mode eq "func"} {
+                set_false_path -hold -to [get_pins -hierarchical */SI]
+            } else {
+                set_clock_uncertainty -hold $::scan_hold_uncertainty [get_clocks clk]
+            }
+        }
     }
+    set_mode func
     set ::MODE func
 }
 

@@ -181,6 +181,14 @@ set top_hold_margin         20
 set top_slew_margin         20
 set top_hold_cells          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
+# Scan links are short nets between neighbouring flops, which the flow's
+# extraction reads as sign-off does. They are timed in the shift mode with
+# no hold uncertainty, so the margin keeps 12 ps over sign-off on them,
+# where the full 20 ps serve the lane paths. With the full margin, 4,872
+# of the 13,014 hold buffers at the clock-tree stage padded scan links of
+# about 16 ps slack (run B09-power-d).
+set scan_hold_uncertainty   0
+
 # Sign-off reads the routed lanes slower than the flow's own extraction, so
 # the repair on extracted wires aims past zero. A higher aim made the repair
 # stop after a few rounds.
