@@ -426,9 +426,26 @@ dict for {cell count} $by_cell {
 # the tile's register beside its pin only a hold buffer at the block's
 # register can pad that path at FF.
 
+# The strip repeaters crowd the rows below the pin band. Each is padded to
+# the given footprint in sites, so that the smaller repeaters spread over as
+# many rows as a chain of BUFx12f does, and the rails there carry no more
+# current. Packed into two rows, they set the worst drop of VDD.
+set site [[lindex [$block getRows] 0] getSite]
+foreach inst [$block getInsts] {
+    if {[string match lane_*_0 [$inst getName]]} {
+        set sites [expr {[[$inst getMaster] getWidth] / [$site getWidth]}]
+        set pad   [expr {max(0, $top_lane_strip_sites - $sites)}]
+        if {$pad > 0} {
+            set_placement_padding -instances [get_cells [$inst getName]] \
+                -left [expr {$pad / 2}] -right [expr {$pad - $pad / 2}]
+        }
+    }
+}
+
 global_connect
 detailed_placement
 check_placement -verbose
+set_placement_padding -global -left 0 -right 0
 
 # Moves by the legalizer, strip repeaters and gap repeaters apart
 set moved {strip {} gap {}}

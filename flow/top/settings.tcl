@@ -84,6 +84,7 @@ set top_lane_cells {
 set top_lane_wire          {0.01186 0.176}
 set top_lane_budget_margin 10.0
 set top_lane_fast_cells    5400
+set top_lane_strip_sites   18
 
 # ============================================================================
 # Pins
