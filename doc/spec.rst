@@ -416,10 +416,47 @@ from the strip, a repeater goes into each column past which the wire since
 the last driver would exceed 128.3 um, counting the climb from the strip
 and the drop to the sink.
 
-The chains of the longest nets use SLVT repeaters, up to 3,600 of them,
-which keeps the top's SLVT share well under its 25% limit, and the rest use
-LVT. Every repeater is fixed after legalization and is kept from the
-repairs, as are the nets that the chain drives.
+Each chain's repeater is sized for that net alone. The lane nets switch
+their whole wire on every transition, so the repeater's share of the
+energy is its internal energy and the input of the next stage. The table
+below gives, at a 128.3 um spacing, the stage delay at SS and the energy
+per transition and mm of lane at TT (internal energy at both rails, the
+next input and the wire, at 0.7 V). The wire alone accounts for 43.1 fJ/mm
+whatever the repeater. The figures come from the project's stage script
+(``scripts/lane_stages.py``), which fits each repeater from the Liberty
+tables as above and reproduces the LVT values of ``BUFx12f`` within 1%.
+
+=====================  ========  ==========  =========  ==========  ===========
+Repeater               R, kohm   Cin, fF     d0, ps     Stage, ps   fJ/mm
+=====================  ========  ==========  =========  ==========  ===========
+``BUFx4f`` LVT         1.279     0.98        19.8       64.0        53.5
+``BUFx6f`` LVT         0.860     1.16        19.1       53.7        57.4
+``BUFx6f`` SLVT        0.730     1.20        15.5       47.2        59.8
+``BUFx12f`` LVT        0.449     2.26        19.2       46.4        70.4
+``BUFx12f`` SLVT       0.384     2.34        15.8       41.5        74.6
+=====================  ========  ==========  =========  ==========  ===========
+
+``R`` and ``d0`` are the rising-edge fit, the slower of the two edges on a
+long stage. ``BUFx6f`` in SLVT is nearly as fast as ``BUFx12f`` in LVT
+for 15% less energy. ``BUFx4f`` saves another 7%, but its far-end edge of
+about 84 ps at SS slows the next stage beyond what the model counts, so it
+is not used.
+
+Every chain takes the first repeater of ``BUFx6f`` LVT, ``BUFx6f`` SLVT,
+``BUFx12f`` LVT and ``BUFx12f`` SLVT whose chain delay, summed over the
+chain's own stage lengths with the model above, stays within the delay of
+the longest chain in ``BUFx12f`` SLVT less 10 ps. The margin covers the
+slower edges of the smaller cells. The longest chains keep ``BUFx12f``
+SLVT as before, and SLVT stops at 5,400 repeaters, which keeps the top's
+SLVT share well under its 25% limit. Run B09-power placed 795 ``BUFx12f``
+SLVT, 370 ``BUFx12f`` LVT, 4,459 ``BUFx6f`` SLVT and 5,533 ``BUFx6f`` LVT
+in 2,909 chains. The strip repeaters are padded to the 18-site footprint
+of ``BUFx12f`` while the chains are legalized. Packed without it into the
+two rows below the pin band, they set the block's worst VDD drop (run
+B09-power-f). Every repeater is fixed after
+legalization and is kept from the repairs, as are the nets that the chain
+drives. The chains of release 1.0 all used ``BUFx12f``, 3,600 of them in
+SLVT, and burned 38.5 mW of the top's 52.3 mW at TT.
 
 The cycle of 888.9 ps at SS is split as below for the longest lane, about
 750 um of wire with the climbs, counted from the mean clock arrival at the
@@ -514,18 +551,23 @@ share their mean arrival at the sign-off extraction. With one buffer they
 were 28 ps apart at SS (run B08-clock-a).
 
 The budgets and the figures measured by the project's insertion check on
-the sign-off extraction of run B08 are listed below, at SS, as late
-arrivals with the 5% derate; a range runs over the 16 tiles.
+the sign-off extraction of runs B08 (release 1.0) and B09-power (release
+1.1) are listed below, at SS, as late arrivals with the 5% derate; a range
+runs over the 16 tiles.
 
-=================================  =======  ==================  =======
-Budget                             Planned  Measured            Limit
-=================================  =======  ==================  =======
-block ``clk`` pin to tile ``clk``  350 ps   218.8 to 220.5 ps
-tile ``clk`` pin to tile flop      200 ps   181.8 to 182.0 ps   200 ps
-block ``clk`` pin to any flop      550 ps   410.1 ps            590 ps
-skew across the block                       50.9 ps             100 ps
-skew inside a tile                          41.3 to 41.4 ps     80 ps
-=================================  =======  ==================  =======
+=================================  =======  ==================  ==================  =======
+Budget                             Planned  B08                 B09-power           Limit
+=================================  =======  ==================  ==================  =======
+block ``clk`` pin to tile ``clk``  350 ps   218.8 to 220.5 ps   219.0 to 220.6 ps
+tile ``clk`` pin to tile flop      200 ps   181.8 to 182.0 ps   189.1 to 189.3 ps   200 ps
+block ``clk`` pin to any flop      550 ps   410.1 ps            409.7 ps            590 ps
+skew across the block                       50.9 ps             54.4 ps             100 ps
+skew inside a tile                          41.3 to 41.4 ps     52.7 to 52.8 ps     80 ps
+=================================  =======  ==================  ==================  =======
+
+The tile of release 1.1 spends 7 ps more inside the tile, because its gate
+copies are fewer, larger and mostly LVT (Section 7.1), and 11 ps of the
+200 ps limit remain.
 
 Clock gates are instances of ``ta_clock_gate``. In the tile they gate the
 pipeline stages under the pipeline enable, and in the top they gate the
@@ -536,9 +578,10 @@ level's reset (Section 4.5), and ``scan_en`` drives the test enable. The
 7.1 Tile clock tree
 -------------------
 
-The tile's tree is placed by its own script on the placed tile, and every
-clock cell is SLVT. A flop is four cells from the ``clk`` pin. The stages
-are listed below.
+The tile's tree is placed by its own script on the placed tile. Its
+buffers are SLVT, and its gate copies LVT except under the two outer
+trunks of the far feed. A flop is four cells from the ``clk`` pin. The
+stages are listed below.
 
 ======  ========================  =====  ===================================
 Stage   Cell                      Count  Placement and load
@@ -555,13 +598,16 @@ spine   ``BUFx12_ASAP7_75t_SL``   7      on a feed, one trunk each: two
                                          two of the centre, four of the
                                          north inner and four of the north
                                          outer quarter, and the lane band
-branch  ``BUFx12_ASAP7_75t_SL``   51     on a trunk, spread evenly over each
+branch  ``BUFx12_ASAP7_75t_SL``   39     on a trunk, spread evenly over each
                                          of 16 steps of the height, at most
                                          12 leaves each (10 in the lane
                                          band)
-leaf    ``ICGx5_ASAP7_75t_SL``,   491,   at the centre of a cluster of at
-        ``BUFx4_ASAP7_75t_SL``    14     most 24 registers within 20 um
-                                         (12 in the lane band)
+leaf    ``ICGx5_ASAP7_75t_L``,    267,   at the centre of a cluster of at
+        ``ICGx5_ASAP7_75t_SL``,   75,    most 32 registers within 34 um,
+        ``BUFx4_ASAP7_75t_SL``    12     the tile's width (12 in the lane
+                                         band), SLVT copies under the
+                                         trunks of the south edge and the
+                                         south outer quarter
 ======  ========================  =====  ===================================
 
 The far feed serves the spines of the south edge, the south outer quarter
@@ -583,7 +629,19 @@ because the wire of the feed and of the trunks sets the slew at their far
 ends. In T06-tile-e one spine drove the whole south quarter, a trunk of up
 to 85 um with 12 branch buffers, and it was the slowest stage of the tree.
 The second root is a ``BUFx12``, since every fF added on the ``clk`` pin
-delays both feeds. The lane band has a trunk of its own with lighter
+delays both feeds.
+
+Release 1.1 cut the tree's power, which was 2.1 mW of the tile's 3.50 mW
+in T07-clock. Most of it was the 491 gate copies: each input of a copy
+costs the branches its switching, and each copy its internal power,
+whether or not it gates. With a reach of 20 um a copy served 12 registers
+on average, because the 33 um width of the tile split most clusters in
+two. A reach of 34 um and up to 32 registers give 342 copies on 39
+branches. The copies are LVT, which halves their internal power at TT
+(0.25 mW for the tile), but an LVT copy driving 32 registers is about
+10 ps slower at SS. Under the far feed's outer trunks the flops are the
+latest of the tile, and there the copies stay SLVT (runs T08-power-a to
+T08-power-e). The lane band has a trunk of its own with lighter
 branches and leaves, so that the lane registers are clocked at about the
 mean arrival, which the port budgets assume (Maracaibo-TA Constraints,
 Section 2.2). The band's branches and leaves are members of the band's
@@ -594,19 +652,19 @@ sign-off command's parasitics of each run. The latest flop is given as
 its late rising arrival with the 5% derate, as the project's insertion
 check reads it.
 
-==================================  ========  ===================  ===================  =======
-Figure                              T05       T06-tile-e           T07-clock            Limit
-==================================  ========  ===================  ===================  =======
-mean clock arrival SS / TT / FF     213 ps    172 / 140 / 124 ps   162.8 / 130.6 /
-                                                                   114.4 ps
-latest flop, late arrival           223 ps    210.4 ps             182.0 ps             200 ps
-skew inside the tile                60 ps     54 ps                36.8 ps              80 ps
-port register skew SS               25 ps     32 ps                22.8 ps              44 ps
-clock pin slew TT                             35 ps                34.5 ps              60 ps
-==================================  ========  ===================  ===================  =======
+==================================  ========  ===================  ===================  ===================  =======
+Figure                              T05       T06-tile-e           T07-clock            T08-power            Limit
+==================================  ========  ===================  ===================  ===================  =======
+mean clock arrival SS / TT / FF     213 ps    172 / 140 / 124 ps   162.8 / 130.6 /      168.5 / 133.3 /
+                                                                   114.4 ps             115.1 ps
+latest flop, late arrival           223 ps    210.4 ps             182.0 ps             189.3 ps             200 ps
+skew inside the tile                60 ps     54 ps                36.8 ps              46.7 ps              80 ps
+port register skew SS               25 ps     32 ps                22.8 ps              31.7 ps              44 ps
+clock pin slew TT                             35 ps                34.5 ps              51.5 ps              60 ps
+==================================  ========  ===================  ===================  ===================  =======
 
-The T07-clock figures come from the release build, whose tile is the
-layout of that run.
+The T07-clock and T08-power figures come from the release builds of
+release 1.0 and 1.1, whose tiles are the layouts of those runs.
 
 8. Power Plan
 =============
@@ -775,6 +833,8 @@ B07-power-b  two side pairs                    1.18%, 8.29 mV  1.26%, 8.83 mV
 B07-power-c  two side pairs, one cut column    1.24%, 8.68 mV  1.33%, 9.30 mV
 B07-power-d  three side pairs, one cut column  1.08%, 7.58 mV  1.14%, 7.98 mV
 B08          as B07-power-d, release build     1.37%, 9.58 mV  1.38%, 9.69 mV
+B09-power-f  as B08, lane chains resized       1.34%, 9.40 mV  1.13%, 7.89 mV
+B09-power    as B09-power-f, strip padded      1.11%, 7.78 mV  1.13%, 7.90 mV
 ===========  ================================  ==============  ==============
 
 In B05 the worst cells were repeaters in the gap rows beside the pin band,
@@ -788,8 +848,18 @@ load points of tiles 6 (VDD) and 9 (VSS), and the worst cells read 1.08%.
 B08 counts each tile with the 3.50 mW of the tile's own sign-off run,
 56.0 mW for the 16 tiles against the 43.2 mW of the loads above, and the
 drop at the load points grew about as that current did (7.9 mV of the
-calculation times 56.0 / 43.2 gives 10.2 mV). The limit of 1.4% is met
-with 0.015% to spare on VSS. The map below is drawn by
+calculation times 56.0 / 43.2 gives 10.2 mV). The limit of 1.4% was met
+with 0.015% to spare on VSS.
+
+Release 1.1 cut the tiles to 2.85 mW each (45.5 mW for the 16) and the
+top's cells from 52.3 to 44.7 mW, and the load points of the tiles fell by
+about a fifth. In B09-power-f the smaller strip repeaters had packed into
+the two cell rows below the pin band, whose rails then carried 3.7 mW
+against 3.0 mW in B08, and the worst VDD drop moved to those rows under
+tiles 7 and 8 (``lane_2452_0`` at y = 18.63 um, 9.40 mV). Padded to the
+footprint of ``BUFx12f`` (Section 5.4), they spread as before, and in
+B09-power the worst points are again the tiles' load points, with 0.17%
+of the 1.30% goal and 0.27% of the 1.4% limit to spare. The map below is drawn by
 scripts/drop_map.py from the voltages of B08, with the worst drop of each
 square micron and each tile's load point as a square.
 
@@ -824,6 +894,19 @@ top          8       ``scan_in[7:0]`` to             700      687 (six),     800
 Every tile chain inverts, because the scan flops have only an inverted
 output; a tile row chain passes 16 of them and does not invert. The top's
 chains invert.
+
+Each chain is first stitched by location after a first placement, and put
+in clock-leaf order once the clock tree is built. The chain keeps its
+flops, and the leaves of its first and last flop stay at its ends, so
+that the links to the scan ports keep their length. The other leaves
+follow each other by the mean place of their flops in the stitched order,
+and flops on one leaf keep that order. A link between two flops on one
+gate copy shares the whole clock path and needs no hold padding. In the
+tile this left 516 of 6,086 links between leaves, and the hold buffers on
+scan links fell from 2,890 in release 1.0 to 467 (run T08-power). At the
+top, the scan links had been padded for the flow's 20 ps hold margin
+rather than for skew, and the flow now times them in the shift mode alone
+with 12 ps over sign-off (run B09-power-d).
 
 A tile row chain joins the same chain of every tile, and each of its 16
 segments is held to the 800-flop limit. A tile therefore holds at most
@@ -1050,6 +1133,102 @@ antenna                                     n/a    n/a    no antenna rules in
 rebuilt                                     yes    n/a    tile LEF and Liberty
 frozen, faults                              n/a    n/a    no ECO, no fault listed
 ==========================================  =====  =====  ======================
+
+11.6 Equivalence Coverage
+-------------------------
+
+Four checks compare the tile's netlists with the RTL or with one another,
+and none of them alone proves the final tile equal to the RTL at every
+point. Sign-off's checks and the project's proof hold ``scan_en`` at 0 and
+leave out the ``scan_out`` ports, so scan shift rests on the scan shift
+simulation (Section 11.2). The figures are those of the release build,
+run T07-clock for the tile and run B08 for the block.
+
+The checks and what each decided at the tile are listed below.
+
+=====================  ==================  ============================  ======================
+Check                  Compares            Proved                        Not proved
+=====================  ==================  ============================  ======================
+synthesis self-check   its own steps,      all hierarchy, word, logic,   7 of the 10 register
+                       RTL to synthesized  arithmetic, cell and          checks, on power-up
+                                           netlist checks, and 3         values, only simulated
+                                           register checks
+sign-off ``equiv``     final, synthesized  153 outputs, and the next     none
+                                           state, clock and reset of
+                                           6,086 registers
+sign-off ``rtl``       final, RTL          153 outputs, 5,642 next       444 next states, on
+                                           states, 6,086 clocks and      random runs only
+                                           resets
+project's proof        placed, RTL         153 outputs, with registers   no register on its own
+                                           unpaired
+=====================  ==================  ============================  ======================
+
+The synthesis tool's self-check covers the tool's own steps from the
+design as read to the netlist, and does not compare the netlist with the
+RTL. Of the 10 checks of its register part, 7 were only simulated, all
+of them on the power-up values of registers. They are not the 444 points
+below.
+
+Sign-off's ``rtl`` check counts 18,411 compare points, which are the 153
+outputs and the next state, clock and reset of each of the 6,086
+registers. Its proof left 444 next states undecided, and these rest on 64
+random runs of 20,000 cycles, which showed no difference from the RTL. The
+undecided bits are listed below by register. All but four are bits of the
+truncated products or of the address sum. The other four are three bits of
+the picker's mask of remaining taps and the control's ``advance``.
+
+=======================================  =====  =========
+Register                                 Bits   Undecided
+=======================================  =====  =========
+``u_front.u_recip.seed_low_q``           24     24
+``u_front.u_recip.seed_high_q``          30     26
+``u_front.u_recip.newton_low_q``         24     24
+``u_front.u_recip.newton_high_q``        30     25
+``u_front.u_project_s.partial_low_q``    24     24
+``u_front.u_project_s.partial_q``        90     78
+``u_front.u_project_s.scaled_q``         25     25
+``u_front.u_project_t.partial_low_q``    24     24
+``u_front.u_project_t.partial_q``        90     78
+``u_front.u_project_t.scaled_q``         25     25
+``u_layer_base.partial_low_q``           28     23
+``u_layer_base.partial_mid_q``           25     21
+``u_layer_base.partial_high_q``          21     9
+``u_addr_gen.tile_partial_18_q``         240    34
+``u_picker.remaining_q``                 8      3
+``u_ctrl.advance``                       1      1
+total                                           444
+=======================================  =====  =========
+
+The project's equivalence proof (Section 11.3) compares the placed tile
+with the RTL at its 153 outputs. It does not pair registers, and it takes
+every start state of the netlist to act as some start state of the RTL.
+An unknown value of the RTL may match any value of the netlist. The RTL
+holds such values, for example the pixel queue's head read
+(``entry[read_pointer]``) for a pointer value past its three entries. On
+the placed netlist of the release build the proof passed, with every
+output proved and no difference. What the 444 registers do at an output of
+the placed tile is therefore proved, but none of their next states is
+proved on its own.
+
+No chain of proofs joins the final tile to the RTL at the 444 points.
+Sign-off's ``equiv`` proves the final netlist equal to the synthesized
+one, the project's proof covers the placed netlist, and no check compares
+the synthesized netlist with the placed one. The project's proof with the
+same settings on the final netlist of the release 1.0 build ended after
+709 s with neither a verdict nor a difference (run R02). That netlist held
+491 clock gates where the placed one held 42.
+
+The tile of release 1.1 (run T08-power) has the same netlist from
+synthesis, and there 448 points rest on random runs, in the same
+registers: three more bits of ``u_addr_gen.tile_partial_18_q`` and one
+more of ``u_layer_base.partial_high_q``. Which bits the proof settles
+within its conflict limit differs between the two netlists.
+
+At the block (run B08) both sign-off checks proved every point: 1,285
+outputs, the next state, clock and reset of 5,492 registers, and 3,568
+inputs of the tile instances. The tiles are compared there at their pins,
+so the points inside a tile rest on the tile's own checks. The block's
+synthesis self-check proved every step.
 
 12. Status
 ==========

@@ -131,3 +131,6 @@ the block's function check setting the time.
   build's.
 - Glitch power is left out, since the activity comes from a run without
   cell delays (sign-off's note).
+- At the tile, 444 of the 18,411 points of sign-off's RTL comparison rest
+  on random runs rather than a proof (Maracaibo-TA Specification, Section
+  11.6).

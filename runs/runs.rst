@@ -43,6 +43,18 @@ B08-clock-b  block       final            +31.8     0          +20.2     n/a    
 B08-clock-c  block       final            +44.3     0          +20.2     n/a         n/a      n/a
 B08-clock-d  block       final            +28.8     0          +20.2     n/a         0 (r)    130,419
 B08          block       sign-off         +16.9     0          +17.6     35 (s)      0        129,518
+T08-power-b  tile        sign-off, part   -9.0      -9         +9.6      n/a         n/a      n/a
+T08-power-c  tile        sign-off, part   +7.7      0          +10.3     n/a         n/a      n/a
+T08-power-d  tile        sign-off, part   +6.9      0          +8.5      n/a         n/a      n/a
+T08-power-e  tile        sign-off, part   +2.1      0          +6.7      n/a         n/a      n/a
+T08-power    tile        sign-off         +7.2      0          +10.5     n/a         0        4,798
+B09-power-a  block       clock tree       +8.8      0          +14.2     n/a         n/a      n/a
+B09-power-b  block       clock tree       +37.3     0          +13.9     n/a         n/a      n/a
+B09-power-c  block       clock tree       +11.4     0          +14.6     n/a         n/a      n/a
+B09-power-d  block       clock tree       -21.6     -32        +19.4     n/a         n/a      n/a
+B09-power-e  block       clock tree       +4.7      0          +19.8     n/a         n/a      n/a
+B09-power-f  block       sign-off, part   met       0          met       n/a         n/a      n/a
+B09-power    block       sign-off         +21.8     0          +11.5     n/a         0        127,925
 ===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 was the first tile handed over: the layout of T04 with timing views
@@ -78,6 +90,16 @@ command's. B08 is the first block whose whole sign-off run passed, and
 its area counts the 16 tile outlines and the top's cells as sign-off
 reads them.
 
+T08-power-b to T08-power-e and T08-power rebuilt the tile's clock leaves
+and scan order for power, and B09-power-a to B09-power-f and B09-power the
+block's lane repeaters, scan order and hold padding. T08-power and
+B09-power are the tile and block of release 1.1. The tile runs marked
+part went through sign-off's slack, power, clocks and drop checks only,
+and their TNS is the flow's. The block runs at the clock tree are judged
+on the flow's placement estimates. B09-power-f passed every check of its
+whole sign-off run up to DRC, which was stopped once its drop had missed
+the goal, and its slack figures were not kept with the stopped run.
+
 B08-clock-a to B08-clock-d balanced the block's clock tree for the port
 reference. B08-clock-a is a rehearsal build of the commit before that
 change, whose whole sign-off run at the block was stopped in its DRC step
@@ -112,4 +134,8 @@ R01 Credit Term, Bench Package and CI              benches, mutants and CI
 T07-clock Tile Clock Two Roots                     T07-clock
 B08-clock Block Clock and Port Reference           B08-clock-a to B08-clock-d
 Release 1.0                                        T07-clock and B08
+T08-power Tile Clock and Scan Power                T08-power-a to T08-power
+B09-power Block Power Recovery                     B09-power-a to B09-power
+R02 Tile Equivalence Coverage                      release 1.0 netlists
+Release 1.1                                        T08-power and B09-power
 =================================================  =========================
