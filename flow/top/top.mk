@@ -114,9 +114,9 @@ $(TOP_DIR)/reports/regions.txt: $(TOP_DIR)/placed.odb flow/top/regions.tcl
 	STAGE_IN=$< REPORT=$@ \
 	    $(PNR_RUN) flow/top/regions.tcl 2>&1 | tee $(TOP_DIR)/logs/regions.log
 
-$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/top/picture.tcl
+$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.odb flow/top/overview_picture.tcl
 	DEF_IN=$(TOP_DIR)/placed.def IMAGE=$@ CELL_LEFS="$(TOP_LEFS)" \
-	    $(PICTURE_RUN) flow/top/picture.tcl 2>&1 | tee $(TOP_DIR)/logs/picture.log
+	    $(PICTURE_RUN) flow/top/overview_picture.tcl 2>&1 | tee $(TOP_DIR)/logs/picture.log
 
 # ============================================================================
 # Trial global route
