@@ -68,23 +68,23 @@ The block was timed on the tile's Liberty views and flat, with the tile
 netlist and its extraction under every instance, at every tile port in both
 modes, at SS, TT and FF, for setup and hold. The table gives the largest
 difference of port slack and the number of ports beyond 10 ps, from run
-B08.
+B09-power, the block of release 1.1.
 
 =====  ======  ======  =======  ====================  =========================================
 Mode   Corner  Check   Ports    Largest difference    At
 =====  ======  ======  =======  ====================  =========================================
 func   SS      setup   5,799    1.3 ps                tile 7 ``cfg_out_data[52]``
-func   SS      hold    5,799    1.4 ps                tile 14 ``req_valid``
-func   TT      setup   5,799    1.4 ps                tile 14 ``req_valid``
-func   TT      hold    5,799    1.8 ps                tile 14 ``req_valid``
-func   FF      setup   5,799    2.1 ps                tile 3 ``cfg_out_data[52]``
-func   FF      hold    5,799    1.8 ps                tile 14 ``req_valid``
-shift  SS      setup   6,047    4.4 ps                tile 15 ``scan_out[1]``
-shift  SS      hold    6,047    1.4 ps                tile 14 ``req_valid``
-shift  TT      setup   6,047    2.3 ps                tile 15 ``scan_out[1]``
-shift  TT      hold    6,047    1.8 ps                tile 14 ``req_valid``
-shift  FF      setup   6,047    1.9 ps                tile 11 ``req_data[0]``
-shift  FF      hold    6,047    1.8 ps                tile 14 ``req_valid``
+func   SS      hold    5,799    2.3 ps                tile 11 ``req_valid``
+func   TT      setup   5,799    2.8 ps                tile 11 ``req_valid``
+func   TT      hold    5,799    3.1 ps                tile 11 ``req_valid``
+func   FF      setup   5,799    3.8 ps                tile 11 ``req_valid``
+func   FF      hold    5,799    3.2 ps                tile 11 ``req_valid``
+shift  SS      setup   6,047    4.8 ps                tile 15 ``scan_out[1]``
+shift  SS      hold    6,047    2.3 ps                tile 11 ``req_valid``
+shift  TT      setup   6,047    2.8 ps                tile 11 ``req_valid``
+shift  TT      hold    6,047    3.1 ps                tile 11 ``req_valid``
+shift  FF      setup   6,047    3.8 ps                tile 11 ``req_valid``
+shift  FF      hold    6,047    3.2 ps                tile 11 ``req_valid``
 =====  ======  ======  =======  ====================  =========================================
 
 No port differs by more than 10 ps. The ports that neither analysis
@@ -94,9 +94,10 @@ constrained in one analysis only.
 Both analyses count the port budgets from the same register, the block's
 own register nearest the mean clock arrival of the block's registers,
 which is the one the constraints choose with the views. Flat, the mean
-over all 102,868 flops lies 7.8 ps (SS), 7.0 ps (TT) and 3.9 ps (FF)
-before the mean over the block's own registers, because the tiles' flops
-are clocked slightly earlier. An integrator who times the block flat
+over all 102,868 flops lies 3.3 ps (SS), 0.4 ps (TT) and 1.1 ps (FF)
+after the mean over the block's own registers in release 1.1, where it
+lay 7.8, 7.0 and 3.9 ps before it in release 1.0, because the tile of
+release 1.1 clocks its flops 5.7 ps later at SS. An integrator who times the block flat
 against the delivered constraints therefore sees the reference register
 of the views, and one who lets ``at_mean_arrival`` choose again on a flat
 design may get a tile flop, whose shared clock path credits that tile's
@@ -158,15 +159,15 @@ registers, at each corner (Maracaibo-TA Interface and Function, Section
 10). A neighbour must therefore clock its port registers at the block's
 insertion delay, within the tolerance below. The insertion delay is the
 mean arrival at the block's registers from the ``clk`` pin, measured on the
-sign-off extraction of run B08, and the tolerance is half the
-block's skew limit of 100 ps.
+sign-off extraction of run B09-power, the block of release 1.1, and the
+tolerance is half the block's skew limit of 100 ps.
 
 =======  ================================  ===========
 Corner   Insertion delay, ``clk`` to flop  Tolerance
 =======  ================================  ===========
-SS       369.1 ps                            50 ps
-TT       292.0 ps                            50 ps
-FF       247.5 ps                            50 ps
+SS       363.2 ps                            50 ps
+TT       286.9 ps                            50 ps
+FF       242.9 ps                            50 ps
 =======  ================================  ===========
 
 The budgets are listed below in ps. Each input is timed with a
@@ -245,18 +246,18 @@ power counts each tile with the power of the tile's own sign-off run.
 =========================  ================  ==================================
 Figure                     Tile              Block
 =========================  ================  ==================================
-power at the workload      3.50 mW           108.33 mW
-of which the tiles                           56.05 mW, 16 times the tile's run
-of which the top's cells                     52.29 mW
-clock network              2.09 mW           2.73 mW in the top's cells
-leakage                    0.050 mW          0.20 mW in the top's cells
-static drop, VDD           0.410%, 2.87 mV   1.368%, 9.58 mV, limit 1.4%
-static drop, VSS           0.444%, 3.11 mV   1.385%, 9.69 mV, limit 1.4%
+power at the workload      2.85 mW           90.26 mW
+of which the tiles                           45.54 mW, 16 times the tile's run
+of which the top's cells                     44.72 mW
+clock network              1.44 mW           2.74 mW in the top's cells
+static drop, VDD           0.42%, 2.92 mV    1.11%, 7.78 mV, limit 1.4%
+static drop, VSS           0.37%, 2.60 mV    1.13%, 7.90 mV, limit 1.4%
 =========================  ================  ==================================
 
-The tile's drop is measured from its own M5 straps (limit 0.6%). The
-block's worst points are the load points of tiles 6 (VDD) and 9 (VSS), so
-a tile's flops can see both shares, up to 1.83% in all.
+These are the figures of release 1.1 (runs T08-power and B09-power). The
+tile's drop is measured from its own M5 straps (limit 0.6%). The block's
+worst points are the load points of tiles 6 (VDD) and 9 (VSS), so a
+tile's flops can see both shares, up to 1.55% in all.
 
 8. Scan
 =======
@@ -264,7 +265,8 @@ a tile's flops can see both shares, up to 1.83% in all.
 Every flop is a scan flop, and shift runs at up to 100 MHz with
 ``scan_en`` high. Every clock gate is open while ``scan_en`` is high. The
 chains are listed below with the flop counts of the final netlists of run
-B08.
+B09-power. Inside each chain the flops follow the clock tree's leaves, so
+the order of a chain's flops differs from release 1.0.
 
 ==================  =====================  ========================  ================  =========
 Chains              In                     Out                       Flops             Inverts
@@ -290,27 +292,31 @@ the ``shift`` mode.
 9. Open Items
 =============
 
-Release 1.0 passed both sign-off runs with the release bars and every own
-check (run B08). Nothing is waived or pending. What an integrator should
+Release 1.1 passed both sign-off runs with the release bars and every own
+check (runs T08-power and B09-power). Nothing is waived or pending. What an integrator should
 know of its margins and limits is listed below.
 
 =====================================  =====================================================
 Item                                   State
 =====================================  =====================================================
-block static drop                      1.385% on VSS against 1.4%, with 0.015% of margin;
-                                       the SoC's supply at the bump sites must match the
-                                       ideal sources that sign-off assumed
-block setup and hold                   +16.9 ps setup at SS and +17.6 ps hold at FF on the
-                                       views, the worst paths at the ports
+block static drop                      1.13% on VSS against 1.4%; the SoC's supply at the
+                                       bump sites must match the ideal sources that
+                                       sign-off assumed
+block setup and hold                   +21.8 ps setup at SS and +11.5 ps hold at FF on the
+                                       views
+tile clock                             latest flop 189.3 ps after the tile's clk pin
+                                       against 200 ps, clock pin slew 51.5 ps against
+                                       60 ps
 extraction corners                     the kit gives one set of RC rules, so the SS, TT and
                                        FF parasitics files are the same extraction
 port reference                         the delivered constraints name the reference
                                        register; a flat analysis that lets
                                        ``at_mean_arrival`` choose again may count from a
                                        tile flop (Section 2.1)
-block power                            52.29 mW in the top's own cells, most of it in the
-                                       lane repeaters, whose sizing was not optimized for
-                                       power
+block power                            44.72 mW in the top's own cells, 32.2 mW of it in
+                                       the lane repeaters, most of that the lane wires'
+                                       own switching; 7,764 hold buffers after the
+                                       ``issue_data`` inputs
 chain data outputs while not valid     ``cfg_out_slot``, ``cfg_out_word`` and
                                        ``cfg_out_data`` keep the last word, which the
                                        interface leaves open (tile mutant 8 survives on it)

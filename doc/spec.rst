@@ -1246,3 +1246,10 @@ this over every bench run (Section 11.4).
 Release 1.0 is the build of run B08 for the block and T07-clock for the
 tile, one ``make signoff`` from a clean checkout. Its verdicts and the own
 checks are recorded in the project's run records (Release 1.0).
+
+Release 1.1 is the build of run B09-power for the block and T08-power for
+the tile, with the same RTL. It cut the block's power at the workload from
+108.3 to 90.3 mW and the tile's from 3.50 to 2.85 mW, against goals of
+92 mW and 3.1 mW, and the top's static drop to 1.13% against a goal of
+1.30% (Sections 5.4, 7.1, 8.6 and 9). Its verdicts and the own checks are
+recorded in the project's run records (Release 1.1).
