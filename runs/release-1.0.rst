@@ -19,7 +19,7 @@ block is run B08.
 ==========
 
 The verdict lines that the build wrote at its end are below, as the
-excerpts of the release build hold them.
+excerpts of the release build (``runs/excerpts/release-1.0``) hold them.
 
 .. code-block:: text
 
