@@ -149,7 +149,7 @@ after ``issue_data`` inputs            9,221           7,764
 before scan inputs                     5,657           143
 before ``req_`` outputs                1,490           1,410
 top cell area                          6,681 um2       5,088 um2
-SLVT share of the top's cells          8.5%            14.8%
+SLVT share of the top's cells          8.5%            15.0%
 setup / hold slack                     +16.9 / +17.6   +21.8 / +11.5
                                        ps              ps
 block insertion                        410.1 ps        409.7 ps

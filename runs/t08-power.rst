@@ -131,7 +131,8 @@ static drop                         0.444%            0.417%
 The hold buffers by class come from ``scripts/hold_cells.tcl`` on the
 final DEF of each run. The insertion delay of each tile inside the block
 is judged by the project's check on the block (Maracaibo-TA
-Specification, Section 7).
+Specification, Section 7): 189.1 to 189.3 ps in B09-power, against 181.8
+to 182.0 ps in B08 and a limit of 200 ps.
 
 4. Not Done
 ===========
@@ -140,6 +141,7 @@ A ``clk`` pin at mid-height, which halves the far feed and would let the
 whole tree go LVT, needs new pins and a clock drop down the gaps at the
 block, and was not tried. Spines and branches stay SLVT ``BUFx12``: an
 LVT tree measured 0.13 mW less on the routed T07-clock tile, but each
-stage is slower at SS, and the latest flop has 2 ps left to the tile's
-limit in this run's reading. The clock pin slew rose to 51.5 ps (limit
+stage is slower at SS, and the project's insertion check reads the latest
+flop of T08-power at 189.3 ps on the block, 11 ps inside the 200 ps
+limit. The clock pin slew rose to 51.5 ps (limit
 60 ps), because each copy drives up to 32 registers.

@@ -10,14 +10,23 @@ line requests for the texture cache. The block is built in ASAP7 for
 1.125 GHz: a top `maracaibo_ta` places 16 copies of one hardened lane tile
 `ta_tile` in a row.
 
-<img src="doc/images/maracaibo_ta_final.png" width="640" alt="Routed block: 16 tiles in a row between the north and south strips">
+<img src="doc/images/maracaibo_ta_overview.png" width="640" alt="Block at the clock-tree stage: the 16 tiles in blue, the strip logic in cyan, the lane repeaters in green in the gap columns and the strip, the clock tree in red">
 
-## Release 1.0
+The block at its clock-tree stage (release 1.1): tiles in blue, the top's
+logic in cyan, lane repeaters in green and the clock tree in red, with
+power and signal routing hidden.
 
-Release 1.0 is commit 34d8090. One `make signoff` from a clean
-checkout of that commit, at the pinned thread count, gave the verdicts
-below (run B08 for the block, T07-clock for the tile; the record is
-`runs/release-1.0.rst`, and excerpts of the logs are in `runs/excerpts/`).
+## Releases
+
+Release 1.1 is commit 6293b85. It keeps the RTL, floorplan and
+every target of release 1.0 and cuts the block's power at the workload
+from 108.3 to 90.3 mW: lane repeaters sized for each net, fewer and mostly
+LVT clock gate copies in the tile, scan chains in clock-leaf order, and
+scan links padded for sign-off's hold rather than for the flow's lane
+margin. One `make signoff` from a clean checkout of that commit, at the
+pinned thread count, gave the verdicts below (run B09-power for the block,
+T08-power for the tile; the record is `runs/release-1.1.rst`, and excerpts
+of the logs are in `runs/excerpts/release-1.1/`).
 
 ```
 ta_tile        SIGNOFF PASS ta_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
@@ -28,71 +37,76 @@ handoff        exit 0
 release: every level signed off, every check passed
 ```
 
-Both sign-off runs applied the release bars (`--release`) against the
-locked limits, with nothing pending. The hand-off folder `build/handoff`
-and its manifest come from the same build. The commits after 34d8090
-change documents, run records, the stand-alone bench script and two new
-actions of the simulator hook in `tools/`, and no file of the design, its
-constraints or its flow.
+Release 1.0 is commit 34d8090, whose record is `runs/release-1.0.rst`. It
+stays buildable from that commit with the same `make signoff`.
 
 ## Targets and results
 
-Every figure comes from the release build of commit 34d8090: the
-sign-off runs T07-clock (tile) and B08 (block), and the project's own
-checks in the same build.
+Every figure of release 1.1 comes from its release build: the sign-off
+runs T08-power (tile) and B09-power (block) and the project's own checks
+in the same build. Those of release 1.0 come from its release build (runs
+T07-clock and B08). The power and drop goals of release 1.1 stand in the
+project's sign-off configurations as goals.
 
-| Target                                  | Limit                  | Measured                            | Run |
-|-----------------------------------------|------------------------|-------------------------------------|-----|
-| Throughput, workload run                | at least 8.0 px/cycle  | 8.000                               | B08 bench |
-| First request after a beat              | at most 24 cycles      | 23, largest over every beat         | B08 bench |
-| Tile sign-off                           | SIGNOFF PASS           | SIGNOFF PASS, 29 checks, release bars | T07-clock |
-| Block sign-off                          | SIGNOFF PASS           | SIGNOFF PASS, 30 checks, release bars | B08 |
-| Tile setup / hold slack                 | at least 0             | +11.1 ps (SS) / +10.4 ps (FF)       | T07-clock |
-| Block setup / hold slack                | at least 0             | +16.9 ps (SS) / +17.6 ps (FF)       | B08 |
-| Tile clock insertion, from its clk pin  | at most 200 ps         | 181.8 to 182.0 ps, latest flop in each of the 16 tiles | own check, B08 |
-| Block clock insertion                   | at most 590 ps         | 410.1 ps, latest flop               | own check, B08 |
-| Skew, block / inside a tile             | at most 100 ps / 80 ps | 50.9 ps / 41.4 ps                   | own check, B08 |
-| Block port skew                         | within 44.4 ps of the mean | 13.3 ps                         | B08 |
-| Tile views against flat timing          | within 10 ps           | 4.4 ps at most over every constrained tile port, both modes, SS, TT and FF | own check, B08 |
-| Tile cells                              | about 28,000           | 26,445 synthesized, 6,086 flops     | T07-clock |
-| Block cells                             | about 16,000           | 12,428 synthesized, 5,492 flops     | B08 |
-| Tile outline                            | about 7:1, at most 7,750 um2 | 33.102 x 231.930 um, 7,677 um2 | T07-clock |
-| Block outline                           | about 2.7:1, at most 184,000 um2 | 694.494 x 261.900 um, 181,888 um2, 2.65:1 | B08 |
-| Static drop, tile / top share           | at most 0.6% / 1.4%    | 0.444% / 1.385% (VSS, worse rail)   | T07-clock, B08 |
-| Power at the workload, TT               | none                   | 3.50 mW a tile, 108.3 mW the block  | T07-clock, B08 |
-| SLVT share, tile / block                | at most 25%            | 1.7% / 8.5% of cells                | own check, B08 |
-| DRC                                     | no marker              | 0 in the sampled windows at both levels | T07-clock, B08 |
-| Scan chains                             | at most 800 flops a segment | tile 761, top 687; 8 tile chains and 16 block chains shift | own check, B08 |
-| Four-state reset                        | no unknown control output | none in RTL and netlists         | own check, B08 |
-| Coverage, lines / branches              | at least 90%           | tile 99.75% / 99.37%, block 99.81% / 99.54% | T07-clock, B08 |
-| Mutants caught, all / control           | 85% / 70%              | tile 96.7% / 100%, block 93.3% / 100% | T07-clock, B08 |
+| Target                                  | Limit or goal          | Release 1.0                  | Release 1.1                   |
+|-----------------------------------------|------------------------|------------------------------|-------------------------------|
+| Block power at the workload, TT         | at most 92 mW (1.1)    | 108.3 mW                     | 90.3 mW                       |
+| Tile power at the workload, TT          | at most 3.1 mW (1.1)   | 3.50 mW                      | 2.85 mW                       |
+| Static drop, top share                  | at most 1.30% (1.1), limit 1.4% | 1.385% (VSS)        | 1.13% (VSS), 1.11% (VDD)      |
+| Static drop, tile                       | at most 0.6%           | 0.444%                       | 0.42%                         |
+| Throughput, workload run                | at least 8.0 px/cycle  | 8.000                        | 8.000                         |
+| First request after a beat              | at most 24 cycles      | 23                           | 23                            |
+| Tile sign-off                           | SIGNOFF PASS           | PASS, 29 checks, release bars | PASS, 29 checks, release bars |
+| Block sign-off                          | SIGNOFF PASS           | PASS, 30 checks, release bars | PASS, 30 checks, release bars |
+| Tile setup / hold slack                 | at least 0             | +11.1 / +10.4 ps             | +7.2 / +10.5 ps               |
+| Block setup / hold slack                | at least 0             | +16.9 / +17.6 ps             | +21.8 / +11.5 ps              |
+| Tile clock insertion, from its clk pin  | at most 200 ps         | 181.8 to 182.0 ps            | 189.1 to 189.3 ps             |
+| Block clock insertion                   | at most 590 ps         | 410.1 ps                     | 409.7 ps                      |
+| Skew, block / inside a tile             | at most 100 / 80 ps    | 50.9 / 41.4 ps               | 54.4 / 52.8 ps                |
+| Block port skew                         | within 44.4 ps of the mean | 13.3 ps                  | 14.1 ps                       |
+| Tile views against flat timing          | within 10 ps           | 4.4 ps at most               | 4.8 ps at most                |
+| Hold buffers, tile / top                | none                   | 4,116 / 17,499               | 1,937 / 10,448                |
+| Tile cells                              | about 28,000           | 26,445 synthesized           | 26,445 synthesized            |
+| Block cells                             | about 16,000           | 12,428 synthesized           | 12,432 synthesized            |
+| Tile outline and utilization            | at most 7,750 um2, 66% | 7,677 um2, 65.8%             | 7,677 um2, 63.3%              |
+| Block outline                           | at most 184,000 um2    | 181,888 um2, 2.65:1          | 181,888 um2, 2.65:1           |
+| SLVT share, tile / block                | at most 25%            | 1.7% / 8.5%                  | 0.5% / 15.0%                  |
+| DRC                                     | no marker              | 0 in the sampled windows     | 0 in the sampled windows      |
+| Scan chains                             | at most 800 flops a segment | tile 761, top 687       | tile 761, top 687             |
+| Coverage, lines / branches              | at least 90%           | tile 99.75 / 99.37%, block 99.81 / 99.54% | the same       |
+| Mutants caught, all / control           | 85% / 70%              | tile 96.7 / 100%, block 93.3 / 100% | the same                |
 
 ## Status
 
-Both levels are signed off: release 1.0 passed the tile's and the block's
-whole sign-off runs with the release bars, every project check, and the
-hand-off, from one clean build. The pending lists are empty. The RTL was
-frozen at commit 8c03f05; two changes have been made since, each with its
-reason in its commit and in the specification, Section 12.
+Both levels of release 1.1 are signed off with the release bars, with
+every project check and the hand-off from one clean build, and the
+pending lists are empty. The RTL was frozen at commit 8c03f05; two changes
+have been made since, each with its reason in its commit and in the
+specification, Section 12. Release 1.1 changed no RTL.
 
-Closed for this release, with their records in `runs/`: setup on the lane
-nets (planned repeater chains, B06-lanes), the tile's clock insertion (a
-clock tree of two roots, T07-clock), the block's static drop (a grid sized
-for the lane band, B07-power), and the agreement of the tile views with
-flat timing (a block clock tree balanced for the port reference, and one
-reference register in both analyses, B08-clock).
+The power work is recorded in `runs/t08-power.rst` and
+`runs/b09-power.rst`, with the power and hold buffers by class before and
+after and the attempts that did not pay. Open from it: the `issue_data`
+inputs still carry 7,764 hold buffers, which follow from the locked zero
+minimum input delay against a reference register on another branch of
+the south tree, and moving the issue ports' gates up the tree removed
+only 3% of them. The tile's gate copies are LVT except under the far
+feed, and its latest flop reads 189.3 ps against the 200 ps limit.
 
-Margins worth knowing: the block's drop leaves 0.015% of its 1.4% share
-on VSS, and setup and hold at both levels keep 10 to 18 ps. The three
-extraction corners of the kit share one set of RC rules, so the hand-off's
-SS, TT and FF parasitics are one extraction. Block mutants 11 and 15 and
-tile mutant 8 survive, with their reasons in the specification, Section
-11.4. The integration notes list these for chip integration.
+Margins worth knowing: the block's drop leaves 0.27% of its 1.4% share,
+setup and hold keep 7 to 22 ps at both levels, and the tile's clock pin
+slew is 51.5 ps against 60 ps. The three extraction corners of the kit
+share one set of RC rules, so the hand-off's SS, TT and FF parasitics are
+one extraction. Block mutants 11 and 15 and tile mutant 8 survive, with
+their reasons in the specification, Section 11.4. At the tile, 448 of the
+18,411 compare points of sign-off's RTL comparison rest on random runs
+rather than a proof (specification, Section 11.6). The integration notes
+list these for chip integration.
 
 Not run: the DRC deck covers the windows that sign-off samples (36 of 96
-at the tile, 378 of 1,890 at the block), not the whole die, and the
-release was built once; `runs/release-1.0.rst` says what else was read
-and what was not.
+at the tile, 378 of 1,890 at the block), not the whole die, and each
+release was built once; the release records say what else was read and
+what was not.
 
 ## Use
 
@@ -111,6 +125,9 @@ versions and steps. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make checks` and the single `check-*` targets | the project's own checks beside sign-off, after both sign-off runs |
 | `make handoff`         | the views, netlists, parasitics and constraints for chip integration in `build/handoff`, with a manifest |
 | `scripts/bench`        | both benches in the simulator, outside sign-off        |
+| `python3 scripts/power_classes.py build/signoff/LEVEL/power/instances.tsv` | a sign-off run's power by class (lane repeaters, clock gates and buffers, hold buffers, flops) and by cell |
+| `openroad -exit scripts/hold_cells.tcl` with `TECH_LEF`, `CELL_LEFS`, `DEF_IN` and `TABLE` set | hold buffers of a final DEF by driver and by load (scan input, D pin, logic, tile, output port) |
+| `python3 scripts/lane_stages.py` with `PLATFORM_DIR` set | the lane repeater stage table, delay at SS and energy at TT, from the kit's Liberty |
 
 ## Documents
 
