@@ -37,6 +37,11 @@ handoff        exit 0
 release: every level signed off, every check passed
 ```
 
+The commits after 6293b85 change documents and records, and let the
+overview picture's script draw the placed block's picture too, in place of
+a script of its own; no file of the design, its constraints or the layout
+stages changed.
+
 Release 1.0 is commit 34d8090, whose record is `runs/release-1.0.rst`. It
 stays buildable from that commit with the same `make signoff`.
 
