@@ -39,8 +39,8 @@ release: every level signed off, every check passed
 
 The commits after 6293b85 change documents and records, and let the
 overview picture's script draw the placed block's picture too, in place of
-a script of its own; no file of the design, its constraints or the layout
-stages changed.
+a script of its own; no file of the design or its constraints changed,
+and no stage that builds a layout.
 
 Release 1.0 is commit 34d8090, whose record is `runs/release-1.0.rst`. It
 stays buildable from that commit with the same `make signoff`.
