@@ -163,3 +163,116 @@ Bench runs are named by their plusargs.
      - risk
      - Repeaters only in the strips and gaps.
      - sign-off slack of the top, flat timing script
+
+3. Release 1.2 Review
+=====================
+
+The specification change of release 1.2 (edge clamp, Maracaibo-TA
+Specification, Section 13) was reviewed before its patches were written,
+by one reviewer who read only the requirements and the changed
+specification and worked cases through it by hand. Each finding is listed
+below with its failing case, its fix and the test or run that covers it.
+Rows E1 to E7 are the findings. Rows P1 to P5 are cases of the ECO's plan,
+each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - Each scan flop inverts, so a chain inverts only at an odd length. Two
+       new flops split over two chains of 761 and 759 flops leave two even
+       chains that no longer invert, and the chain lengths in the
+       specification and the integration notes are wrong for them.
+     - medium
+     - Both flops join the chain of 759 flops, which holds 17 of word 6's 24
+       flops. Every tile chain then has 761 flops and inverts.
+     - scan shift check on the ECO's tile and block
+   * - E2
+     - The first text named a mux on the D pins and an override of the
+       route selects, and gave no data for the selects. A +X tap at (-1, 7)
+       with w = 16 is +Z (15, 7) in release 1.1 and must become +X (0, 7),
+       which no net of the release 1.1 netlist carries. The reset term of
+       the new store flops was not stated.
+     - medium
+     - One circuit is specified, with its conditions per tap, the data of
+       each D pin, the reset-masked D of the store flops and the cell count
+       of the trial change.
+     - trial change and its equivalence proof, ``+test=reset``
+   * - E3
+     - Every stage 16 path gains a cell, and no slack at these registers was
+       given. With every release 1.1 cell locked, a miss could only be
+       mended by a pipeline stage, which the change must not add.
+     - medium
+     - The release 1.1 slack at these registers is stated (107.8 ps setup at
+       SS, 31.3 ps hold at FF), with repair on the new cells as fallback.
+     - stage 16 slack before and after in the ECO's run record
+   * - E4
+     - The sign-off table still said no ECO, the bench plan had no run with
+       the bit set, and the block-level checks on the new tile and the
+       committed views of each release were not stated.
+     - medium
+     - Verification of release 1.2 and the views of each release are
+       specified, and the project's checks run on the ECO's design.
+     - ECO sign-off configurations, project checks of the ECO
+   * - E5
+     - After reset both slots have ``size_log2`` = 0 and ``face_stride``
+       = 0, so clamped and seamless taps give the same address. A store
+       flop without reset passes every block bench run.
+     - low
+     - The tile bench loads word 0 alone after a reset and sends taps at a
+       face edge, so that a bit left set would show.
+     - ``+test=reset`` of the tile bench
+   * - E6
+     - The slot and reset rule of the new field repeated Section 3.1 and
+       Section 9 of the interface document.
+     - low
+     - The field's row refers to Section 3.1. The compatibility note stays
+       in both the interface document and the integration notes, which must
+       each state it.
+     - none needed
+   * - E7
+     - "Must not rely on bits 397 to 511" gave software no rule for writing
+       them.
+     - low
+     - Bits 397 to 511 are reserved, ignored and written as 0.
+     - block ``+test=reload`` with bits 397 to 511 set
+   * - P1
+     - The release 1.1 layouts could differ when rebuilt beside the ECO, so
+       that the frozen starts are not the released layouts.
+     - plan
+     - The release 1.2 build checks the SHA-256 sums of both final DEFs of
+       release 1.1.
+     - release build, start check
+   * - P2
+     - The flat netlist keeps register names but not the seam stage's route
+       nets, and some selects that the clamp needs are never driven.
+     - plan
+     - The change selects ahead of the D pins and finds its inputs by
+       function.
+     - trial change, its equivalence proof and cell count
+   * - P3
+     - The released benches fill reserved bits at random, so they would set
+       bit 396 on the ECO's RTL.
+     - plan
+     - The descriptor generators take bit 396 as an argument, 0 in every run
+       of release 1.1.
+     - release runs of both benches on the ECO's RTL
+   * - P4
+     - A repair after fill could leave cells overlapping fill or wires
+       unrouted.
+     - plan
+     - Each round removes fill first and fills last, and the placement,
+       opens and DRC are checked after the last repair.
+     - ECO tile sign-off: placement, routing, drc
+   * - P5
+     - Added cases could break the bench's limit of twelve runs within
+       40 seconds.
+     - plan
+     - The cases are folded into existing runs.
+     - ``--only design,bench`` on both ECO configurations

@@ -129,6 +129,13 @@ Pin index      Port                       Rule
 
 The descriptor of a packet therefore arrives on pins 0 to 511.
 
+Release 1.2 reads descriptor bit 396 as ``edge_clamp``, which selects
+non-seamless cube sampling for its slot, and still ignores bits 397 to 511.
+Release 1.1 ignores bit 396, so a descriptor with the bit set is sampled
+seamlessly there and with clamped edges in release 1.2. Software must write
+bit 396 as 0 for seamless sampling (Maracaibo-TA Interface and Function,
+Sections 5.2 and 6.8).
+
 4. North Edge Pins
 ==================
 
@@ -278,8 +285,9 @@ tile row, 8 to 15   ``scan_in[15:8]``      ``scan_out[15:8]``        12,176 (sev
 ==================  =====================  ========================  ================  =========
 
 A tile row chain is 16 segments of 761 flops, or 759 for chain 15, one in
-each tile from tile 0 to tile 15. Chain *k* of the top is bit *k* of both
-ports.
+each tile from tile 0 to tile 15. In release 1.2 chain 15 also has 761
+flops, because the two new descriptor flops of every tile join it. Chain
+*k* of the top is bit *k* of both ports.
 
 ``scan_in[15:8]`` enter above tile 0 and ``scan_out[15:8]`` leave above
 tile 15. A tile row chain runs through chain *k* of every tile, from tile 0

@@ -164,8 +164,9 @@ as eight 64-bit words, word *w* being descriptor bits [64w+63:64w].
 5.2 Fields
 ----------
 
-The descriptor fields below are used. Bits 396 to 511 are reserved and
-ignored. Offsets and the base are counted in 4 KB tiles.
+The descriptor fields below are used, each held per slot as Section 3.1
+states. Bits 397 to 511 are reserved and ignored, and software should
+write them as 0. Offsets and the base are counted in 4 KB tiles.
 
 ==========  ===============  =================================================
 Bits        Field            Meaning
@@ -178,7 +179,14 @@ Bits        Field            Meaning
 [75:65]     ``last_layer``   last array layer
 [76+20k+19  ``mip_offset``   offset of level *k* within a face, *k* = 0 to 15
 :76+20k]
+[396]       ``edge_clamp``   1: a tap past a face edge is clamped to the major
+                             face (Section 6.8); 0: seamless sampling
 ==========  ===============  =================================================
+
+``edge_clamp`` is new in release 1.2 and is not a compatible change.
+Release 1.1 ignores bit 396, so a descriptor with the bit set gives
+seamless requests there and clamped requests in release 1.2. Software must
+write bit 396 as 0 for seamless sampling.
 
 6. Arithmetic of a Lane
 =======================
@@ -292,6 +300,15 @@ one coordinate moves to the adjacent face by the table below, where *k* is
 its coordinate that is in range. A tap outside in both coordinates lies past
 a cube vertex, and repeats the major-face tap: its face is the major face
 and its coordinates are u and v each limited to [0, w - 1].
+
+When the beat's slot has ``edge_clamp`` set, every tap outside the face in
+either coordinate is handled as a vertex tap: its face is the major face,
+and u and v are each limited to [0, w - 1]. The coordinate that is in range
+is kept, and the one outside becomes 0 below the face and w - 1 at w. Taps
+inside the face are not changed, and the line merge, the request order and
+the request format are those of Sections 6.9 to 6.11. At a level of width
+1 every tap lies at (0, 0). With ``edge_clamp`` clear, the table below
+applies.
 
 ======  ======  ====  =========  =========
 Face    Edge    New   u'         v'

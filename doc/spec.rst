@@ -65,7 +65,7 @@ top    request quad stage        main and skid register for each lane, one
 top    reset control             ``rst_n`` pipeline and hold of the top control
 top    scan ports                8 top chains, ends of the tile row chains
 tile   ingress FIFO              two entries, returns ``pix_credit``
-tile   descriptor store          two slots of the 396 descriptor bits read
+tile   descriptor store          two slots of the 397 descriptor bits read
 tile   major-axis select         magnitude compare, face, sc, tc and ma,
                                  special values
 tile   reciprocal                512-entry seed table and one Newton step
@@ -74,7 +74,7 @@ tile   layer and LOD split       layer rounding and clamp, mip pair, layer
                                  product
 tile   texel coordinates         U and V with 8 fraction bits in both mips
 tile   taps and seam remap       eight taps, edge flags, adjacent face,
-                                 vertex repeat
+                                 vertex repeat, edge clamp
 tile   address generation        tile index, Morton offset, 42-bit address
 tile   line merge                28 pairwise line compares, request count
 tile   pixel queue and picker    pixels waiting to send, next line each cycle
@@ -106,7 +106,7 @@ Edge      Stage                                                   Level
 12        face coordinates S and T                                tile
 13 to 14  texel coordinates in both mips                          tile
 15        taps and edge flags                                     tile
-16        seam remap and vertex repeat                            tile
+16        seam remap, edge clamp and vertex repeat                tile
 17 to 19  tile index, Morton offset and 42-bit address adds       tile
 20        pairwise line compare and queue write                   tile
 21        line picker into the tile request register              tile
@@ -894,7 +894,8 @@ top          8       ``scan_in[7:0]`` to             700      687 (six),     800
 
 Every tile chain inverts, because the scan flops have only an inverted
 output; a tile row chain passes 16 of them and does not invert. The top's
-chains invert.
+chains invert. In release 1.2 the last tile chain takes the two new flops
+of the descriptor store (Section 13.2), and every tile chain has 761 flops.
 
 Each chain is first stitched by location after a first placement, and put
 in clock-leaf order once the clock tree is built. The chain keeps its
@@ -1132,7 +1133,8 @@ record                                      yes    yes
 antenna                                     n/a    n/a    no antenna rules in
                                                           the kit
 rebuilt                                     yes    n/a    tile LEF and Liberty
-frozen, faults                              n/a    n/a    no ECO, no fault listed
+frozen, faults                              n/a    n/a    release 1.2 only
+                                                          (Section 13.5)
 ==========================================  =====  =====  ======================
 
 11.6 Equivalence Coverage
@@ -1254,3 +1256,130 @@ the tile, with the same RTL. It cut the block's power at the workload from
 92 mW and 3.1 mW, and the top's static drop to 1.13% against a goal of
 1.30% (Sections 5.4, 7.1, 8.6 and 9). Its verdicts and the own checks are
 recorded in the project's run records (Release 1.1).
+
+13. Release 1.2: Edge Clamp
+===========================
+
+13.1 Function
+-------------
+
+Release 1.2 adds non-seamless cube sampling per descriptor. Descriptor bit
+396 becomes ``edge_clamp`` (Maracaibo-TA Interface and Function, Sections
+5.2 and 6.8). With it set in the beat's slot, a tap outside the face in
+either coordinate stays on the major face, with its outside coordinate set
+to 0 below the face and to w - 1 at w, and its other coordinate kept. With
+it clear, every request is that of release 1.1. The latency, the pipeline
+depth, the ports and every other stage are unchanged.
+
+13.2 Logic
+----------
+
+The top already holds all 512 packet bits and sends word 6 (bits 384 to
+447) down the chain to every tile, so the top's RTL, netlist and layout
+stay those of release 1.1. In the tile the change is confined to two
+units, as below.
+
+==================  ==========================================================
+Unit                Change
+==================  ==========================================================
+descriptor store    word 6 keeps 13 bits instead of 12. Bit 12 of word 6 is
+                    ``edge_clamp``, one flop in each slot on word 6's clock
+                    gate of that slot, loaded with the reset-masked data like
+                    every other bit of the store, so reset clears it.
+seam remap          the stage 15 slot bit selects the slot's ``edge_clamp``.
+                    When it is set, the route of every tap outside in u or v
+                    is replaced by the major face, ``SEL_ZERO`` or
+                    ``SEL_LAST`` by the tap's side for the outside coordinate,
+                    and ``SEL_K`` for the other.
+==================  ==========================================================
+
+A tap outside in both coordinates takes the vertex branch, which already
+gives the clamped result, so the override changes only taps outside in
+exactly one coordinate. The descriptor store holds 397 bits in each slot,
+and the tile 6,088 flops. Both new flops join the tile chain that holds 17
+of word 6's 24 flops, which had 759 flops. Every tile chain then has 761
+flops and inverts, and every tile row chain has 12,176.
+
+13.3 Netlist Change
+-------------------
+
+No net of the release 1.1 netlist carries the clamped face or
+coordinates, because that netlist never forms a route with the major face
+at an edge. The change therefore adds one select ahead of the D pin of
+each of the 264 stage 16 registers of the taps' face, u and v (3 + 15 + 15
+bits for each of the 8 taps). For tap *t*, with the slot's ``edge_clamp``
+as *c* and the tap's outside flags as *ou* and *ov*:
+
+====================  ========================================================
+Signal                Function
+====================  ========================================================
+inside u              *c* and *ov* and not *ou*: u kept, v clamped
+inside v              *c* and *ou* and not *ov*: v kept, u clamped
+keep                  neither of the two: the release 1.1 D value
+face bit              major face bit under either condition
+u bit, first tap      u under inside u, 0 under inside v
+u bit, second tap     u under inside u, w - 1 under inside v
+v bit, first tap      v under inside v, 0 under inside u
+v bit, second tap     v under inside v, w - 1 under inside u
+====================  ========================================================
+
+Each D pin takes one AO22 or AO222 cell, and each tap three condition
+cells. The bits of w - 1, the true values of the stage 15 registers and the
+slot select come from existing nets where the netlist has them, found by
+their logic function, and from one new cell each otherwise. On the
+synthesized tile of release 1.1 this comes to 338 cells, 2 of them flops.
+
+13.4 Timing
+-----------
+
+The select adds one cell to every stage 16 path. In the routed tile of
+release 1.1 the worst setup slack at these registers is 107.8 ps at SS and
+the worst hold slack 31.3 ps at FF, against about 40 ps for an AO222 with
+its load. The conditions fan out to up to 33 pins each from stage 15
+registers, with more than a cycle of slack. Should a path miss, the new
+cells are resized or given a lower threshold; no cell of release 1.1 is
+changed.
+
+13.5 Implementation
+-------------------
+
+The change is made as an ECO on the routed tile of release 1.1, whose
+RTL, bench, model, constraints, layout scripts and views stay as they are,
+so that the build still reproduces both released layouts. The patches to
+the RTL, the model and the benches are kept apart from the sources and
+applied to a copy at build time. The patched RTL is synthesized with the
+settings of release 1.1 as the equivalence reference. The netlist change is
+a script that finds the registers above by name and is tried first on the
+synthesized tile of release 1.1, where its result is proved equal to the
+patched RTL's synthesis. The layout ECO places the new cells in free sites
+near their loads with every cell of release 1.1 locked, repairs timing on
+the new cells only, and routes the changed nets again. It writes the
+tile's GDS, LEF, netlist, parasitics and SS, TT and FF Liberty again. The
+ECO's views are kept apart from those of release 1.1, which stay the
+committed views of release 1.1. The block's database is that of release
+1.1, timed with the new tile views, and its GDS is merged with the new
+tile's GDS.
+
+Both levels of release 1.2 have sign-off configurations of their own, with
+the same locked limits, a frozen table against the layout of release 1.1
+and the goals of release 1.1. The tile configuration runs the patched
+benches and model. The project's own checks of Section 11.2 run on the
+ECO's tile inside the block of release 1.1.
+
+13.6 Verification
+-----------------
+
+The benches' descriptor generators take bit 396 as an argument. The
+runs of Section 11.1 keep it at 0 and draw bits 397 to 511 at random, and
+pass on the ECO's RTL as on release 1.1's. The clamp cases are folded into
+the tile bench's seam, reload and reset runs, so that the run limit and
+the workload of release 1.1 hold. They cover every face with a tap past
+each edge at both mips with the bit set and clear, vertex taps, levels of
+width 1 and 2, beats alternating between slots with the bit set and
+clear, a packet that changes only bit 396 while beats of both slots are in
+flight, reserved bits set, and a reset in mid-traffic after which the bit
+reads as 0 until word 6 is loaded again. A packet loads all eight words,
+so only the tile bench, which drives the chain port, can load word 0
+alone after a reset and show that the bit was cleared. The workload with
+the bit set in both slots runs apart from the workload run and prints its
+own figures.
