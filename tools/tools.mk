@@ -30,3 +30,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 # $(call equiv_run,DESIGN,RTL files,netlist,stages,folder)
 
 equiv_run = tools/equiv.sh $(1) "$(2)" $(3) $(4) $(5)
+
+# $(call equiv_netlists_run,DESIGN,golden netlist,candidate netlist,folder)
+
+equiv_netlists_run = tools/equiv_netlists.sh $(1) $(2) $(3) $(4)
