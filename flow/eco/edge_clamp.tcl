@@ -1,0 +1,409 @@
+# ============================================================================
+# edge_clamp.tcl : edge clamp netlist change of the seam stage
+# ============================================================================
+# Sourced on a loaded tile, synthesized or routed. Flops of both kinds keep
+# the register's value inverted on QN and take the next value on D.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ============================================================================
+# Cells of the change
+# ============================================================================
+
+set clamp_inverter  INVx1_ASAP7_75t_R
+set clamp_select    AOI22x1_ASAP7_75t_R
+set clamp_condition AND3x4_ASAP7_75t_R
+set clamp_keep      NOR2x2_ASAP7_75t_R
+set clamp_pair      AO22x1_ASAP7_75t_R
+set clamp_triple    AO222x2_ASAP7_75t_R
+set clamp_prefix    eco_clamp
+
+set clamp_added  {}
+set clamp_reused 0
+set old_d_nets   {}
+
+# ============================================================================
+# Netlist helpers
+# ============================================================================
+
+# Registers by their RTL name, without the suffix that synthesis adds and
+# without the escapes that a netlist read may leave in the name
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^([^$]+)\$} [string map {\\ {}} [$inst getName]] -> base]} {
+        dict lappend registers $base $inst
+    }
+}
+
+proc register {name} {
+    if {![dict exists $::registers $name] || [llength [dict get $::registers $name]] != 1} {
+        error "edge clamp: no single register $name"
+    }
+    return [lindex [dict get $::registers $name] 0]
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "edge clamp: [$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+# New cell with its inputs on the given nets and its output on a new net
+proc add_cell {master_name name inputs output} {
+    set master [$::db findMaster $master_name]
+    set inst   [odb::dbInst_create $::block $master $::clamp_prefix.$name]
+    dict for {pin net} $inputs {
+        [$inst findITerm $pin] connect $net
+    }
+    set net [odb::dbNet_create $::block $::clamp_prefix.$name.out]
+    [$inst findITerm $output] connect $net
+    lappend ::clamp_added $inst
+    return $net
+}
+
+# ============================================================================
+# Nets by function
+# ============================================================================
+# A truth table is an integer over every pattern of the source nets, with
+# pattern i giving source k the value of bit k of i. The tables spread
+# through every cell whose inputs all have one, using the Liberty function
+# of its output, so that an existing net of the wanted function is found
+# wherever synthesis formed it.
+
+set functions [dict create]
+proc liberty_function {master_name} {
+    if {![dict exists $::functions $master_name]} {
+        set entry {}
+        foreach pin [get_lib_pins -quiet */$master_name/*] {
+            if {[get_property $pin direction] eq "output"} {
+                set entry [list [get_property $pin name] [get_property $pin function]]
+                break
+            }
+        }
+        dict set ::functions $master_name $entry
+    }
+    return [dict get $::functions $master_name]
+}
+
+proc truth_tables {sources depth} {
+    set count [llength $sources]
+    set full  [expr {(1 << (1 << $count)) - 1}]
+    set tables [dict create]
+    for {set k 0} {$k < $count} {incr k} {
+        set table 0
+        for {set i 0} {$i < (1 << $count)} {incr i} {
+            if {($i >> $k) & 1} {
+                set table [expr {$table | (1 << $i)}]
+            }
+        }
+        dict set tables [[lindex $sources $k] getName] $table
+    }
+
+    set frontier $sources
+    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                lassign [liberty_function [[$inst getMaster] getName]] output function
+                if {$function eq ""} {
+                    continue
+                }
+                set out_net [[$inst findITerm $output] getNet]
+                if {$out_net eq "NULL" || [dict exists $tables [$out_net getName]]} {
+                    continue
+                }
+                set values [dict create]
+                set known  1
+                foreach input [$inst getITerms] {
+                    if {![$input isInputSignal]} {
+                        continue
+                    }
+                    set input_net [$input getNet]
+                    if {$input_net eq "NULL" || ![dict exists $tables [$input_net getName]]} {
+                        set known 0
+                        break
+                    }
+                    dict set values [[$input getMTerm] getName] [dict get $tables [$input_net getName]]
+                }
+                if {!$known} {
+                    continue
+                }
+                set expression [string map {! ~ * & + |} $function]
+                set expression [regsub -all {\m([A-Z][A-Z0-9]*)\M} $expression {[dict get $values \1]}]
+                dict set tables [$out_net getName] [expr [subst $expression] & $full]
+                lappend next $out_net
+            }
+        }
+        set frontier $next
+    }
+    return $tables
+}
+
+# Net of the wanted table, or the empty string
+proc net_with_table {tables wanted} {
+    dict for {name table} $tables {
+        if {$table == $wanted} {
+            return [$::block findNet $name]
+        }
+    }
+    return ""
+}
+
+# A flop's value in true polarity: an existing copy of its QN inverted, or
+# a new inverter
+proc register_value {inst} {
+    set inverted [pin_net $inst QN]
+    set copy [net_with_table [truth_tables [list $inverted] 3] 1]
+    if {$copy ne ""} {
+        incr ::clamp_reused
+        return $copy
+    }
+    set name [string map {[ _ ] _ $ _ . _} [$inst getName]]_value
+    return [add_cell $::clamp_inverter $name [dict create A $inverted] Y]
+}
+
+# ============================================================================
+# Descriptor store: bit 12 of word 6 in both slots
+# ============================================================================
+# Each new flop copies its slot's word 6 bit 11 flop: master, gated clock,
+# scan enable and place in the chain, which it joins ahead of that flop.
+# Its D pin shares the reset-masked data bit 12 of word 0.
+
+set store_flops {}
+set store_values {}
+foreach slot {0 1} {
+    set template [register u_front.u_desc.g_slot\[$slot\].g_word\[6\].word_q\[11\]]
+    set data_bit [register u_front.u_desc.g_slot\[$slot\].g_word\[0\].word_q\[12\]]
+    regsub {word_q(\\?)\[11(\\?)\]} [$template getName] {word_q\1[12\2]} name
+
+    set flop [odb::dbInst_create $block [$template getMaster] $name]
+    [$flop findITerm CLK] connect [pin_net $template CLK]
+    [$flop findITerm D] connect [pin_net $data_bit D]
+    set value [odb::dbNet_create $block $clamp_prefix.edge_clamp_n_$slot]
+    [$flop findITerm QN] connect $value
+
+    if {[$template findITerm SI] ne "NULL"} {
+        [$flop findITerm SE] connect [pin_net $template SE]
+        set chain [pin_net $template SI]
+        [$template findITerm SI] disconnect
+        [$flop findITerm SI] connect $chain
+        [$template findITerm SI] connect $value
+    }
+    lappend clamp_added $flop
+    lappend store_flops $flop
+    lappend store_values $value
+}
+
+# ============================================================================
+# Slot select
+# ============================================================================
+# clamp = slot ? bit of slot 1 : bit of slot 0, formed from the inverted
+# flop outputs by one AOI22.
+
+set slot_flop [register u_taps.slot]
+set clamp [add_cell $clamp_select slot_select [dict create \
+    A1 [lindex $store_values 1] A2 [register_value $slot_flop] \
+    B1 [lindex $store_values 0] B2 [pin_net $slot_flop QN]] Y]
+
+# ============================================================================
+# Stage 15 sources
+# ============================================================================
+
+set face_value {}
+for {set bit 0} {$bit < 3} {incr bit} {
+    lappend face_value [register_value [register u_taps.face\[$bit\]]]
+}
+
+# Last texel of each level, w - 1 with w = 2^width_log2, so bit b is set
+# when width_log2 > b. An existing net of that function is taken, else one
+# cell forms the bit from the width flops, each input naming a width bit.
+set last_decode {
+    0  {OR4x1_ASAP7_75t_R   {A 0 B 1 C 2 D 3}}
+    1  {OR3x1_ASAP7_75t_R   {A 1 B 2 C 3}}
+    2  {AO211x2_ASAP7_75t_R {A1 1 A2 0 B 2 C 3}}
+    3  {OR2x2_ASAP7_75t_R   {A 2 B 3}}
+    4  {AO221x1_ASAP7_75t_R {A1 2 A2 1 B1 2 B2 0 C 3}}
+    5  {AO21x1_ASAP7_75t_R  {A1 2 A2 1 B 3}}
+    6  {AO31x2_ASAP7_75t_R  {A1 2 A2 1 A3 0 B 3}}
+    7  {{}                  {}}
+    8  {OA31x2_ASAP7_75t_R  {A1 2 A2 1 A3 0 B1 3}}
+    9  {OA21x2_ASAP7_75t_R  {A1 2 A2 1 B 3}}
+    10 {AO32x1_ASAP7_75t_R  {A1 3 A2 1 A3 0 B1 3 B2 2}}
+    11 {AND2x2_ASAP7_75t_R  {A 3 B 2}}
+    12 {OA211x2_ASAP7_75t_R {A1 1 A2 0 B 3 C 2}}
+    13 {AND3x1_ASAP7_75t_R  {A 3 B 2 C 1}}
+    14 {AND4x1_ASAP7_75t_R  {A 3 B 2 C 1 D 0}}
+}
+
+proc last_table {bit} {
+    set wanted 0
+    for {set i 0} {$i < 16} {incr i} {
+        if {(~$i & 15) > $bit} {
+            set wanted [expr {$wanted | (1 << $i)}]
+        }
+    }
+    return $wanted
+}
+
+set last_value [dict create]
+foreach level {0 1} {
+    set width_flops {}
+    set width_nets  {}
+    for {set k 0} {$k < 4} {incr k} {
+        set flop [register u_taps.width_log2\[[expr {4 * $level + $k}]\]]
+        lappend width_flops $flop
+        lappend width_nets [pin_net $flop QN]
+    }
+    set tables [truth_tables $width_nets 4]
+    set width_values {}
+    for {set bit 0} {$bit < 15} {incr bit} {
+        set net [net_with_table $tables [last_table $bit]]
+        if {$net ne ""} {
+            incr clamp_reused
+            dict set last_value $level $bit $net
+            continue
+        }
+        if {$width_values eq ""} {
+            set width_values [lmap flop $width_flops {register_value $flop}]
+        }
+        lassign [dict get $last_decode $bit] master pins
+        if {$master eq ""} {
+            set net [lindex $width_values 3]
+        } else {
+            set inputs [dict create]
+            dict for {pin k} $pins {
+                dict set inputs $pin [lindex $width_values $k]
+            }
+            set net [add_cell $master last_${level}_$bit $inputs Y]
+        }
+        dict set last_value $level $bit $net
+    }
+
+    # The decode is checked against its truth table
+    set tables [truth_tables $width_nets 4]
+    for {set bit 0} {$bit < 15} {incr bit} {
+        set name [[dict get $last_value $level $bit] getName]
+        if {![dict exists $tables $name] || [dict get $tables $name] != [last_table $bit]} {
+            error "edge clamp: bit $bit of level $level's last texel has the wrong function"
+        }
+    }
+}
+
+# ============================================================================
+# Clamp select of each tap
+# ============================================================================
+# A tap outside in exactly one coordinate and clamped takes the major face,
+# keeps the coordinate in range and sets the other to 0 below the face or
+# to w - 1 at w. A tap outside in both is the vertex repeat of release 1.1,
+# which already gives that result, so it keeps its own D.
+#   inside_u  = clamp & outside_v & !outside_u
+#   inside_v  = clamp & outside_u & !outside_v
+#   keep      = !(inside_u | inside_v)
+
+set coordinate_value [dict create]
+for {set tap 0} {$tap < 8} {incr tap} {
+    set level [expr {$tap / 4}]
+    set dy    [expr {($tap / 2) % 2}]
+    set dx    [expr {$tap % 2}]
+
+    set outside_u [register u_taps.outside_u\[[expr {2 * $level + $dx}]\]]
+    set outside_v [register u_taps.outside_v\[[expr {2 * $level + $dy}]\]]
+    set inside_u [add_cell $clamp_condition inside_u_$tap [dict create \
+        A $clamp B [register_value $outside_v] C [pin_net $outside_u QN]] Y]
+    set inside_v [add_cell $clamp_condition inside_v_$tap [dict create \
+        A $clamp B [register_value $outside_u] C [pin_net $outside_v QN]] Y]
+    set keep [add_cell $clamp_keep keep_$tap [dict create A $inside_u B $inside_v] Y]
+
+    # Face bits, taken from the major face when either condition holds
+    for {set bit 0} {$bit < 3} {incr bit} {
+        set flop [register u_seam_remap.tap_face\[[expr {3 * $tap + $bit}]\]]
+        set old  [pin_net $flop D]
+        lappend old_d_nets $old
+        set face [lindex $face_value $bit]
+        [$flop findITerm D] disconnect
+        set net [add_cell $clamp_triple face_${tap}_$bit [dict create \
+            A1 $old A2 $keep B1 $face B2 $inside_u C1 $face C2 $inside_v] Y]
+        [$flop findITerm D] connect $net
+    }
+
+    # Coordinate bits. The first tap of an axis is outside only below zero
+    # and gets 0, the second only at w and gets w - 1.
+    foreach axis {u v} side [list $dx $dy] inside [list $inside_u $inside_v] \
+            outside [list $inside_v $inside_u] {
+        set index [expr {2 * $level + $side}]
+        for {set bit 0} {$bit < 15} {incr bit} {
+            set key $axis.$index.$bit
+            if {![dict exists $coordinate_value $key]} {
+                dict set coordinate_value $key \
+                    [register_value [register u_taps.tap_$axis\[[expr {15 * $index + $bit}]\]]]
+            }
+            set flop [register u_seam_remap.tap_$axis\[[expr {15 * $tap + $bit}]\]]
+            set old  [pin_net $flop D]
+            lappend old_d_nets $old
+            set inputs [dict create A1 $old A2 $keep B1 [dict get $coordinate_value $key] B2 $inside]
+            [$flop findITerm D] disconnect
+            if {$side} {
+                dict set inputs C1 [dict get $last_value $level $bit]
+                dict set inputs C2 $outside
+                set net [add_cell $clamp_triple ${axis}_${tap}_$bit $inputs Y]
+            } else {
+                set net [add_cell $clamp_pair ${axis}_${tap}_$bit $inputs Y]
+            }
+            [$flop findITerm D] connect $net
+        }
+    }
+}
+
+# ============================================================================
+# Sweep
+# ============================================================================
+# A D net that the selects no longer read loses its driver, and so on up
+# its cone. The selects read every old D net, so nothing is expected here.
+
+proc unused {net} {
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set swept    0
+set frontier $old_d_nets
+while {[llength $frontier]} {
+    set next {}
+    foreach net [lsort -unique $frontier] {
+        if {![unused $net]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [[$inst getMaster] isSequential] == 0
+                    && [liberty_function [[$inst getMaster] getName]] ne ""} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+                puts "edge clamp: swept [$inst getName]"
+                odb::dbInst_destroy $inst
+                incr swept
+            }
+        }
+    }
+    set frontier $next
+}
+
+puts [format "edge clamp: %d cells added (%d flops), %d existing nets reused, %d cells swept" \
+    [llength $clamp_added] [llength $store_flops] $clamp_reused $swept]
