@@ -68,3 +68,92 @@ $(ECO_TRIAL)/equiv/passed: $(ECO_TRIAL)/$(TILE).v $(ECO_TILE_DIR)/synth/$(TILE).
 	$(call equiv_netlists_run,$(TILE),$(ECO_TILE_DIR)/synth/$(TILE).v,$<,$(ECO_TRIAL)/equiv) \
 	    2>&1 | tee $(ECO_TRIAL)/equiv.log
 	touch $@
+
+# ============================================================================
+# Tile ECO on the routed tile of release 1.1
+# ============================================================================
+
+ECO_TILE_FINAL := $(ECO_TILE_DIR)/final/$(TILE)
+
+.PHONY: eco-tile
+
+eco-tile: $(ECO_TILE_FINAL).gds
+
+$(ECO_TILE_FINAL).odb $(ECO_TILE_FINAL).def $(ECO_TILE_FINAL).v $(ECO_TILE_FINAL).spef &: \
+        $(TILE_FINAL).odb $(TILE_FINAL).spef flow/eco/tile_eco.tcl flow/eco/edge_clamp.tcl $(TILE_STAGE)
+	mkdir -p $(@D) $(ECO_TILE_DIR)/logs
+	MODE=func SDC=$(TILE_SDC) STAGE_IN=$(TILE_FINAL).odb SPEF_IN=$(TILE_FINAL).spef \
+	    STAGE_OUT=$(ECO_TILE_FINAL).odb \
+	    $(PNR_RUN) flow/eco/tile_eco.tcl 2>&1 | tee $(ECO_TILE_DIR)/logs/eco.log
+
+$(ECO_TILE_FINAL).gds: $(ECO_TILE_FINAL).def flow/common/stream.py
+	DEF_IN=$< GDS_OUT=$@ LAYER_TECH=$(LAYER_TECH) CELL_GDS="$(CELL_GDS)" \
+	    $(STREAM_RUN) flow/common/stream.py 2>&1 | tee $(ECO_TILE_DIR)/logs/stream.log
+
+$(ECO_TILE_DIR)/final.png: $(ECO_TILE_FINAL).def flow/common/picture.tcl
+	DEF_IN=$< IMAGE=$@ $(PICTURE_RUN) flow/common/picture.tcl 2>&1 | tee $(ECO_TILE_DIR)/logs/final_picture.log
+
+# ============================================================================
+# Tile views of the ECO
+# ============================================================================
+# Written as release 1.1 writes its own, one view per tool run. They are kept
+# under eco/views, which only the ECO's top, its configurations and the
+# hand-off read.
+
+ECO_TILE_VIEWS := $(ECO_TILE_DIR)/views
+
+.PHONY: eco-views-tile update-eco-views-tile
+
+eco-views-tile: $(ECO_TILE_VIEWS)/$(TILE).lef $(ECO_TILE_VIEWS)/$(TILE)_ss.lib \
+                $(ECO_TILE_VIEWS)/$(TILE)_tt.lib $(ECO_TILE_VIEWS)/$(TILE)_ff.lib
+
+$(ECO_TILE_VIEWS)/$(TILE).sdc: $(TILE_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(ECO_TILE_VIEWS)/$(TILE).lef: $(ECO_TILE_FINAL).odb flow/tile/views.tcl
+	mkdir -p $(@D)
+	VIEW=lef VIEW_OUT=$@ STAGE_IN=$< \
+	    $(PNR_RUN) flow/tile/views.tcl 2>&1 | tee $(ECO_TILE_DIR)/logs/view_lef.log
+
+$(ECO_TILE_VIEWS)/$(TILE).spef: $(ECO_TILE_FINAL).def flow/tile/views.tcl
+	mkdir -p $(@D)
+	VIEW=rc VIEW_OUT=$@ DEF_IN=$< \
+	    $(EXTRACT_RUN) flow/tile/views.tcl 2>&1 | tee $(ECO_TILE_DIR)/logs/view_rc.log
+
+$(ECO_TILE_VIEWS)/$(TILE)_%.lib: $(ECO_TILE_FINAL).odb $(ECO_TILE_VIEWS)/$(TILE).spef \
+                                 $(ECO_TILE_VIEWS)/$(TILE).sdc flow/tile/views.tcl
+	VIEW=$* VIEW_OUT=$@ STAGE_IN=$< SPEF=$(ECO_TILE_VIEWS)/$(TILE).spef SDC=$(ECO_TILE_VIEWS)/$(TILE).sdc \
+	    LIB_FILES="$(LIBS_$*)" \
+	    $(PNR_RUN) flow/tile/views.tcl 2>&1 | tee $(ECO_TILE_DIR)/logs/view_$*.log
+
+update-eco-views-tile: eco-views-tile
+	mkdir -p eco/views
+	cp $(ECO_TILE_VIEWS)/$(TILE).lef $(ECO_TILE_VIEWS)/$(TILE)_*.lib eco/views/
+	$(CONTENT_KEYS) record eco/views/$(TILE).lef eco/views/$(TILE)_*.lib
+
+.SECONDARY: $(ECO_TILE_VIEWS)/$(TILE).lef $(ECO_TILE_VIEWS)/$(TILE)_ss.lib $(ECO_TILE_VIEWS)/$(TILE)_tt.lib \
+            $(ECO_TILE_VIEWS)/$(TILE)_ff.lib $(ECO_TILE_VIEWS)/$(TILE).spef
+
+# ============================================================================
+# Block of release 1.2
+# ============================================================================
+# The top's layout is release 1.1's as it stands. Its GDS is merged again
+# with the ECO's tile GDS, and its timing reads the ECO's tile views.
+
+ECO_TOP_FINAL := $(ECO_TOP_DIR)/final/$(TOP)
+ECO_TOP_LEFS  := $(CELL_LEFS) eco/views/$(TILE).lef
+
+.PHONY: eco-top
+
+eco-top: $(ECO_TOP_FINAL).gds
+
+$(ECO_TOP_FINAL).def: $(TOP_FINAL).def
+	mkdir -p $(@D) $(ECO_TOP_DIR)/logs
+	cp $< $@
+
+$(ECO_TOP_FINAL).gds: $(ECO_TOP_FINAL).def $(ECO_TILE_FINAL).gds eco/views/$(TILE).lef flow/common/stream.py
+	DEF_IN=$< GDS_OUT=$@ LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    CELL_LEFS="$(ECO_TOP_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" \
+	    BLOCK_GDS="$(ECO_TILE_FINAL).gds" BLOCK_NAMES=$(TILE) \
+	    $(STREAM_RUN) flow/common/stream.py 2>&1 | tee $(ECO_TOP_DIR)/logs/stream.log

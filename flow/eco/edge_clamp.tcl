@@ -11,16 +11,19 @@ set db    [ord::get_db]
 # Cells of the change
 # ============================================================================
 
-set clamp_inverter  INVx1_ASAP7_75t_R
+set clamp_inverter      INVx1_ASAP7_75t_R
+set clamp_face_inverter INVx2_ASAP7_75t_R
 set clamp_select    AOI22x1_ASAP7_75t_R
+set clamp_driver    BUFx12f_ASAP7_75t_R
 set clamp_condition AND3x4_ASAP7_75t_R
 set clamp_keep      NOR2x2_ASAP7_75t_R
 set clamp_pair      AO22x1_ASAP7_75t_R
 set clamp_triple    AO222x2_ASAP7_75t_R
 set clamp_prefix    eco_clamp
 
-set clamp_added  {}
-set clamp_reused 0
+set clamp_added     {}
+set clamp_reused    0
+set store_templates [dict create]
 set old_d_nets   {}
 
 # ============================================================================
@@ -51,12 +54,21 @@ proc pin_net {inst pin} {
     return $net
 }
 
+# A pin joins a net, which may be held against repair, as the clock nets
+# are; the net keeps its hold
+proc attach {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+
 # New cell with its inputs on the given nets and its output on a new net
 proc add_cell {master_name name inputs output} {
     set master [$::db findMaster $master_name]
     set inst   [odb::dbInst_create $::block $master $::clamp_prefix.$name]
     dict for {pin net} $inputs {
-        [$inst findITerm $pin] connect $net
+        attach [$inst findITerm $pin] $net
     }
     set net [odb::dbNet_create $::block $::clamp_prefix.$name.out]
     [$inst findITerm $output] connect $net
@@ -146,79 +158,201 @@ proc truth_tables {sources depth} {
     return $tables
 }
 
-# Net of the wanted table, or the empty string
-proc net_with_table {tables wanted} {
-    dict for {name table} $tables {
-        if {$table == $wanted} {
-            return [$::block findNet $name]
+# Net of the wanted table, or the empty string. The selects add load to a
+# net that they share, which slows the paths of release 1.1 through it, so
+# only a net with that much setup slack at its driver is taken.
+set reuse_slack 80.0
+
+# Slack at the driver of every net, taken before the change, because cells
+# that are added but not yet placed or routed distort the timing
+set driver_slacks [dict create]
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "" && $pin ne "NULL"} {
+                dict set driver_slacks [$net getName] [get_property $pin slack_max]
+            }
         }
+    }
+}
+
+proc driver_slack {net} {
+    if {[dict exists $::driver_slacks [$net getName]]} {
+        return [dict get $::driver_slacks [$net getName]]
+    }
+    return -1e30
+}
+
+proc net_with_table {tables wanted} {
+    set best ""
+    set best_slack -1e30
+    dict for {name table} $tables {
+        if {$table != $wanted} {
+            continue
+        }
+        set net   [$::block findNet $name]
+        set slack [driver_slack $net]
+        if {$slack > $best_slack} {
+            set best $net
+            set best_slack $slack
+        }
+    }
+    if {$best_slack >= $::reuse_slack} {
+        return $best
     }
     return ""
 }
 
 # A flop's value in true polarity: an existing copy of its QN inverted, or
 # a new inverter
+set register_values [dict create]
 proc register_value {inst} {
+    set key [$inst getName]
+    if {[dict exists $::register_values $key]} {
+        return [dict get $::register_values $key]
+    }
     set inverted [pin_net $inst QN]
-    set copy [net_with_table [truth_tables [list $inverted] 3] 1]
+    set value [net_with_table [truth_tables [list $inverted] 3] 1]
+    if {$value ne ""} {
+        incr ::clamp_reused
+    } else {
+        set name [string map {[ _ ] _ $ _ . _ \\ {}} $key]_value
+        set value [add_cell $::clamp_inverter $name [dict create A $inverted] Y]
+    }
+    dict set ::register_values $key $value
+    return $value
+}
+
+# A flop's value inverted: an existing copy of its QN where one has the
+# slack, so that the flop's own output pin, which drives the paths of
+# release 1.1 at their start, takes no more load; else QN itself
+proc register_inverted {inst} {
+    set inverted [pin_net $inst QN]
+    set tables [dict remove [truth_tables [list $inverted] 3] [$inverted getName]]
+    set copy [net_with_table $tables 2]
     if {$copy ne ""} {
         incr ::clamp_reused
         return $copy
     }
-    set name [string map {[ _ ] _ $ _ . _} [$inst getName]]_value
-    return [add_cell $::clamp_inverter $name [dict create A $inverted] Y]
+    return $inverted
 }
 
 # ============================================================================
 # Descriptor store: bit 12 of word 6 in both slots
 # ============================================================================
-# Each new flop copies its slot's word 6 bit 11 flop: master, gated clock,
-# scan enable and place in the chain, which it joins ahead of that flop.
-# Its D pin shares the reset-masked data bit 12 of word 0.
+# Each new flop copies a word 6 flop of its slot: master, gated clock, scan
+# enable and place in the chain, which it joins ahead of that flop. Both
+# join the chain that holds most of word 6's flops. The D pin shares the
+# reset-masked data bit 12 of word 0, so reset clears the bit as it clears
+# the rest of the store.
+
+# Scan input port that a flop's chain starts from, through scan flops and
+# single-input cells
+proc chain_port {flop} {
+    set net [pin_net $flop SI]
+    for {set step 0} {$step < 4000} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "edge clamp: the chain of [$flop getName] has no driver at [$net getName]"
+        }
+        if {[$driver findITerm SI] ne "NULL"} {
+            set net [pin_net $driver SI]
+            continue
+        }
+        set inputs [lsearch -all -inline -not [lmap iterm [$driver getITerms] \
+            {expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"}}] NULL]
+        if {[llength $inputs] != 1} {
+            error "edge clamp: the chain of [$flop getName] passes [$driver getName]"
+        }
+        set net [lindex $inputs 0]
+    }
+    error "edge clamp: the chain of [$flop getName] does not end"
+}
+
+set word_flops [dict create]
+dict for {name insts} $registers {
+    if {[regexp {^u_front\.u_desc\.g_slot\[(\d)\]\.g_word\[6\]\.word_q\[(\d+)\]$} $name -> slot bit]} {
+        dict set word_flops $slot $bit [lindex $insts 0]
+    }
+}
+
+set scan [expr {[[dict get $word_flops 0 11] findITerm SI] ne "NULL"}]
+set chain ""
+if {$scan} {
+    set counts [dict create]
+    dict for {slot bits} $word_flops {
+        dict for {bit flop} $bits {
+            dict incr counts [chain_port $flop]
+        }
+    }
+    set chain [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    puts "edge clamp: word 6 flops by chain: $counts, new flops join $chain"
+}
 
 set store_flops {}
 set store_values {}
 foreach slot {0 1} {
-    set template [register u_front.u_desc.g_slot\[$slot\].g_word\[6\].word_q\[11\]]
+    set template ""
+    foreach bit [lsort -integer -decreasing [dict keys [dict get $word_flops $slot]]] {
+        set flop [dict get $word_flops $slot $bit]
+        if {!$scan || [chain_port $flop] eq $chain} {
+            set template $flop
+            break
+        }
+    }
     set data_bit [register u_front.u_desc.g_slot\[$slot\].g_word\[0\].word_q\[12\]]
-    regsub {word_q(\\?)\[11(\\?)\]} [$template getName] {word_q\1[12\2]} name
+    regsub {word_q(\\?)\[\d+(\\?)\]} [$template getName] {word_q\1[12\2]} name
 
     set flop [odb::dbInst_create $block [$template getMaster] $name]
-    [$flop findITerm CLK] connect [pin_net $template CLK]
-    [$flop findITerm D] connect [pin_net $data_bit D]
+    attach [$flop findITerm CLK] [pin_net $template CLK]
+    attach [$flop findITerm D] [pin_net $data_bit D]
     set value [odb::dbNet_create $block $clamp_prefix.edge_clamp_n_$slot]
     [$flop findITerm QN] connect $value
 
-    if {[$template findITerm SI] ne "NULL"} {
-        [$flop findITerm SE] connect [pin_net $template SE]
-        set chain [pin_net $template SI]
+    if {$scan} {
+        attach [$flop findITerm SE] [pin_net $template SE]
+        set link [pin_net $template SI]
         [$template findITerm SI] disconnect
-        [$flop findITerm SI] connect $chain
-        [$template findITerm SI] connect $value
+        attach [$flop findITerm SI] $link
+        attach [$template findITerm SI] $value
     }
     lappend clamp_added $flop
     lappend store_flops $flop
     lappend store_values $value
+    dict set store_templates $flop $template
 }
 
 # ============================================================================
 # Slot select
 # ============================================================================
 # clamp = slot ? bit of slot 1 : bit of slot 0, formed from the inverted
-# flop outputs by one AOI22.
+# flop outputs by one AOI22. A buffer drives the 16 condition cells, whose
+# inputs come to about 40 fF.
 
 set slot_flop [register u_taps.slot]
-set clamp [add_cell $clamp_select slot_select [dict create \
+set select [add_cell $clamp_select slot_select [dict create \
     A1 [lindex $store_values 1] A2 [register_value $slot_flop] \
-    B1 [lindex $store_values 0] B2 [pin_net $slot_flop QN]] Y]
+    B1 [lindex $store_values 0] B2 [register_inverted $slot_flop]] Y]
+set clamp [add_cell $clamp_driver slot_select_buffer [dict create A $select] Y]
 
 # ============================================================================
 # Stage 15 sources
 # ============================================================================
 
+# Each face bit goes to 16 select inputs, so it gets an inverter of its own
 set face_value {}
 for {set bit 0} {$bit < 3} {incr bit} {
-    lappend face_value [register_value [register u_taps.face\[$bit\]]]
+    set flop [register u_taps.face\[$bit\]]
+    lappend face_value [add_cell $clamp_face_inverter face_value_$bit [dict create A [pin_net $flop QN]] Y]
 }
 
 # Last texel of each level, w - 1 with w = 2^width_log2, so bit b is set
@@ -316,9 +450,9 @@ for {set tap 0} {$tap < 8} {incr tap} {
     set outside_u [register u_taps.outside_u\[[expr {2 * $level + $dx}]\]]
     set outside_v [register u_taps.outside_v\[[expr {2 * $level + $dy}]\]]
     set inside_u [add_cell $clamp_condition inside_u_$tap [dict create \
-        A $clamp B [register_value $outside_v] C [pin_net $outside_u QN]] Y]
+        A $clamp B [register_value $outside_v] C [register_inverted $outside_u]] Y]
     set inside_v [add_cell $clamp_condition inside_v_$tap [dict create \
-        A $clamp B [register_value $outside_u] C [pin_net $outside_v QN]] Y]
+        A $clamp B [register_value $outside_u] C [register_inverted $outside_v]] Y]
     set keep [add_cell $clamp_keep keep_$tap [dict create A $inside_u B $inside_v] Y]
 
     # Face bits, taken from the major face when either condition holds
@@ -330,7 +464,7 @@ for {set tap 0} {$tap < 8} {incr tap} {
         [$flop findITerm D] disconnect
         set net [add_cell $clamp_triple face_${tap}_$bit [dict create \
             A1 $old A2 $keep B1 $face B2 $inside_u C1 $face C2 $inside_v] Y]
-        [$flop findITerm D] connect $net
+        attach [$flop findITerm D] $net
     }
 
     # Coordinate bits. The first tap of an axis is outside only below zero
@@ -356,7 +490,7 @@ for {set tap 0} {$tap < 8} {incr tap} {
             } else {
                 set net [add_cell $clamp_pair ${axis}_${tap}_$bit $inputs Y]
             }
-            [$flop findITerm D] connect $net
+            attach [$flop findITerm D] $net
         }
     }
 }

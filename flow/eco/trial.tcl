@@ -12,7 +12,8 @@ set stage_pins {u_seam_remap.tap_face*/D u_seam_remap.tap_u*/D u_seam_remap.tap_
 
 proc stage_report {when} {
     set cells [llength [[ord::get_db_block] getInsts]]
-    set path  [find_timing_paths -to [get_pins -hierarchical $::stage_pins] -path_delay max]
+    set path  [lindex [find_timing_paths -to [get_pins -hierarchical $::stage_pins] \
+        -path_delay max -sort_by_slack] 0]
     puts [format "trial: %s: %d cells, stage 16 worst setup slack %.1f ps, tile %.1f ps" \
         $when $cells [get_property $path slack] [sta::worst_slack -max]]
 }
