@@ -138,20 +138,24 @@ include scripts/handoff.mk
 # ============================================================================
 # Release build
 # ============================================================================
-# Both levels are built side by side, two layout runs at a time. The block
-# starts from the committed tile views, and only its GDS merge waits for the
-# tile's GDS. Its sign-off follows the tile's, whose verdict it reads. Both
-# sign-off runs apply the release bars, so that an open item fails. A
+# Release 1.2 is the ECO of release 1.1. Both layouts of release 1.1 are
+# rebuilt side by side from the frozen scripts, two layout runs at a time,
+# and checked against their recorded sums. The ECO then changes the routed
+# tile, and the block keeps release 1.1's layout with the new tile views
+# and GDS. The block's sign-off follows the tile's, whose verdict it reads.
+# Both sign-off runs apply the release bars, so that an open item fails. A
 # sign-off miss is recorded and passed over, and the checks run whatever the
 # levels gave, so that one run shows every miss. The hand-off needs both
-# routed levels, so a level that failed to build leaves it out and a stage
-# that failed is not tried a second time.
+# levels, so a level that failed to build leaves it out and a stage that
+# failed is not tried a second time. Release 1.1 is built the same way from
+# its own commit.
 
 RELEASE_JOBS := 2
 RELEASE_DIR  := build/release
+RELEASE_LOGS := $(ECO_TILE_DIR)/logs/signoff.log $(ECO_TOP_DIR)/logs/signoff.log
 
 ifdef RELEASE_RUN
-signoff-top: | signoff-tile
+signoff-eco-top: | signoff-eco-tile
 SIGNOFF_KEEP := -
 SIGNOFF_RUN  += --release
 endif
@@ -159,13 +163,13 @@ endif
 .PHONY: signoff release-verdict
 
 signoff:
-	rm -rf $(RELEASE_DIR) $(TILE_DIR)/logs/signoff.log $(TOP_DIR)/logs/signoff.log
+	rm -rf $(RELEASE_DIR) $(RELEASE_LOGS)
 	mkdir -p $(RELEASE_DIR); \
-	$(MAKE) -k -j $(RELEASE_JOBS) RELEASE_RUN=1 signoff-tile signoff-top 2>&1 | tee $(RELEASE_DIR)/levels.log; \
+	$(MAKE) -k -j $(RELEASE_JOBS) RELEASE_RUN=1 signoff-eco-tile signoff-eco-top 2>&1 | tee $(RELEASE_DIR)/levels.log; \
 	echo $$? > $(RELEASE_DIR)/levels.exit
-	$(MAKE) -k checks 2>&1 | tee $(RELEASE_DIR)/checks.log; echo $$? > $(RELEASE_DIR)/checks.exit
+	$(MAKE) -k eco-checks 2>&1 | tee $(RELEASE_DIR)/checks.log; echo $$? > $(RELEASE_DIR)/checks.exit
 	if [ "$$(cat $(RELEASE_DIR)/levels.exit)" = 0 ]; then \
-	    $(MAKE) handoff 2>&1 | tee $(RELEASE_DIR)/handoff.log; echo $$? > $(RELEASE_DIR)/handoff.exit; \
+	    $(MAKE) eco-handoff 2>&1 | tee $(RELEASE_DIR)/handoff.log; echo $$? > $(RELEASE_DIR)/handoff.exit; \
 	else \
 	    echo "handoff: not written, since a level was not built" | tee $(RELEASE_DIR)/handoff.log; \
 	fi
@@ -174,9 +178,9 @@ signoff:
 # One line for each part, and a failure for any miss
 release-verdict:
 	@missed=0; \
-	for level in $(TILE) $(TOP); do \
-	    verdict=$$(grep '^SIGNOFF ' build/$$level/logs/signoff.log 2>/dev/null | tail -n 1); \
-	    printf '%-14s %s\n' $$level "$${verdict:-no sign-off ran}"; \
+	for log in $(RELEASE_LOGS); do \
+	    verdict=$$(grep '^SIGNOFF ' $$log 2>/dev/null | tail -n 1); \
+	    printf '%-32s %s\n' $$log "$${verdict:-no sign-off ran}"; \
 	    [[ $$verdict == "SIGNOFF PASS "* ]] || missed=1; \
 	done; \
 	for part in levels checks handoff; do \

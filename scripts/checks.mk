@@ -23,8 +23,10 @@ CHECK_TILE_SIGNOFF  ?= build/signoff/$(CHECK_TILE)
 CHECK_TOP_SIGNOFF   ?= build/signoff/$(CHECK_TOP)
 CHECK_TILE_TIMING   ?= $(CHECK_TILE_SIGNOFF)/layout/final.v
 CHECK_TOP_TIMING    ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
-CHECK_TILE_LEF      ?= views/$(CHECK_TILE).lef
-CHECK_TILE_LIB       = views/$(CHECK_TILE)_$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1)))).lib
+CHECK_VIEWS         ?= views
+CHECK_TOP_DESIGN    ?= designs/$(CHECK_TOP).json
+CHECK_TILE_LEF      ?= $(CHECK_VIEWS)/$(CHECK_TILE).lef
+CHECK_TILE_LIB       = $(CHECK_VIEWS)/$(CHECK_TILE)_$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1)))).lib
 
 # Every threshold flavour is read, so that no cell of a netlist goes unknown
 CHECK_VTS       := LVT RVT SLVT
@@ -85,7 +87,7 @@ RESET_STAGES ?= rtl netlist
 
 check-reset: $(CHECK_MODELS)
 	THREADS=$(CHECK_THREADS) CHECK_SIM=$(CHECK_SIM) python3 scripts/reset_xcheck.py \
-	    --design designs/$(CHECK_TOP).json --cells tb/cells/icg_cell.sv \
+	    --design $(CHECK_TOP_DESIGN) --cells tb/cells/icg_cell.sv \
 	    $(if $(filter netlist,$(RESET_STAGES)),--netlist $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) \
 	        --models $(CHECK_MODELS)) \
 	    --work $(CHECK_DIR)/reset

@@ -27,7 +27,7 @@ name   = "ta_tile"
 lef    = "eco/views/ta_tile.lef"
 gds    = "build/eco/ta_tile/final/ta_tile.gds"
 lib    = { slow = "eco/views/ta_tile_ss.lib", typical = "eco/views/ta_tile_tt.lib", fast = "eco/views/ta_tile_ff.lib" }
-report = "build/signoff/ta_tile-eco/report.json"
+report = "build/eco/signoff/ta_tile/report.json"
 
 # Scan ports in the functional mode, where they are held still; timed as
 # distant inputs and outputs, like the shader port

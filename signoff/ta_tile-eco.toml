@@ -106,8 +106,8 @@ max = 350
 [frozen]
 start  = "build/ta_tile/final/ta_tile.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_front.u_desc.g_slot[0].g_word[6].word_q[12]*", "u_front.u_desc.g_slot[1].g_word[6].word_q[12]*", "FILLER*", "DECAP*"]
-reason = "the two new store flops of edge_clamp join word 6's gated clock; fill and decap cells are taken out and put back around each ECO round"
+except = ["u_front.u_desc.g_slot[0].g_word[6].word_q[12]*", "u_front.u_desc.g_slot[1].g_word[6].word_q[12]*"]
+reason = "the two new store flops of edge_clamp join word 6's gated clock"
 
 # Hand-off views of the ECO, written from its routed tile
 [[rebuilt]]

@@ -157,3 +157,76 @@ $(ECO_TOP_FINAL).gds: $(ECO_TOP_FINAL).def $(ECO_TILE_FINAL).gds eco/views/$(TIL
 	    CELL_LEFS="$(ECO_TOP_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" \
 	    BLOCK_GDS="$(ECO_TILE_FINAL).gds" BLOCK_NAMES=$(TILE) \
 	    $(STREAM_RUN) flow/common/stream.py 2>&1 | tee $(ECO_TOP_DIR)/logs/stream.log
+
+$(ECO_TOP_FINAL).odb $(ECO_TOP_FINAL).v $(ECO_TOP_FINAL).spef: $(ECO_TOP_FINAL).%: $(TOP_FINAL).%
+	mkdir -p $(@D)
+	cp $< $@
+
+# ============================================================================
+# Starts of the ECO
+# ============================================================================
+# The frozen starts must be the released layouts: the final DEFs of release
+# 1.1 as its run record gives their sums.
+
+ECO_START_SUMS := $(TILE_FINAL).def=6a477b87694f06184b1e5aae099019bf74e040c767652e43c277a733878781aa \
+                  $(TOP_FINAL).def=ae3c3fc616dd8d10d439c360f5c8758163b4139032565c18cdd4cdd4d441f998
+
+.PHONY: check-eco-starts bad-eco-starts
+
+check-eco-starts: $(TILE_FINAL).def $(TOP_FINAL).def
+	python3 scripts/check_sums.py $(ECO_START_SUMS)
+
+# A start with one line more must fail
+bad-eco-starts: $(TILE_FINAL).def
+	mkdir -p $(ECO_DIR)/bad
+	{ cat $<; echo "# one line more"; } > $(ECO_DIR)/bad/$(TILE).def
+	! python3 scripts/check_sums.py $(ECO_DIR)/bad/$(TILE).def=$(word 2,$(subst =, ,$(word 1,$(ECO_START_SUMS)))) \
+	    > $(ECO_DIR)/bad/sums.log
+	grep '^FAIL  $(ECO_DIR)/bad/$(TILE).def' $(ECO_DIR)/bad/sums.log
+
+# ============================================================================
+# Sign-off of release 1.2
+# ============================================================================
+# The ECO's levels keep their sign-off folders under the ECO's build folder,
+# so that the hand-off and the project checks read them as they read the
+# folders of release 1.1.
+
+ECO_SIGNOFF := $(ECO_DIR)/signoff
+
+.PHONY: eco-build signoff-eco-tile signoff-eco-top
+
+eco-build: check-eco-starts eco-trial eco-tile $(ECO_TILE_DIR)/final.png eco-views-tile eco-top \
+           $(ECO_TOP_FINAL).odb $(ECO_TOP_FINAL).v $(ECO_TOP_FINAL).spef
+
+signoff-eco-tile: eco-build
+	$(SIGNOFF_KEEP)$(SIGNOFF_RUN) signoff/$(TILE)-eco.toml -j $(THREADS) --out $(ECO_SIGNOFF)/$(TILE) \
+	    2>&1 | tee $(ECO_TILE_DIR)/logs/signoff.log
+
+signoff-eco-top: eco-build
+	$(SIGNOFF_KEEP)$(SIGNOFF_RUN) signoff/$(TOP)-eco.toml -j $(THREADS) --out $(ECO_SIGNOFF)/$(TOP) \
+	    2>&1 | tee $(ECO_TOP_DIR)/logs/signoff.log
+
+# ============================================================================
+# Project checks and hand-off of release 1.2
+# ============================================================================
+# The same checks and hand-off as release 1.1, run on the ECO's tile inside
+# the block of release 1.1
+
+ECO_CHECKS := CHECK_DIR=$(ECO_DIR)/checks CHECK_VIEWS=eco/views \
+              CHECK_TOP_DESIGN=designs/$(TOP)_eco.json \
+              CHECK_TILE_NETLIST=$(ECO_TILE_FINAL).v CHECK_TOP_NETLIST=$(ECO_TOP_FINAL).v \
+              CHECK_TILE_DEF=$(ECO_TILE_FINAL).def CHECK_TOP_DEF=$(ECO_TOP_FINAL).def \
+              CHECK_TILE_SYNTH=$(ECO_TILE_DIR)/synth/$(TILE).v \
+              CHECK_TILE_SIGNOFF=$(ECO_SIGNOFF)/$(TILE) CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF)/$(TOP)
+
+ECO_HANDOFF := HANDOFF=$(ECO_DIR)/handoff SIGNOFF_OUT=$(ECO_SIGNOFF) \
+               TILE_FINAL=$(ECO_TILE_FINAL) TILE_VIEWS=$(ECO_TILE_VIEWS) \
+               TOP_FINAL=$(ECO_TOP_FINAL) TILE_LIB=eco/views/$(TILE)_ss.lib
+
+.PHONY: eco-checks eco-handoff
+
+eco-checks: eco-sources
+	$(MAKE) -k $(ECO_CHECKS) checks check-eco-starts bad-eco-starts
+
+eco-handoff:
+	$(MAKE) $(ECO_HANDOFF) handoff
