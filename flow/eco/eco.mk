@@ -79,8 +79,11 @@ ECO_TILE_FINAL := $(ECO_TILE_DIR)/final/$(TILE)
 
 eco-tile: $(ECO_TILE_FINAL).gds
 
+# The layout ECO starts only once the trial change is proved on the
+# synthesized tile.
 $(ECO_TILE_FINAL).odb $(ECO_TILE_FINAL).def $(ECO_TILE_FINAL).v $(ECO_TILE_FINAL).spef &: \
-        $(TILE_FINAL).odb $(TILE_FINAL).spef flow/eco/tile_eco.tcl flow/eco/edge_clamp.tcl $(TILE_STAGE)
+        $(TILE_FINAL).odb $(TILE_FINAL).spef flow/eco/tile_eco.tcl flow/eco/edge_clamp.tcl $(TILE_STAGE) \
+        | $(ECO_TRIAL)/equiv/passed
 	mkdir -p $(@D) $(ECO_TILE_DIR)/logs
 	MODE=func SDC=$(TILE_SDC) STAGE_IN=$(TILE_FINAL).odb SPEF_IN=$(TILE_FINAL).spef \
 	    STAGE_OUT=$(ECO_TILE_FINAL).odb \
