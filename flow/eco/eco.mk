@@ -198,7 +198,7 @@ ECO_SIGNOFF := $(ECO_DIR)/signoff
 
 .PHONY: eco-build signoff-eco-tile signoff-eco-top
 
-eco-build: check-eco-starts eco-trial eco-tile $(ECO_TILE_DIR)/final.png eco-views-tile eco-top \
+eco-build: check-eco-starts eco-trial eco-trial-off eco-tile $(ECO_TILE_DIR)/final.png eco-views-tile eco-top \
            $(ECO_TOP_FINAL).odb $(ECO_TOP_FINAL).v $(ECO_TOP_FINAL).spef
 
 signoff-eco-tile: eco-build
@@ -229,7 +229,34 @@ ECO_HANDOFF := HANDOFF=$(ECO_DIR)/handoff SIGNOFF_OUT=$(ECO_SIGNOFF) \
 .PHONY: eco-checks eco-handoff
 
 eco-checks: eco-sources
-	$(MAKE) -k $(ECO_CHECKS) checks check-eco-starts bad-eco-starts
+	$(MAKE) -k $(ECO_CHECKS) checks check-eco-starts bad-eco-starts bad-eco-trial
 
 eco-handoff:
 	$(MAKE) $(ECO_HANDOFF) handoff
+
+# With edge_clamp held at 0 the changed netlist equals release 1.1's
+.PHONY: eco-trial-off
+
+eco-trial-off: $(ECO_TRIAL)/off/equiv/passed
+
+$(ECO_TRIAL)/off/$(TILE).v: $(TILE_DIR)/synth/$(TILE).v flow/eco/trial.tcl flow/eco/edge_clamp.tcl \
+                            flow/eco/clamp_off.tcl $(TILE_SDC)
+	mkdir -p $(@D)
+	CLAMP_OFF=1 NETLIST=$< NETLIST_OUT=$@ SDC=$(TILE_SDC) \
+	    $(PNR_RUN) flow/eco/trial.tcl 2>&1 | tee $(ECO_TRIAL)/off/trial.log
+
+$(ECO_TRIAL)/off/equiv/passed: $(ECO_TRIAL)/off/$(TILE).v $(TILE_DIR)/synth/$(TILE).v
+	rm -f $@
+	$(call equiv_netlists_run,$(TILE),$(TILE_DIR)/synth/$(TILE).v,$<,$(ECO_TRIAL)/off/equiv) \
+	    2>&1 | tee $(ECO_TRIAL)/off/equiv.log
+	touch $@
+
+# The changed netlist with the clamp live must not pass against release
+# 1.1's, whose registers lack the two store flops
+.PHONY: bad-eco-trial
+
+bad-eco-trial: $(ECO_TRIAL)/$(TILE).v $(TILE_DIR)/synth/$(TILE).v
+	mkdir -p $(ECO_DIR)/bad
+	! $(call equiv_netlists_run,$(TILE),$(TILE_DIR)/synth/$(TILE).v,$<,$(ECO_DIR)/bad/equiv) \
+	    > $(ECO_DIR)/bad/equiv.log 2>&1
+	grep 'Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)' $(ECO_DIR)/bad/equiv.log

@@ -20,6 +20,9 @@ proc stage_report {when} {
 
 stage_report before
 source flow/eco/edge_clamp.tcl
+if {[info exists ::env(CLAMP_OFF)]} {
+    source flow/eco/clamp_off.tcl
+}
 stage_report after
 report_checks -to [get_pins -hierarchical $stage_pins] -path_delay max
 
