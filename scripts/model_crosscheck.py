@@ -85,6 +85,7 @@ def descriptor_fields(descriptor):
         "bpp_log2": (descriptor >> 62) & 7,
         "last_layer": (descriptor >> 65) & (2**11 - 1),
         "mip_offset": [(descriptor >> (76 + 20 * k)) & (2**20 - 1) for k in range(16)],
+        "edge_clamp": (descriptor >> 396) & 1,
     }
 
 
@@ -212,7 +213,10 @@ def lane_model(descriptor, lane, tag):
                 v = (texel_v >> 8) + dy
                 u_out = u < 0 or u >= w
                 v_out = v < 0 or v >= w
-                if u_out and v_out:
+                if fields["edge_clamp"] and (u_out or v_out):
+                    notes.add("clamp")
+                    tap = (face, min(max(u, 0), w - 1), min(max(v, 0), w - 1))
+                elif u_out and v_out:
                     notes.add("vertex")
                     tap = (face, min(max(u, 0), w - 1), min(max(v, 0), w - 1))
                 elif u_out or v_out:
@@ -314,8 +318,11 @@ def random_index(rng, last_layer):
     return random_float(rng, rng.randrange(120, 139)) & 0x7FFFFFFF
 
 
-def random_descriptor(rng):
+# Bit 396 is edge_clamp and is set by the caller. Bits 397 to 511 stay random.
+def random_descriptor(rng, edge_clamp):
     descriptor = rng.getrandbits(512)
+    descriptor &= ~(1 << 396)
+    descriptor |= edge_clamp << 396
     if rng.randrange(2):
         # Small textures and few layers
         descriptor &= ~(((1 << 4) - 1) << 54)
@@ -325,8 +332,8 @@ def random_descriptor(rng):
     return descriptor
 
 
-def random_pixel(rng):
-    descriptor = random_descriptor(rng)
+def random_pixel(rng, edge_clamp):
+    descriptor = random_descriptor(rng, edge_clamp)
     lod = rng.getrandbits(12)
     if rng.randrange(2):
         # Both levels below last_mip and wider than one texel
@@ -434,13 +441,14 @@ def main():
     parser.add_argument("--model", default=os.path.join(ROOT, "model", "ta_model_pkg.sv"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--speed", type=int, default=0, help="also time this many pixels in the simulator")
+    parser.add_argument("--edge-clamp", action="store_true", help="set descriptor bit 396 in every second pixel")
     arguments = parser.parse_args()
 
     binary = build_driver(arguments.build, arguments.model, arguments.threads)
 
     # Pixels through the simulator
     rng = random.Random(arguments.seed)
-    pixels = [random_pixel(rng) for _ in range(arguments.count)]
+    pixels = [random_pixel(rng, number % 2 if arguments.edge_clamp else 0) for number in range(arguments.count)]
     input_path = os.path.join(arguments.build, "pixels.txt")
     output_path = os.path.join(arguments.build, "requests.txt")
     with open(input_path, "w") as handle:

@@ -53,6 +53,16 @@ max = 92.0
 figure = "ir_drop_pct"
 max = 1.30
 
+# ============================================================================
+# Faults of the edge clamp
+# ============================================================================
+
+# Seam remap of every tile without the clamp override
+[[fault]]
+name  = "clamp_override_off"
+build = "make eco-sources && sed -i 's/assign route     = clamp ? clamped : seam;/assign route     = seam;/' build/eco/src/rtl/ta_seam_remap.sv"
+fails = "bench:run/test=seams,seed=2"
+
 # Release 1.1's top is the start, and the ECO keeps all of it
 [frozen]
 start  = "build/maracaibo_ta/final/maracaibo_ta.def"

@@ -123,3 +123,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ============================================================================
+# Faults of the edge clamp
+# ============================================================================
+# Each is planted in the patched copy after the patches are applied.
+
+# Seam remap without the clamp override
+[[fault]]
+name  = "clamp_override_off"
+build = "make eco-sources && sed -i 's/assign route     = clamp ? clamped : seam;/assign route     = seam;/' build/eco/src/rtl/ta_seam_remap.sv"
+fails = "bench:run/test=seams,seed=4"
+
+# Release 1.1 RTL under the patched bench
+[[fault]]
+name  = "release_rtl"
+build = "make eco-sources && cp rtl/*.sv build/eco/src/rtl/"
+fails = "bench:run/test=seams,seed=4"
+
+# Store flop of edge_clamp that keeps its value through reset
+[[fault]]
+name  = "clamp_kept_in_reset"
+build = "make eco-sources && sed -i 's/word_q <= write_data\\[WIDTH-1:0\\];/word_q <= (WIDTH == 13 \\&\\& !rst_n) ? {word_q[WIDTH-1], write_data[WIDTH-2:0]} : write_data[WIDTH-1:0];/' build/eco/src/rtl/ta_desc_store.sv"
+fails = "bench:run/test=reset,seed=5"

@@ -169,15 +169,21 @@ $(ECO_TOP_FINAL).odb $(ECO_TOP_FINAL).v $(ECO_TOP_FINAL).spef: $(ECO_TOP_FINAL).
 # Starts of the ECO
 # ============================================================================
 # The frozen starts must be the released layouts: the final DEFs of release
-# 1.1 as its run record gives their sums.
+# 1.1 as its run record gives their sums. The block of release 1.2 keeps
+# release 1.1's layout whole, so its final DEF has the same sum, which
+# stands in for the block's frozen check (signoff/pending).
 
+ECO_TOP_SUM    := ae3c3fc616dd8d10d439c360f5c8758163b4139032565c18cdd4cdd4d441f998
 ECO_START_SUMS := $(TILE_FINAL).def=6a477b87694f06184b1e5aae099019bf74e040c767652e43c277a733878781aa \
-                  $(TOP_FINAL).def=ae3c3fc616dd8d10d439c360f5c8758163b4139032565c18cdd4cdd4d441f998
+                  $(TOP_FINAL).def=$(ECO_TOP_SUM)
 
-.PHONY: check-eco-starts bad-eco-starts
+.PHONY: check-eco-starts check-eco-top bad-eco-starts
 
 check-eco-starts: $(TILE_FINAL).def $(TOP_FINAL).def
 	python3 scripts/check_sums.py $(ECO_START_SUMS)
+
+check-eco-top: $(ECO_TOP_FINAL).def
+	python3 scripts/check_sums.py $<=$(ECO_TOP_SUM)
 
 # A start with one line more must fail
 bad-eco-starts: $(TILE_FINAL).def
@@ -229,7 +235,7 @@ ECO_HANDOFF := HANDOFF=$(ECO_DIR)/handoff SIGNOFF_OUT=$(ECO_SIGNOFF) \
 .PHONY: eco-checks eco-handoff
 
 eco-checks: eco-sources
-	$(MAKE) -k $(ECO_CHECKS) checks check-eco-starts bad-eco-starts bad-eco-trial
+	$(MAKE) -k $(ECO_CHECKS) checks check-eco-starts check-eco-top bad-eco-starts bad-eco-trial
 
 eco-handoff:
 	$(MAKE) $(ECO_HANDOFF) handoff
