@@ -218,8 +218,10 @@ each with the run that covers it.
        committed views of each release were not stated.
      - medium
      - Verification of release 1.2 and the views of each release are
-       specified, and the project's checks run on the ECO's design.
-     - ECO sign-off configurations, project checks of the ECO
+       specified, and the project's checks run on the ECO's design. The
+       trial change with the bit held at 0 is proved equal to release 1.1.
+     - ECO sign-off configurations, project checks of the ECO, run E01
+       (trial with the bit held at 0)
    * - E5
      - After reset both slots have ``size_log2`` = 0 and ``face_stride``
        = 0, so clamped and seamless taps give the same address. A store
@@ -227,7 +229,8 @@ each with the run that covers it.
      - low
      - The tile bench loads word 0 alone after a reset and sends taps at a
        face edge, so that a bit left set would show.
-     - ``+test=reset`` of the tile bench
+     - ``+test=reset`` of the tile bench, and the fault of a store bit kept
+       through reset
    * - E6
      - The slot and reset rule of the new field repeated Section 3.1 and
        Section 9 of the interface document.

@@ -1257,6 +1257,13 @@ the tile, with the same RTL. It cut the block's power at the workload from
 1.30% (Sections 5.4, 7.1, 8.6 and 9). Its verdicts and the own checks are
 recorded in the project's run records (Release 1.1).
 
+Release 1.2 adds the edge clamp of Section 13 as an ECO on release 1.1.
+The RTL change is a patch that the build applies to a copy, so the RTL of
+release 1.1 stays as frozen and its layouts are rebuilt unchanged. The
+ECO's tile is run E01, which added 342 cells to the routed tile of release
+1.1 and kept its slack, clock and power (the project's run records, E01
+Edge Clamp ECO). The block keeps release 1.1's layout with the new tile.
+
 13. Release 1.2: Edge Clamp
 ===========================
 
@@ -1324,19 +1331,29 @@ v bit, second tap     v under inside v, w - 1 under inside u
 ====================  ========================================================
 
 Each D pin takes one AO22 or AO222 cell, and each tap three condition
-cells. The bits of w - 1, the true values of the stage 15 registers and the
-slot select come from existing nets where the netlist has them, found by
-their logic function, and from one new cell each otherwise. On the
-synthesized tile of release 1.1 this comes to 338 cells, 2 of them flops.
+cells. The slot select is one AOI22 cell and a buffer, which drives the 16
+condition cells. The bits of w - 1 and the true and inverted values of the
+stage 15 registers come from existing nets where the netlist has them,
+found by their logic function, and from one new cell each otherwise. An
+existing net is taken only where its driver has 80 ps of setup slack or
+more before the change, because the new loads slow the paths of release
+1.1 through it, and each face bit gets an inverter of its own for its 16
+loads. On the synthesized tile of release 1.1 this comes to 342 cells, 2
+of them flops, with 116 existing nets taken, and on the routed tile to
+342 cells with 133 nets taken.
 
 13.4 Timing
 -----------
 
 The select adds one cell to every stage 16 path. In the routed tile of
 release 1.1 the worst setup slack at these registers is 107.8 ps at SS and
-the worst hold slack 31.3 ps at FF, against about 40 ps for an AO222 with
-its load. The conditions fan out to up to 33 pins each from stage 15
-registers, with more than a cycle of slack. Should a path miss, the new
+the worst hold slack 31.3 ps at FF, against 40 to 70 ps for an AO22 or
+AO222 with its load. The conditions fan out to up to 33 pins each from
+stage 15 registers. Each new cell is placed by the cells that drive its
+inputs, or at the flop whose D pin it drives, so that the pins of release
+1.1 that it loads see a short wire. After the ECO the worst setup slack at
+these registers is 22.4 ps at SS in the flow, and the tile's worst setup
+and hold slack are those of release 1.1. Should a path miss, the new
 cells are resized or given a lower threshold; no cell of release 1.1 is
 changed.
 
