@@ -204,7 +204,8 @@ ECO_SIGNOFF := $(ECO_DIR)/signoff
 
 .PHONY: eco-build signoff-eco-tile signoff-eco-top
 
-eco-build: check-eco-starts eco-trial eco-trial-off eco-tile $(ECO_TILE_DIR)/final.png eco-views-tile eco-top \
+eco-build: check-eco-starts eco-trial eco-trial-off eco-tile $(ECO_TILE_DIR)/final.png $(ECO_TILE_DIR)/eco.png \
+           eco-views-tile eco-top \
            $(ECO_TOP_FINAL).odb $(ECO_TOP_FINAL).v $(ECO_TOP_FINAL).spef
 
 signoff-eco-tile: eco-build
@@ -266,3 +267,7 @@ bad-eco-trial: $(ECO_TRIAL)/$(TILE).v $(TILE_DIR)/synth/$(TILE).v
 	! $(call equiv_netlists_run,$(TILE),$(TILE_DIR)/synth/$(TILE).v,$<,$(ECO_DIR)/bad/equiv) \
 	    > $(ECO_DIR)/bad/equiv.log 2>&1
 	grep 'Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)' $(ECO_DIR)/bad/equiv.log
+
+# The ECO's cells beside the stage 15 and stage 16 registers
+$(ECO_TILE_DIR)/eco.png: $(ECO_TILE_FINAL).def flow/eco/eco_picture.tcl
+	DEF_IN=$< IMAGE=$@ $(PICTURE_RUN) flow/eco/eco_picture.tcl 2>&1 | tee $(ECO_TILE_DIR)/logs/eco_picture.log
