@@ -134,7 +134,38 @@ store flops (``frozen``, 7 of 7 items). The two flops joined tile chain 7,
 which held 17 of word 6's 24 flops and had 759 flops, so that every tile
 chain now has 761.
 
-4. What Failed or Went Unchecked
+4. Block
+========
+
+The block of release 1.2 (B10-eco) is the layout of B09-power with the
+tiles of E01: its final DEF has the sum of release 1.1's, and its GDS is
+merged again with E01's GDS. Its whole sign-off run read the new tile
+views, and the project's checks ran on the ECO's tile inside it. Both are
+compared below with release 1.1.
+
+==============================  ==============  ==============
+Figure                          Release 1.1     Release 1.2
+==============================  ==============  ==============
+power at the workload, TT       90.26 mW        90.38 mW
+static drop                     1.13%           1.13%
+setup / hold slack              +21.8 / +11.5   +22.2 / +11.5 ps
+mean clock arrival, skew        363.2, 26.0 ps  363.2, 26.0 ps
+port skew                       14.1 ps         14.1 ps
+flat timing, setup / hold       +17.3 / +10.6   +16.3 / +10.6 ps
+tile insertion from its pin     189.1 to 189.3  189.6 to 189.9 ps
+block insertion, skew           409.7, 54.4 ps  410.3, 54.7 ps
+tile views against flat         4.8 ps at most  4.8 ps at most
+SLVT share, tile / block        0.5% / 15.0%    0.4% / 15.0%
+throughput, first request       8.0, 23         8.0, 23
+clamped stream                  n/a             8.0, 23
+==============================  ==============  ==============
+
+The tile's latest flop moved 0.6 ps later, because the router moved
+neighbouring wires of the clock tree's leaf nets, and stays 10 ps inside
+the limit. The scan shift check shifted every tile chain through its 761
+flops and every tile row chain through its 12,176.
+
+5. What Failed or Went Unchecked
 ================================
 
 - E01-a to E01-e, as above.

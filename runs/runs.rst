@@ -55,6 +55,12 @@ B09-power-d  block       clock tree       -21.6     -32        +19.4     n/a    
 B09-power-e  block       clock tree       +4.7      0          +19.8     n/a         n/a      n/a
 B09-power-f  block       sign-off, part   met       0          met       n/a         n/a      n/a
 B09-power    block       sign-off         +21.8     0          +11.5     n/a         0        127,925
+E01-a        tile        ECO, repair      -65.7     -2,389     +10.6     n/a         0 (r)    n/a
+E01-c        tile        ECO, repair      +3.4      0          +10.6     n/a         0 (r)    n/a
+E01-d        tile        ECO, repair      -65.3     n/a        +10.6     n/a         0 (r)    n/a
+E01-e        tile        ECO, repair      +3.7      0          +10.6     n/a         0 (r)    n/a
+E01          tile        sign-off         +7.7      0          +10.5     n/a         0        4,847
+B10-eco      block       sign-off         +22.2     0          +11.5     n/a         0        127,925
 ===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 was the first tile handed over: the layout of T04 with timing views
@@ -100,6 +106,14 @@ on the flow's placement estimates. B09-power-f passed every check of its
 whole sign-off run up to DRC, which was stopped once its drop had missed
 the goal, and its slack figures were not kept with the stopped run.
 
+E01-a to E01-e are the attempts of the edge clamp ECO of release 1.2 on
+the routed tile of release 1.1, and E01 (E01-f of its record) is the tile
+of release 1.2. The attempts' slack, TNS and hold are the flow's own after
+its last repair round, and their DRC counts the router's. E01-b was not
+routed. B10-eco is the block of release 1.2: the layout of B09-power with
+the tiles of E01, whose figures are those of its whole sign-off run. Its
+area counts the same outlines and cells as B09-power's.
+
 B08-clock-a to B08-clock-d balanced the block's clock tree for the port
 reference. B08-clock-a is a rehearsal build of the commit before that
 change, whose whole sign-off run at the block was stopped in its DRC step
@@ -138,4 +152,5 @@ T08-power Tile Clock and Scan Power                T08-power-a to T08-power
 B09-power Block Power Recovery                     B09-power-a to B09-power
 R02 Tile Equivalence Coverage                      release 1.0 netlists
 Release 1.1                                        T08-power and B09-power
+E01 Edge Clamp ECO (1.2)                           E01-a to E01, B10-eco
 =================================================  =========================
