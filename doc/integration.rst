@@ -26,12 +26,20 @@ built from.
 2. Hand-off Views
 =================
 
-``make handoff``, which ``make signoff`` runs at its end, writes every view
-below into ``build/handoff`` from the routed databases and the sign-off
-parasitics of one build. A manifest in the same folder lists each file
-with its size and SHA-256 checksum and the commit of the build. Only the
-tile's LEF and Liberty files are also committed, because the block is built
-against them. The tile's sign-off checks that they are rebuilt equal.
+``make handoff`` writes every view below into ``build/handoff`` from the
+routed databases and the sign-off parasitics of one build. A manifest in
+the same folder lists each file with its size and SHA-256 checksum and the
+commit of the build. Only the tile's LEF and Liberty files are also
+committed, because the block is built against them. The tile's sign-off
+checks that they are rebuilt equal.
+
+Release 1.2 hands over the same files, written by ``make eco-handoff``,
+which its ``make signoff`` runs at its end, into ``build/eco/handoff``. Its
+tile views are those of the ECO's tile and are committed under
+``eco/views``. The views under ``views`` stay those of release 1.1. The
+block's netlists, parasitics and constraints of release 1.2 are those of
+release 1.1, because the ECO leaves the block's layout as it stands, and
+its GDS holds the ECO's tile.
 
 ====================================  =====  ===========  ==========================================
 File                                  Level  Corners      Contents

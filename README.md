@@ -6,9 +6,11 @@ array index and a LOD per lane), and each lane's tile picks the cube face,
 projects the direction through a table-and-Newton reciprocal, finds the
 bilinear footprint in two mip levels, moves taps that fall past a face edge
 onto the adjacent face, and merges its eight texel addresses into 128-byte
-line requests for the texture cache. The block is built in ASAP7 for
-1.125 GHz: a top `maracaibo_ta` places 16 copies of one hardened lane tile
-`ta_tile` in a row.
+line requests for the texture cache. A descriptor bit can instead clamp
+such taps to the edge of their own face (non-seamless sampling, from
+release 1.2). The block is built in ASAP7 for 1.125 GHz: a top
+`maracaibo_ta` places 16 copies of one hardened lane tile `ta_tile` in a
+row.
 
 <img src="doc/images/maracaibo_ta_overview.png" width="640" alt="Block at the clock-tree stage: the 16 tiles in blue, the strip logic in cyan, the lane repeaters in green in the gap columns and the strip, the clock tree in red">
 
@@ -17,6 +19,36 @@ logic in cyan, lane repeaters in green and the clock tree in red, with
 power and signal routing hidden.
 
 ## Releases
+
+Release 1.2 is commit ea075d5. It adds the edge clamp of descriptor bit
+396 as an ECO on release 1.1: the RTL, bench and model changes are patches
+in `eco/` that the build applies to a copy, the frozen scripts rebuild
+both layouts of release 1.1 with their recorded DEF sums, and a script
+(`flow/eco/`) adds 342 cells to the routed tile, with 2 scan flops, and
+reroutes the changed nets with every cell of release 1.1 locked in place.
+The block keeps release 1.1's layout with the new tile's views
+(`eco/views/`) and GDS. Bit 396 is an interface change: release 1.1
+ignores it, so software must write it as 0 for seamless sampling. One
+`make signoff` from a clean checkout of that commit gave the verdicts
+below (run E01 for the tile, B10-eco for the block; the record is
+`runs/release-1.2.rst`, the ECO's own `runs/e01-edge-clamp.rst`).
+
+```
+RELEASE_1_2_VERDICT
+```
+
+The block is not signed off for one item of the sign-off command itself.
+Its frozen check stops with "frozen.start is the final layout itself",
+because the ECO leaves the block's layout exactly as release 1.1 left it,
+so that the final DEF equals the start. The item stands in
+`signoff/pending` as a tool item, and `make check-eco-top`, which finds
+release 1.1's SHA-256 sum on the block's final DEF, stands in for it.
+Every other check of both levels passed with the release bars.
+
+The ECO's cells (red) beside the stage 15 (green) and stage 16 (blue)
+registers, in the rows of the tile that hold them (run E01):
+
+<img src="doc/images/ta_tile_eco.png" width="360" alt="Part of the routed tile with the ECO's cells in red beside the stage 15 registers in green and the stage 16 registers in blue">
 
 Release 1.1 is commit 6293b85. It keeps the RTL, floorplan and
 every target of release 1.0 and cuts the block's power at the workload
@@ -42,52 +74,69 @@ overview picture's script draw the placed block's picture too, in place of
 a script of its own; no file of the design or its constraints changed,
 and no stage that builds a layout.
 
-Release 1.0 is commit 34d8090, whose record is `runs/release-1.0.rst`. It
-stays buildable from that commit with the same `make signoff`.
+Release 1.0 is commit 34d8090, whose record is `runs/release-1.0.rst`.
+Releases 1.0 and 1.1 stay buildable from their commits with `make
+signoff`, which there builds and signs off the release of that commit.
 
 ## Targets and results
 
-Every figure of release 1.1 comes from its release build: the sign-off
-runs T08-power (tile) and B09-power (block) and the project's own checks
-in the same build. Those of release 1.0 come from its release build (runs
+Every figure of release 1.2 comes from its release build: the sign-off
+runs E01 (tile) and B10-eco (block) and the project's own checks in the
+same build, with the ECO's cell count from its frozen check. Every figure
+of release 1.1 comes from its release build: the sign-off runs T08-power
+(tile) and B09-power (block) and the project's own checks in the same
+build. Those of release 1.0 come from its release build (runs
 T07-clock and B08). The power and drop goals of release 1.1 stand in the
 project's sign-off configurations as goals.
 
-| Target                                  | Limit or goal          | Release 1.0                  | Release 1.1                   |
-|-----------------------------------------|------------------------|------------------------------|-------------------------------|
-| Block power at the workload, TT         | at most 92 mW (1.1)    | 108.3 mW                     | 90.3 mW                       |
-| Tile power at the workload, TT          | at most 3.1 mW (1.1)   | 3.50 mW                      | 2.85 mW                       |
-| Static drop, top share                  | at most 1.30% (1.1), limit 1.4% | 1.385% (VSS)        | 1.13% (VSS), 1.11% (VDD)      |
-| Static drop, tile                       | at most 0.6%           | 0.444%                       | 0.42%                         |
-| Throughput, workload run                | at least 8.0 px/cycle  | 8.000                        | 8.000                         |
-| First request after a beat              | at most 24 cycles      | 23                           | 23                            |
-| Tile sign-off                           | SIGNOFF PASS           | PASS, 29 checks, release bars | PASS, 29 checks, release bars |
-| Block sign-off                          | SIGNOFF PASS           | PASS, 30 checks, release bars | PASS, 30 checks, release bars |
-| Tile setup / hold slack                 | at least 0             | +11.1 / +10.4 ps             | +7.2 / +10.5 ps               |
-| Block setup / hold slack                | at least 0             | +16.9 / +17.6 ps             | +21.8 / +11.5 ps              |
-| Tile clock insertion, from its clk pin  | at most 200 ps         | 181.8 to 182.0 ps            | 189.1 to 189.3 ps             |
-| Block clock insertion                   | at most 590 ps         | 410.1 ps                     | 409.7 ps                      |
-| Skew, block / inside a tile             | at most 100 / 80 ps    | 50.9 / 41.4 ps               | 54.4 / 52.8 ps                |
-| Block port skew                         | within 44.4 ps of the mean | 13.3 ps                  | 14.1 ps                       |
-| Tile views against flat timing          | within 10 ps           | 4.4 ps at most               | 4.8 ps at most                |
-| Hold buffers, tile / top                | none                   | 4,116 / 17,499               | 1,937 / 10,448                |
-| Tile cells                              | about 28,000           | 26,445 synthesized           | 26,445 synthesized            |
-| Block cells                             | about 16,000           | 12,428 synthesized           | 12,432 synthesized            |
-| Tile outline and utilization            | at most 7,750 um2, 66% | 7,677 um2, 65.8%             | 7,677 um2, 63.3%              |
-| Block outline                           | at most 184,000 um2    | 181,888 um2, 2.65:1          | 181,888 um2, 2.65:1           |
-| SLVT share, tile / block                | at most 25%            | 1.7% / 8.5%                  | 0.5% / 15.0%                  |
-| DRC                                     | no marker              | 0 in the sampled windows     | 0 in the sampled windows      |
-| Scan chains                             | at most 800 flops a segment | tile 761, top 687       | tile 761, top 687             |
-| Coverage, lines / branches              | at least 90%           | tile 99.75 / 99.37%, block 99.81 / 99.54% | the same       |
-| Mutants caught, all / control           | 85% / 70%              | tile 96.7 / 100%, block 93.3 / 100% | the same                |
+| Target                                  | Limit or goal          | Release 1.0                  | Release 1.1                   | Release 1.2                   |
+|-----------------------------------------|------------------------|------------------------------|-------------------------------|-------------------------------|
+| Block power at the workload, TT         | at most 92 mW (1.1)    | 108.3 mW                     | 90.3 mW                       | 90.4 mW                       |
+| Tile power at the workload, TT          | at most 3.1 mW (1.1)   | 3.50 mW                      | 2.85 mW                       | 2.85 mW                       |
+| Static drop, top share                  | at most 1.30% (1.1), limit 1.4% | 1.385% (VSS)        | 1.13% (VSS), 1.11% (VDD)      | 1.13% (VSS)                   |
+| Static drop, tile                       | at most 0.6%           | 0.444%                       | 0.42%                         | 0.42%                         |
+| Throughput, workload run                | at least 8.0 px/cycle  | 8.000                        | 8.000                         | 8.000, clamped stream 8.000   |
+| First request after a beat              | at most 24 cycles      | 23                           | 23                            | 23, clamped stream 23         |
+| Tile sign-off                           | SIGNOFF PASS           | PASS, 29 checks, release bars | PASS, 29 checks, release bars | RELEASE_TILE                  |
+| Block sign-off                          | SIGNOFF PASS           | PASS, 30 checks, release bars | PASS, 30 checks, release bars | RELEASE_BLOCK                 |
+| Tile setup / hold slack                 | at least 0             | +11.1 / +10.4 ps             | +7.2 / +10.5 ps               | +7.7 / +10.5 ps               |
+| Block setup / hold slack                | at least 0             | +16.9 / +17.6 ps             | +21.8 / +11.5 ps              | +22.2 / +11.5 ps              |
+| Tile clock insertion, from its clk pin  | at most 200 ps         | 181.8 to 182.0 ps            | 189.1 to 189.3 ps             | 189.6 to 189.9 ps             |
+| Block clock insertion                   | at most 590 ps         | 410.1 ps                     | 409.7 ps                      | 410.3 ps                      |
+| Skew, block / inside a tile             | at most 100 / 80 ps    | 50.9 / 41.4 ps               | 54.4 / 52.8 ps                | 54.7 / 53.1 ps                |
+| Block port skew                         | within 44.4 ps of the mean | 13.3 ps                  | 14.1 ps                       | 14.1 ps                       |
+| Tile views against flat timing          | within 10 ps           | 4.4 ps at most               | 4.8 ps at most                | 4.8 ps at most                |
+| Hold buffers, tile / top                | none                   | 4,116 / 17,499               | 1,937 / 10,448                | 1,937 / 10,448 (ECO: none)    |
+| Tile cells                              | about 28,000           | 26,445 synthesized           | 26,445 synthesized            | 26,501 synthesized, 342 added by the ECO (at most 350) |
+| Block cells                             | about 16,000           | 12,428 synthesized           | 12,432 synthesized            | 12,432 synthesized            |
+| Tile outline and utilization            | at most 7,750 um2, 66% | 7,677 um2, 65.8%             | 7,677 um2, 63.3%              | 7,677 um2, 64.0%              |
+| Block outline                           | at most 184,000 um2    | 181,888 um2, 2.65:1          | 181,888 um2, 2.65:1           | 181,888 um2, 2.65:1           |
+| SLVT share, tile / block                | at most 25%            | 1.7% / 8.5%                  | 0.5% / 15.0%                  | 0.4% / 15.0%                  |
+| DRC                                     | no marker              | 0 in the sampled windows     | 0 in the sampled windows      | 0 in the sampled windows      |
+| Scan chains                             | at most 800 flops a segment | tile 761, top 687       | tile 761, top 687             | tile 761 (every chain), top 687 |
+| Coverage, lines / branches              | at least 90%           | tile 99.75 / 99.37%, block 99.81 / 99.54% | the same       | tile 99.75 / 99.38%, block 99.82 / 99.54% |
+| Mutants caught, all / control           | 85% / 70%              | tile 96.7 / 100%, block 93.3 / 100% | the same                | tile 96.7 / 100%, block 93.3 / 100% |
 
 ## Status
 
+Release 1.2 is signed off at the tile and at the block but for the
+block's frozen check, which the sign-off command cannot run on a block
+that the ECO leaves unchanged (above). Every project check and the
+hand-off passed in its release build. Its RTL change is a patch in `eco/`
+with its reason in the specification, Section 13, so that the frozen RTL
+of release 1.1 (commit 8c03f05, with the two changes that the
+specification's Section 12 gives) is still what `rtl/` holds. The ECO's
+attempts and their causes are recorded in `runs/e01-edge-clamp.rst`: the
+first ones slowed release 1.1's seam paths by loading its nets, and the
+kept one places each new cell by the cells that drive it and takes only
+nets with slack to spare, so that it needed no repair round. Both trial
+proofs of the equivalence tool passed: the change on the synthesized
+tile against the patched RTL's synthesis, and the same change with the
+bit held at 0 against release 1.1's synthesized tile.
+
 Both levels of release 1.1 are signed off with the release bars, with
-every project check and the hand-off from one clean build, and the
-pending lists are empty. The RTL was frozen at commit 8c03f05; two changes
-have been made since, each with its reason in its commit and in the
-specification, Section 12. Release 1.1 changed no RTL.
+every project check and the hand-off from one clean build. Release 1.1
+changed no RTL.
 
 The power work is recorded in `runs/t08-power.rst` and
 `runs/b09-power.rst`, with the power and hold buffers by class before and
@@ -111,7 +160,9 @@ list these for chip integration.
 Not run: the DRC deck covers the windows that sign-off samples (36 of 96
 at the tile, 378 of 1,890 at the block), not the whole die, and each
 release was built once; the release records say what else was read and
-what was not.
+what was not. Both constraint files still source sign-off's helper by its
+install path, because release 1.2 must keep release 1.1's constraints as
+they are.
 
 ## Use
 
@@ -123,13 +174,18 @@ versions and steps. Only SIGNOFF PASS from `signoff` counts as signed off.
 | Command                | What it does                                           |
 |------------------------|--------------------------------------------------------|
 | `bash scripts/ci`      | the test command that CI runs: benches, coverage and mutants at both levels, the tile through placement with its equivalence proof and floorplan rules, and early sign-off at both levels |
-| `make signoff`         | the release build: both levels from RTL to GDS, each level's whole sign-off with the release bars, the own checks, then the hand-off views; the verdict lines end `build/release/verdict.log` |
+| `make signoff`         | the release build of release 1.2: both levels of release 1.1 from RTL to GDS with their DEF sums checked, the ECO, each ECO level's whole sign-off with the release bars, the own checks on the ECO's design, then the hand-off views; the verdict lines end `build/release/verdict.log` |
+| `make eco-trial`, `make eco-trial-off` | the ECO's netlist change on the synthesized tile of release 1.1, proved against the patched RTL's synthesis, and with the new bit held at 0 against release 1.1 |
+| `make eco-build`       | release 1.1's layouts, the trials, the ECO's tile with its views and picture, and the block's GDS merged with it |
+| `make signoff-eco-tile`, `make signoff-eco-top` | one ECO level's whole sign-off, into `build/eco/signoff` |
+| `make eco-checks`, `make eco-handoff` | the own checks and the hand-off on the ECO's design |
 | `make signoff-tile`    | tile from RTL to GDS and views, then its whole sign-off |
 | `make signoff-top`     | block top to GDS with the tile as a hardened block, then its whole sign-off |
 | `make place-top`       | block top through global placement                     |
 | `make checks` and the single `check-*` targets | the project's own checks beside sign-off, after both sign-off runs |
 | `make handoff`         | the views, netlists, parasitics and constraints for chip integration in `build/handoff`, with a manifest |
 | `scripts/bench`        | both benches in the simulator, outside sign-off        |
+| `python3 scripts/model_crosscheck.py` | the lane model against an independent Python model on random pixels; `--edge-clamp --model build/eco/src/model/ta_model_pkg.sv` sets bit 396 in every second pixel for the patched model |
 | `python3 scripts/power_classes.py build/signoff/LEVEL/power/instances.tsv` | a sign-off run's power by class (lane repeaters, clock gates and buffers, hold buffers, flops) and by cell |
 | `openroad -exit scripts/hold_cells.tcl` with `TECH_LEF`, `CELL_LEFS`, `DEF_IN` and `TABLE` set | hold buffers of a final DEF by driver and by load (scan input, D pin, logic, tile, output port) |
 | `python3 scripts/lane_stages.py` with `PLATFORM_DIR` set | the lane repeater stage table, delay at SS and energy at TT, from the kit's Liberty |
