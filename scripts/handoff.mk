@@ -2,8 +2,16 @@
 # handoff.mk : views, netlists and parasitics for chip integration
 # ============================================================================
 
-HANDOFF     := build/handoff
-SIGNOFF_OUT := build/signoff
+HANDOFF     ?= build/handoff
+SIGNOFF_OUT ?= build/signoff
+
+# The layouts, views and libraries that are handed over, those of the
+# level flows unless a release names others
+HANDOFF_TILE_FINAL ?= $(TILE_FINAL)
+HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
+HANDOFF_TOP_FINAL  ?= $(TOP_FINAL)
+HANDOFF_TILE_LIB   ?= $(TILE_LIB)
+HANDOFF_TOP_LIBS   ?= $(LIB_FILES) $(HANDOFF_TILE_LIB)
 
 # ============================================================================
 # Copies
@@ -17,15 +25,15 @@ HANDOFF_COPIES := $(HANDOFF)/$(TILE).lef $(HANDOFF)/$(TILE).gds \
                   $(HANDOFF)/$(TOP).gds \
                   $(HANDOFF)/$(TOP)_ss.spef $(HANDOFF)/$(TOP)_tt.spef $(HANDOFF)/$(TOP)_ff.spef
 
-$(HANDOFF)/$(TILE).lef:     $(TILE_VIEWS)/$(TILE).lef
-$(HANDOFF)/$(TILE).gds:     $(TILE_FINAL).gds
-$(HANDOFF)/$(TILE)_ss.lib:  $(TILE_VIEWS)/$(TILE)_ss.lib
-$(HANDOFF)/$(TILE)_tt.lib:  $(TILE_VIEWS)/$(TILE)_tt.lib
-$(HANDOFF)/$(TILE)_ff.lib:  $(TILE_VIEWS)/$(TILE)_ff.lib
+$(HANDOFF)/$(TILE).lef:     $(HANDOFF_TILE_VIEWS)/$(TILE).lef
+$(HANDOFF)/$(TILE).gds:     $(HANDOFF_TILE_FINAL).gds
+$(HANDOFF)/$(TILE)_ss.lib:  $(HANDOFF_TILE_VIEWS)/$(TILE)_ss.lib
+$(HANDOFF)/$(TILE)_tt.lib:  $(HANDOFF_TILE_VIEWS)/$(TILE)_tt.lib
+$(HANDOFF)/$(TILE)_ff.lib:  $(HANDOFF_TILE_VIEWS)/$(TILE)_ff.lib
 $(HANDOFF)/$(TILE)_ss.spef: $(SIGNOFF_OUT)/$(TILE)/parasitics/SS.spef
 $(HANDOFF)/$(TILE)_tt.spef: $(SIGNOFF_OUT)/$(TILE)/parasitics/TT.spef
 $(HANDOFF)/$(TILE)_ff.spef: $(SIGNOFF_OUT)/$(TILE)/parasitics/FF.spef
-$(HANDOFF)/$(TOP).gds:      $(TOP_FINAL).gds
+$(HANDOFF)/$(TOP).gds:      $(HANDOFF_TOP_FINAL).gds
 $(HANDOFF)/$(TOP)_ss.spef:  $(SIGNOFF_OUT)/$(TOP)/parasitics/SS.spef
 $(HANDOFF)/$(TOP)_tt.spef:  $(SIGNOFF_OUT)/$(TOP)/parasitics/TT.spef
 $(HANDOFF)/$(TOP)_ff.spef:  $(SIGNOFF_OUT)/$(TOP)/parasitics/FF.spef
@@ -37,11 +45,11 @@ $(HANDOFF_COPIES):
 # Sign-off empties its folder and extracts afresh at every run, so its
 # parasitics are stale, or gone, once the layout is newer. Nothing here
 # runs the sign-off itself.
-$(SIGNOFF_OUT)/$(TILE)/parasitics/%.spef: $(TILE_FINAL).def
+$(SIGNOFF_OUT)/$(TILE)/parasitics/%.spef: $(HANDOFF_TILE_FINAL).def
 	@echo "handoff: $@ is missing or older than $<, the tile's sign-off must run first" >&2
 	@exit 1
 
-$(SIGNOFF_OUT)/$(TOP)/parasitics/%.spef: $(TOP_FINAL).def
+$(SIGNOFF_OUT)/$(TOP)/parasitics/%.spef: $(HANDOFF_TOP_FINAL).def
 	@echo "handoff: $@ is missing or older than $<, the block's sign-off must run first" >&2
 	@exit 1
 
@@ -55,29 +63,29 @@ HANDOFF_WRITTEN := $(HANDOFF)/$(TILE).v $(HANDOFF)/$(TILE)_func.sdc $(HANDOFF)/$
                    $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_physical.v \
                    $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
 
-HANDOFF_TILE_RUN = STAGE_IN=$(TILE_FINAL).odb SPEF=$(TILE_FINAL).spef SDC=$(TILE_SDC) $(PNR_RUN)
-HANDOFF_TOP_RUN  = STAGE_IN=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef SDC=$(TOP_SDC) \
-                   LIB_FILES="$(TOP_LIB_FILES)" $(PNR_RUN)
+HANDOFF_TILE_RUN = STAGE_IN=$(HANDOFF_TILE_FINAL).odb SPEF=$(HANDOFF_TILE_FINAL).spef SDC=$(TILE_SDC) $(PNR_RUN)
+HANDOFF_TOP_RUN  = STAGE_IN=$(HANDOFF_TOP_FINAL).odb SPEF=$(HANDOFF_TOP_FINAL).spef SDC=$(TOP_SDC) \
+                   LIB_FILES="$(HANDOFF_TOP_LIBS)" $(PNR_RUN)
 
-$(HANDOFF)/$(TILE).v $(HANDOFF)/$(TILE)_func.sdc &: $(TILE_FINAL).odb $(TILE_FINAL).spef $(TILE_SDC) \
+$(HANDOFF)/$(TILE).v $(HANDOFF)/$(TILE)_func.sdc &: $(HANDOFF_TILE_FINAL).odb $(HANDOFF_TILE_FINAL).spef $(TILE_SDC) \
                                                      scripts/handoff.tcl
 	mkdir -p $(@D)
 	MODE=func SDC_OUT=$(HANDOFF)/$(TILE)_func.sdc NETLIST_OUT=$(HANDOFF)/$(TILE).v \
 	    $(HANDOFF_TILE_RUN) scripts/handoff.tcl 2>&1 | tee $(TILE_DIR)/logs/handoff_func.log
 
-$(HANDOFF)/$(TILE)_shift.sdc: $(TILE_FINAL).odb $(TILE_FINAL).spef $(TILE_SDC) scripts/handoff.tcl
+$(HANDOFF)/$(TILE)_shift.sdc: $(HANDOFF_TILE_FINAL).odb $(HANDOFF_TILE_FINAL).spef $(TILE_SDC) scripts/handoff.tcl
 	mkdir -p $(@D)
 	MODE=shift SDC_OUT=$@ \
 	    $(HANDOFF_TILE_RUN) scripts/handoff.tcl 2>&1 | tee $(TILE_DIR)/logs/handoff_shift.log
 
 $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_physical.v $(HANDOFF)/$(TOP)_func.sdc &: \
-        $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_SDC) $(TILE_LIB) scripts/handoff.tcl
+        $(HANDOFF_TOP_FINAL).odb $(HANDOFF_TOP_FINAL).spef $(TOP_SDC) $(HANDOFF_TILE_LIB) scripts/handoff.tcl
 	mkdir -p $(@D)
 	MODE=func SDC_OUT=$(HANDOFF)/$(TOP)_func.sdc NETLIST_OUT=$(HANDOFF)/$(TOP).v \
 	    PHYSICAL_OUT=$(HANDOFF)/$(TOP)_physical.v \
 	    $(HANDOFF_TOP_RUN) scripts/handoff.tcl 2>&1 | tee $(TOP_DIR)/logs/handoff_func.log
 
-$(HANDOFF)/$(TOP)_shift.sdc: $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_SDC) $(TILE_LIB) scripts/handoff.tcl
+$(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF_TOP_FINAL).odb $(HANDOFF_TOP_FINAL).spef $(TOP_SDC) $(HANDOFF_TILE_LIB) scripts/handoff.tcl
 	mkdir -p $(@D)
 	MODE=shift SDC_OUT=$@ \
 	    $(HANDOFF_TOP_RUN) scripts/handoff.tcl 2>&1 | tee $(TOP_DIR)/logs/handoff_shift.log

@@ -230,8 +230,8 @@ ECO_CHECKS := CHECK_DIR=$(ECO_DIR)/checks CHECK_VIEWS=eco/views \
               CHECK_TILE_SIGNOFF=$(ECO_SIGNOFF)/$(TILE) CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF)/$(TOP)
 
 ECO_HANDOFF := HANDOFF=$(ECO_DIR)/handoff SIGNOFF_OUT=$(ECO_SIGNOFF) \
-               TILE_FINAL=$(ECO_TILE_FINAL) TILE_VIEWS=$(ECO_TILE_VIEWS) \
-               TOP_FINAL=$(ECO_TOP_FINAL) TILE_LIB=eco/views/$(TILE)_ss.lib
+               HANDOFF_TILE_FINAL=$(ECO_TILE_FINAL) HANDOFF_TILE_VIEWS=$(ECO_TILE_VIEWS) \
+               HANDOFF_TOP_FINAL=$(ECO_TOP_FINAL) HANDOFF_TILE_LIB=eco/views/$(TILE)_ss.lib
 
 .PHONY: eco-checks eco-handoff
 
