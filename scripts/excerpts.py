@@ -70,6 +70,8 @@ def main():
     parser = argparse.ArgumentParser(description="excerpts of a release build")
     parser.add_argument("--root", default=".", help="checkout of the release build")
     parser.add_argument("--out", default="runs/excerpts", help="folder of the excerpts")
+    parser.add_argument("--levels", default="build",
+                        help="folder of the levels' builds in the checkout, build/eco for release 1.2")
     arguments = parser.parse_args()
 
     root = pathlib.Path(arguments.root)
@@ -81,9 +83,9 @@ def main():
 
     for level in ("ta_tile", "maracaibo_ta"):
         write(out / f"{level}_signoff.txt", f"Sign-off of {level}, {made}",
-              signoff_lines(build / level / "logs" / "signoff.log"))
+              signoff_lines(root / arguments.levels / level / "logs" / "signoff.log"))
 
-    write(out / "own_checks.txt", f"Project checks (make checks), {made}",
+    write(out / "own_checks.txt", f"Project checks, {made}",
           check_lines(build / "release" / "checks.log"))
 
     verdict = [line.rstrip() for line in read(build / "release" / "verdict.log") if line.strip()]
