@@ -1263,6 +1263,12 @@ release 1.1 stays as frozen and its layouts are rebuilt unchanged. The
 ECO's tile is run E01, which added 342 cells to the routed tile of release
 1.1 and kept its slack, clock and power (the project's run records, E01
 Edge Clamp ECO). The block keeps release 1.1's layout with the new tile.
+The release build of release 1.2 signed off the tile with the release bars
+and passed every project check and the hand-off. The block passed every
+sign-off check but its frozen check, which the sign-off command stops on
+because the block's final layout is exactly its start; the project's sum
+of the final DEF stands in for it (the project's run records, Release
+1.2).
 
 13. Release 1.2: Edge Clamp
 ===========================

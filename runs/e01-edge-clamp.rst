@@ -165,6 +165,10 @@ neighbouring wires of the clock tree's leaf nets, and stays 10 ps inside
 the limit. The scan shift check shifted every tile chain through its 761
 flops and every tile row chain through its 12,176.
 
+The release build of release 1.2 rebuilt E01 and B10-eco with the same
+DEF sums and repeated every figure above (the project's run records,
+Release 1.2).
+
 5. What Failed or Went Unchecked
 ================================
 

@@ -153,4 +153,5 @@ B09-power Block Power Recovery                     B09-power-a to B09-power
 R02 Tile Equivalence Coverage                      release 1.0 netlists
 Release 1.1                                        T08-power and B09-power
 E01 Edge Clamp ECO (1.2)                           E01-a to E01, B10-eco
+Release 1.2                                        E01 and B10-eco
 =================================================  =========================

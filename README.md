@@ -20,7 +20,7 @@ power and signal routing hidden.
 
 ## Releases
 
-Release 1.2 is commit ea075d5. It adds the edge clamp of descriptor bit
+Release 1.2 is commit 1da20fe. It adds the edge clamp of descriptor bit
 396 as an ECO on release 1.1: the RTL, bench and model changes are patches
 in `eco/` that the build applies to a copy, the frozen scripts rebuild
 both layouts of release 1.1 with their recorded DEF sums, and a script
@@ -34,7 +34,12 @@ below (run E01 for the tile, B10-eco for the block; the record is
 `runs/release-1.2.rst`, the ECO's own `runs/e01-edge-clamp.rst`).
 
 ```
-RELEASE_1_2_VERDICT
+build/eco/ta_tile/logs/signoff.log SIGNOFF PASS ta_tile-eco: 31 passed; not applicable: macros, antenna, levels
+build/eco/maracaibo_ta/logs/signoff.log SIGNOFF FAIL maracaibo_ta-eco (not signed off): 31 passed; failed: frozen; not applicable: antenna, rebuilt
+levels         exit 0
+checks         exit 0
+handoff        exit 0
+release: not signed off
 ```
 
 The block is not signed off for one item of the sign-off command itself.
@@ -44,6 +49,10 @@ so that the final DEF equals the start. The item stands in
 `signoff/pending` as a tool item, and `make check-eco-top`, which finds
 release 1.1's SHA-256 sum on the block's final DEF, stands in for it.
 Every other check of both levels passed with the release bars.
+
+The commits after 1da20fe change documents and records and let the
+excerpts script read the ECO's logs; no file of the design, its
+constraints or any stage changed.
 
 The ECO's cells (red) beside the stage 15 (green) and stage 16 (blue)
 registers, in the rows of the tile that hold them (run E01):
@@ -93,12 +102,12 @@ project's sign-off configurations as goals.
 |-----------------------------------------|------------------------|------------------------------|-------------------------------|-------------------------------|
 | Block power at the workload, TT         | at most 92 mW (1.1)    | 108.3 mW                     | 90.3 mW                       | 90.4 mW                       |
 | Tile power at the workload, TT          | at most 3.1 mW (1.1)   | 3.50 mW                      | 2.85 mW                       | 2.85 mW                       |
-| Static drop, top share                  | at most 1.30% (1.1), limit 1.4% | 1.385% (VSS)        | 1.13% (VSS), 1.11% (VDD)      | 1.13% (VSS)                   |
+| Static drop, top share                  | at most 1.30% (1.1), limit 1.4% | 1.385% (VSS)        | 1.13% (VSS), 1.11% (VDD)      | 1.13% (VSS), 1.11% (VDD)      |
 | Static drop, tile                       | at most 0.6%           | 0.444%                       | 0.42%                         | 0.42%                         |
 | Throughput, workload run                | at least 8.0 px/cycle  | 8.000                        | 8.000                         | 8.000, clamped stream 8.000   |
 | First request after a beat              | at most 24 cycles      | 23                           | 23                            | 23, clamped stream 23         |
-| Tile sign-off                           | SIGNOFF PASS           | PASS, 29 checks, release bars | PASS, 29 checks, release bars | RELEASE_TILE                  |
-| Block sign-off                          | SIGNOFF PASS           | PASS, 30 checks, release bars | PASS, 30 checks, release bars | RELEASE_BLOCK                 |
+| Tile sign-off                           | SIGNOFF PASS           | PASS, 29 checks, release bars | PASS, 29 checks, release bars | PASS, 31 checks, release bars |
+| Block sign-off                          | SIGNOFF PASS           | PASS, 30 checks, release bars | PASS, 30 checks, release bars | FAIL: 31 passed, frozen failed (tool item) |
 | Tile setup / hold slack                 | at least 0             | +11.1 / +10.4 ps             | +7.2 / +10.5 ps               | +7.7 / +10.5 ps               |
 | Block setup / hold slack                | at least 0             | +16.9 / +17.6 ps             | +21.8 / +11.5 ps              | +22.2 / +11.5 ps              |
 | Tile clock insertion, from its clk pin  | at most 200 ps         | 181.8 to 182.0 ps            | 189.1 to 189.3 ps             | 189.6 to 189.9 ps             |
