@@ -60,7 +60,10 @@ run that recorded the figures in ``runs/signoff.csv``, and the record
 check passed at both levels: 14 of 14 items at the tile and 19 of 19 at
 the block lay within 2%. Those figures were written by whole sign-off
 runs with ``--record`` of the same layouts in another checkout, before
-this build.
+this build. After the build, ``signoff run --record`` with ``--only
+placement,size,slack,exceptions,constrained,sdc,power,routing,bench`` ran
+at both levels in the release checkout and wrote the same figures, so
+``runs/signoff.csv`` is unchanged by it.
 
 2. Figures
 ==========
