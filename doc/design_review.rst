@@ -169,8 +169,8 @@ Bench runs are named by their plusargs.
 
 The specification change of release 1.2 (edge clamp, Maracaibo-TA
 Specification, Section 13) was reviewed before its patches were written,
-by one reviewer who read only the requirements and the changed
-specification and worked cases through it by hand. Each finding is listed
+in one pass that read only the requirements and the changed specification
+and worked cases through it by hand. Each finding is listed
 below with its failing case, its fix and the test or run that covers it.
 Rows E1 to E7 are the findings. Rows P1 to P5 are cases of the ECO's plan,
 each with the run that covers it.
