@@ -34,3 +34,8 @@ equiv_run = tools/equiv.sh $(1) "$(2)" $(3) $(4) $(5)
 # $(call equiv_netlists_run,DESIGN,golden netlist,candidate netlist,folder)
 
 equiv_netlists_run = tools/equiv_netlists.sh $(1) $(2) $(3) $(4)
+
+# $(call equiv_disproved,log), $(call equiv_undecided,log): true when the
+# equivalence log ends with a difference found, or with no decision
+equiv_disproved = grep 'Verdict: NOT-EQUIVALENT' $(1)
+equiv_undecided = grep 'Verdict: INCONCLUSIVE' $(1)
