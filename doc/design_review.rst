@@ -172,8 +172,9 @@ Specification, Section 13) was reviewed before its patches were written,
 in one pass that read only the requirements and the changed specification
 and worked cases through it by hand. Each finding is listed
 below with its failing case, its fix and the test or run that covers it.
-Rows E1 to E7 are the findings. Rows P1 to P5 are cases of the ECO's plan,
-each with the run that covers it.
+Rows E1 to E7 are the findings. Rows P1 to P6 are cases of the ECO's plan,
+each with the run that covers it; P6 was found in release 1.2's first
+build.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +280,16 @@ each with the run that covers it.
      - plan
      - The cases are folded into existing runs.
      - ``--only design,bench`` on both ECO configurations
+   * - P6
+     - The plan gave the block's configuration a frozen table against
+       release 1.1's block layout. The ECO leaves that layout unchanged, so
+       the table compares the final DEF with itself, and sign-off refuses
+       it ("frozen.start is the final layout itself"): the first build of
+       release 1.2 failed its block on that check alone.
+     - plan
+     - The block's configuration has no frozen table; the tile's, the one
+       level that the ECO changes, keeps its own. The build's sum check
+       (``make check-eco-top``) shows that the block's final DEF is release
+       1.1's.
+     - second release build of release 1.2 (Release 1.2 record): block
+       sign-off and the sum check

@@ -63,11 +63,9 @@ name  = "clamp_override_off"
 build = "make eco-sources && sed -i 's/assign route     = clamp ? clamped : seam;/assign route     = seam;/' build/eco/src/rtl/ta_seam_remap.sv"
 fails = "bench:run/test=seams,seed=2"
 
-# Release 1.1's top is the start, and the ECO keeps all of it
-[frozen]
-start  = "build/maracaibo_ta/final/maracaibo_ta.def"
-keep   = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the ECO changes the tile alone, so the top keeps its whole layout"
+# No frozen table: the block's layout is release 1.1's, which the build
+# shows by the final DEF's SHA-256 sum (make check-eco-top), and the ECO's
+# frozen table is the tile's, the one level that the ECO changes.
 
 # Bump sites as feed points for the drop analysis, on each M9 strap under a
 # bump's pad where it crosses an M8 strap of its own net, or at the pad's

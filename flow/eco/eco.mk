@@ -170,8 +170,11 @@ $(ECO_TOP_FINAL).odb $(ECO_TOP_FINAL).v $(ECO_TOP_FINAL).spef: $(ECO_TOP_FINAL).
 # ============================================================================
 # The frozen starts must be the released layouts: the final DEFs of release
 # 1.1 as its run record gives their sums. The block of release 1.2 keeps
-# release 1.1's layout whole, so its final DEF has the same sum, which
-# stands in for the block's frozen check (signoff/pending).
+# release 1.1's layout whole, so its final DEF has the same sum: this is
+# the build's check that the block's layout is release 1.1's. The block's
+# sign-off configuration has no frozen table, since a level that the ECO
+# leaves unchanged has no change to judge; the ECO's frozen table is the
+# tile's.
 
 ECO_TOP_SUM    := ae3c3fc616dd8d10d439c360f5c8758163b4139032565c18cdd4cdd4d441f998
 ECO_START_SUMS := $(TILE_FINAL).def=6a477b87694f06184b1e5aae099019bf74e040c767652e43c277a733878781aa \
@@ -236,7 +239,8 @@ ECO_HANDOFF := HANDOFF=$(ECO_DIR)/handoff SIGNOFF_OUT=$(ECO_SIGNOFF) \
 .PHONY: eco-checks eco-handoff
 
 eco-checks: eco-sources
-	$(MAKE) -k $(ECO_CHECKS) checks check-eco-starts check-eco-top bad-eco-starts bad-eco-trial
+	$(MAKE) -k $(ECO_CHECKS) checks check-eco-starts check-eco-top bad-eco-starts bad-eco-trial \
+	    bad-eco-function
 
 eco-handoff:
 	$(MAKE) $(ECO_HANDOFF) handoff
@@ -259,14 +263,29 @@ $(ECO_TRIAL)/off/equiv/passed: $(ECO_TRIAL)/off/$(TILE).v $(TILE_DIR)/synth/$(TI
 	touch $@
 
 # The changed netlist with the clamp live must not pass against release
-# 1.1's, whose registers lack the two store flops
-.PHONY: bad-eco-trial
+# 1.1's, whose registers lack the two store flops. The proof cannot pair
+# those two flops, so this bad input ends undecided, not disproved.
+.PHONY: bad-eco-trial bad-eco-function
 
 bad-eco-trial: $(ECO_TRIAL)/$(TILE).v $(TILE_DIR)/synth/$(TILE).v
 	mkdir -p $(ECO_DIR)/bad
 	! $(call equiv_netlists_run,$(TILE),$(TILE_DIR)/synth/$(TILE).v,$<,$(ECO_DIR)/bad/equiv) \
 	    > $(ECO_DIR)/bad/equiv.log 2>&1
-	grep 'Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)' $(ECO_DIR)/bad/equiv.log
+	$(call equiv_disproved,$(ECO_DIR)/bad/equiv.log) || $(call equiv_undecided,$(ECO_DIR)/bad/equiv.log)
+
+# Every register paired and one function changed: the trial netlist with
+# tap 3's keep condition inverted (its NOR2 made an OR2) against the patched
+# RTL's synthesis, which the unchanged trial netlist equals. This one must
+# be disproved.
+BAD_KEEP_CELL := eco_clamp.keep_3
+
+bad-eco-function: $(ECO_TRIAL)/$(TILE).v $(ECO_TILE_DIR)/synth/$(TILE).v scripts/swap_cell.py
+	mkdir -p $(ECO_DIR)/bad
+	python3 scripts/swap_cell.py $< $(ECO_DIR)/bad/keep_inverted.v \
+	    '$(BAD_KEEP_CELL)' NOR2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+	! $(call equiv_netlists_run,$(TILE),$(ECO_TILE_DIR)/synth/$(TILE).v,$(ECO_DIR)/bad/keep_inverted.v,$(ECO_DIR)/bad/equiv_function) \
+	    > $(ECO_DIR)/bad/equiv_function.log 2>&1
+	$(call equiv_disproved,$(ECO_DIR)/bad/equiv_function.log)
 
 # The ECO's cells beside the stage 15 and stage 16 registers
 $(ECO_TILE_DIR)/eco.png: $(ECO_TILE_FINAL).def flow/eco/eco_picture.tcl
