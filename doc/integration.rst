@@ -309,8 +309,13 @@ the ``shift`` mode.
 =============
 
 Release 1.1 passed both sign-off runs with the release bars and every own
-check (runs T08-power and B09-power). Nothing is waived or pending. What an integrator should
-know of its margins and limits is listed below.
+check (runs T08-power and B09-power). Release 1.2 (commit 277ba4e) did the
+same in its release build (runs E02 and B11-eco); its block configuration
+has no frozen table, since the block's layout is release 1.1's, which the
+build shows by the SHA-256 sum of the block's final DEF. Nothing is waived
+or pending. What an integrator should know of its margins and limits is
+listed below; the figures are release 1.1's, and those that release 1.2
+changes are given in its own rows.
 
 =====================================  =====================================================
 Item                                   State
@@ -336,4 +341,8 @@ block power                            44.72 mW in the top's own cells, 32.2 mW 
 chain data outputs while not valid     ``cfg_out_slot``, ``cfg_out_word`` and
                                        ``cfg_out_data`` keep the last word, which the
                                        interface leaves open (tile mutant 8 survives on it)
+release 1.2 figures                    block setup +22.2 ps and hold +11.5 ps; tile latest
+                                       flop 189.9 ps after its clk pin; block power
+                                       90.38 mW at the workload; descriptor bit 396 must
+                                       be 0 for seamless sampling (Section 3)
 =====================================  =====================================================

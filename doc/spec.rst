@@ -1133,7 +1133,9 @@ record                                      yes    yes
 antenna                                     n/a    n/a    no antenna rules in
                                                           the kit
 rebuilt                                     yes    n/a    tile LEF and Liberty
-frozen, faults                              n/a    n/a    release 1.2 only
+frozen                                      n/a    n/a    release 1.2's tile only
+                                                          (Section 13.5)
+faults                                      n/a    n/a    release 1.2 only
                                                           (Section 13.5)
 ==========================================  =====  =====  ======================
 
@@ -1263,12 +1265,12 @@ release 1.1 stays as frozen and its layouts are rebuilt unchanged. The
 ECO's tile is run E01, which added 342 cells to the routed tile of release
 1.1 and kept its slack, clock and power (the project's run records, E01
 Edge Clamp ECO). The block keeps release 1.1's layout with the new tile.
-The release build of release 1.2 signed off the tile with the release bars
-and passed every project check and the hand-off. The block passed every
-sign-off check but its frozen check, which the sign-off command stops on
-because the block's final layout is exactly its start; the project's sum
-of the final DEF stands in for it (the project's run records, Release
-1.2).
+The release build of release 1.2 (commit 277ba4e) signed off both levels
+with the release bars and passed every project check and the hand-off.
+Its first build (commit 1da20fe) failed the block on a frozen table that
+compared the unchanged block layout with itself; the block's configuration
+now has none, and the SHA-256 sum of the block's final DEF shows that its
+layout is release 1.1's (the project's run records, Release 1.2).
 
 13. Release 1.2: Edge Clamp
 ===========================
@@ -1384,8 +1386,11 @@ committed views of release 1.1. The block's database is that of release
 tile's GDS.
 
 Both levels of release 1.2 have sign-off configurations of their own, with
-the same locked limits, a frozen table against the layout of release 1.1
-and the goals of release 1.1. The tile configuration runs the patched
+the same locked limits and the goals of release 1.1. The tile's has a
+frozen table against release 1.1's routed tile. The block's has none: the
+ECO leaves the block's layout as release 1.1's, which the build shows by
+the SHA-256 sum of the block's final DEF, and a frozen table there would
+compare the layout with itself. The tile configuration runs the patched
 benches and model. The project's own checks of Section 11.2 run on the
 ECO's tile inside the block of release 1.1.
 

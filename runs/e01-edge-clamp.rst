@@ -173,10 +173,13 @@ Release 1.2).
 ================================
 
 - E01-a to E01-e, as above.
-- The block's frozen check stops with "frozen.start is the final layout
-  itself", because the block's final DEF has exactly the content of
-  release 1.1's. It is a pending item of the tool, and the project's sum
-  check of the final DEF stands in.
+- In the first release build (1da20fe) the block's frozen check stopped
+  with "frozen.start is the final layout itself", because the block's
+  configuration held a frozen table and the block's final DEF has exactly
+  the content of release 1.1's. The table was the configuration's fault:
+  the second build (277ba4e) signed off the block without it, and the
+  project's sum check of the final DEF shows the block's layout to be
+  release 1.1's (Release 1.2 record).
 - The flow's extraction and sign-off's differ, so the stage 16 slack of
   the flow is not sign-off's. Sign-off reads the whole tile's worst setup
   slack, which stayed at release 1.1's path.

@@ -61,6 +61,8 @@ E01-d        tile        ECO, repair      -65.3     n/a        +10.6     n/a    
 E01-e        tile        ECO, repair      +3.7      0          +10.6     n/a         0 (r)    n/a
 E01          tile        sign-off         +7.7      0          +10.5     n/a         0        4,847
 B10-eco      block       sign-off         +22.2     0          +11.5     n/a         0        127,925
+E02          tile        sign-off         +7.7      0          +10.5     n/a         0        4,847
+B11-eco      block       sign-off         +22.2     0          +11.5     n/a         0        127,925
 ===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 was the first tile handed over: the layout of T04 with timing views
@@ -112,7 +114,10 @@ of release 1.2. The attempts' slack, TNS and hold are the flow's own after
 its last repair round, and their DRC counts the router's. E01-b was not
 routed. B10-eco is the block of release 1.2: the layout of B09-power with
 the tiles of E01, whose figures are those of its whole sign-off run. Its
-area counts the same outlines and cells as B09-power's.
+area counts the same outlines and cells as B09-power's. E02 and B11-eco are the
+second release build of release 1.2, which rebuilt the layouts of E01 and
+B10-eco (equal DEF sums) and signed off the block with a configuration
+that has no frozen table (Release 1.2 record).
 
 B08-clock-a to B08-clock-d balanced the block's clock tree for the port
 reference. B08-clock-a is a rehearsal build of the commit before that

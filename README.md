@@ -20,39 +20,41 @@ power and signal routing hidden.
 
 ## Releases
 
-Release 1.2 is commit 1da20fe. It adds the edge clamp of descriptor bit
-396 as an ECO on release 1.1: the RTL, bench and model changes are patches
-in `eco/` that the build applies to a copy, the frozen scripts rebuild
-both layouts of release 1.1 with their recorded DEF sums, and a script
-(`flow/eco/`) adds 342 cells to the routed tile, with 2 scan flops, and
-reroutes the changed nets with every cell of release 1.1 locked in place.
-The block keeps release 1.1's layout with the new tile's views
-(`eco/views/`) and GDS. Bit 396 is an interface change: release 1.1
-ignores it, so software must write it as 0 for seamless sampling. One
-`make signoff` from a clean checkout of that commit gave the verdicts
-below (run E01 for the tile, B10-eco for the block; the record is
-`runs/release-1.2.rst`, the ECO's own `runs/e01-edge-clamp.rst`).
+Release 1.2 is commit 277ba4e, signed off at both levels. It adds the
+edge clamp of descriptor bit 396 as an ECO on release 1.1: the RTL, bench
+and model changes are patches in `eco/` that the build applies to a copy,
+the frozen scripts rebuild both layouts of release 1.1 with their recorded
+DEF sums, and a script (`flow/eco/`) adds 342 cells to the routed tile,
+with 2 scan flops, and reroutes the changed nets with every cell of
+release 1.1 locked in place. The block keeps release 1.1's layout with
+the new tile's views (`eco/views/`) and GDS. Bit 396 is an interface
+change: release 1.1 ignores it, so software must write it as 0 for
+seamless sampling. One `make signoff` from a clean checkout of 277ba4e, at
+the pinned thread count, gave the verdicts below in 66 minutes (run E02
+for the tile, B11-eco for the block; the record is
+`runs/release-1.2.rst`, excerpts are in `runs/excerpts/release-1.2/`, and
+the ECO's own record is `runs/e01-edge-clamp.rst`).
 
 ```
 build/eco/ta_tile/logs/signoff.log SIGNOFF PASS ta_tile-eco: 31 passed; not applicable: macros, antenna, levels
-build/eco/maracaibo_ta/logs/signoff.log SIGNOFF FAIL maracaibo_ta-eco (not signed off): 31 passed; failed: frozen; not applicable: antenna, rebuilt
+build/eco/maracaibo_ta/logs/signoff.log SIGNOFF PASS maracaibo_ta-eco: 31 passed; not applicable: frozen, antenna, rebuilt
 levels         exit 0
 checks         exit 0
 handoff        exit 0
-release: not signed off
+release: every level signed off, every check passed
 ```
 
-The block is not signed off for one item of the sign-off command itself.
-Its frozen check stops with "frozen.start is the final layout itself",
-because the ECO leaves the block's layout exactly as release 1.1 left it,
-so that the final DEF equals the start. The item stands in
-`signoff/pending` as a tool item, and `make check-eco-top`, which finds
-release 1.1's SHA-256 sum on the block's final DEF, stands in for it.
-Every other check of both levels passed with the release bars.
+The block's configuration has no frozen table: the ECO leaves the block's
+layout exactly as release 1.1 left it, and `make check-eco-top`, part of
+the build's checks, finds release 1.1's SHA-256 sum on the block's final
+DEF. The tile's configuration keeps its frozen table against release
+1.1's routed tile (7 of 7 items passed). Release 1.2's first build, of
+commit 1da20fe (runs E01 and B10-eco, with the same layouts), signed off
+the tile and failed the block on the frozen table that its configuration
+then held, which compared the unchanged layout with itself; the record
+gives both builds.
 
-The commits after 1da20fe change documents and records and let the
-excerpts script read the ECO's logs; no file of the design, its
-constraints or any stage changed.
+The commits after 277ba4e change documents and records only.
 
 The ECO's cells (red) beside the stage 15 (green) and stage 16 (blue)
 registers, in the rows of the tile that hold them (run E01):
@@ -89,9 +91,10 @@ signoff`, which there builds and signs off the release of that commit.
 
 ## Targets and results
 
-Every figure of release 1.2 comes from its release build: the sign-off
-runs E01 (tile) and B10-eco (block) and the project's own checks in the
-same build, with the ECO's cell count from its frozen check. Every figure
+Every figure of release 1.2 comes from its release build of 277ba4e: the
+sign-off runs E02 (tile) and B11-eco (block) and the project's own checks
+in the same build, with the ECO's cell count from the tile's frozen check;
+its first build (E01, B10-eco) gave the same figures. Every figure
 of release 1.1 comes from its release build: the sign-off runs T08-power
 (tile) and B09-power (block) and the project's own checks in the same
 build. Those of release 1.0 come from its release build (runs
@@ -107,7 +110,7 @@ project's sign-off configurations as goals.
 | Throughput, workload run                | at least 8.0 px/cycle  | 8.000                        | 8.000                         | 8.000, clamped stream 8.000   |
 | First request after a beat              | at most 24 cycles      | 23                           | 23                            | 23, clamped stream 23         |
 | Tile sign-off                           | SIGNOFF PASS           | PASS, 29 checks, release bars | PASS, 29 checks, release bars | PASS, 31 checks, release bars |
-| Block sign-off                          | SIGNOFF PASS           | PASS, 30 checks, release bars | PASS, 30 checks, release bars | FAIL: 31 passed, frozen failed (tool item) |
+| Block sign-off                          | SIGNOFF PASS           | PASS, 30 checks, release bars | PASS, 30 checks, release bars | PASS, 31 checks, release bars |
 | Tile setup / hold slack                 | at least 0             | +11.1 / +10.4 ps             | +7.2 / +10.5 ps               | +7.7 / +10.5 ps               |
 | Block setup / hold slack                | at least 0             | +16.9 / +17.6 ps             | +21.8 / +11.5 ps              | +22.2 / +11.5 ps              |
 | Tile clock insertion, from its clk pin  | at most 200 ps         | 181.8 to 182.0 ps            | 189.1 to 189.3 ps             | 189.6 to 189.9 ps             |
@@ -128,10 +131,9 @@ project's sign-off configurations as goals.
 
 ## Status
 
-Release 1.2 is signed off at the tile and at the block but for the
-block's frozen check, which the sign-off command cannot run on a block
-that the ECO leaves unchanged (above). Every project check and the
-hand-off passed in its release build. Its RTL change is a patch in `eco/`
+Both levels of release 1.2 are signed off with the release bars, with
+every project check and the hand-off from one clean build of 277ba4e.
+Nothing is pending. Its RTL change is a patch in `eco/`
 with its reason in the specification, Section 13, so that the frozen RTL
 of release 1.1 (commit 8c03f05, with the two changes that the
 specification's Section 12 gives) is still what `rtl/` holds. The ECO's
@@ -139,9 +141,12 @@ attempts and their causes are recorded in `runs/e01-edge-clamp.rst`: the
 first ones slowed release 1.1's seam paths by loading its nets, and the
 kept one places each new cell by the cells that drive it and takes only
 nets with slack to spare, so that it needed no repair round. Both trial
-proofs of the equivalence tool passed: the change on the synthesized
-tile against the patched RTL's synthesis, and the same change with the
-bit held at 0 against release 1.1's synthesized tile.
+proofs passed: the change on the synthesized tile against the patched
+RTL's synthesis, and the same change with the bit held at 0 against
+release 1.1's synthesized tile. Two bad inputs do not pass: the live
+change against release 1.1's tile ends undecided (two flops without a
+partner), and the change with one tap's keep condition inverted is
+disproved with every register paired.
 
 Both levels of release 1.1 are signed off with the release bars, with
 every project check and the hand-off from one clean build. Release 1.1
