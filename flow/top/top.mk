@@ -12,12 +12,13 @@ TOP_RTL   := rtl/ta_pkg.sv rtl/ta_clock_gate.sv $(TOP_UNITS:%=rtl/%.sv) rtl/$(TO
 # ============================================================================
 # Tile views
 # ============================================================================
-# The handed-over abstract and slow Liberty of the tile are used once they
-# exist. Until then the abstract is written from the tile's own floorplan,
-# which carries its final pins and straps, and the tile has no timing arcs.
+# The top of release 1.3 is built on the tile of release 1.2, the ECO's,
+# whose views stand in eco/views. Without them the abstract is written from
+# the tile's own floorplan, which carries its final pins and straps, and the
+# tile has no timing arcs.
 
-TILE_VIEW_LEF := views/$(TILE).lef
-TILE_VIEW_LIB := views/$(TILE)_ss.lib
+TILE_VIEW_LEF := eco/views/$(TILE).lef
+TILE_VIEW_LIB := eco/views/$(TILE)_ss.lib
 TILE_LEF      := $(if $(wildcard $(TILE_VIEW_LEF)),$(TILE_VIEW_LEF),$(TOP_DIR)/tile/$(TILE).lef)
 TILE_LIB      := $(wildcard $(TILE_VIEW_LIB))
 TOP_LIB_FILES := $(LIB_FILES) $(TILE_LIB)
@@ -136,7 +137,7 @@ $(TOP_DIR)/reports/congestion.txt: $(TOP_DIR)/placed.odb flow/top/congestion.tcl
 # ============================================================================
 # The fast libraries follow the slow ones by name, the tile's view last.
 
-TILE_VIEW_LIB_FF   := views/$(TILE)_ff.lib
+TILE_VIEW_LIB_FF   := eco/views/$(TILE)_ff.lib
 TOP_FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES)) $(wildcard $(TILE_VIEW_LIB_FF))
 TOP_STAGE          := flow/top/settings.tcl flow/common/scenes.tcl flow/common/settings.tcl \
                       tools/hooks.tcl $(TOP_SDC) $(TILE_LIB) $(wildcard $(TILE_VIEW_LIB_FF))
@@ -175,13 +176,13 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/cts.odb flow/top/route.tcl flow/top/lane_repor
 # ============================================================================
 # Final layout
 # ============================================================================
-# The GDS takes the kit's cell layouts and the routed tile's own GDS.
+# The GDS takes the kit's cell layouts and the GDS of the ECO's tile.
 
 include tools/backend.mk
 
 TOP_FINAL     := $(TOP_DIR)/final/$(TOP)
 TOP_CELL_GDS  := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-TOP_BLOCK_GDS := $(TILE_DIR)/final/$(TILE).gds
+TOP_BLOCK_GDS := build/eco/$(TILE)/final/$(TILE).gds
 
 .PHONY: final-top
 
@@ -212,8 +213,11 @@ $(TOP_DIR)/lanes.png: $(TOP_FINAL).def flow/top/lane_picture.tcl flow/top/row.tc
 # Sign-off
 # ============================================================================
 
+# The block's configuration reads the sign-off report of the ECO's tile, so
+# its folder stands beside the tile's.
+
 .PHONY: signoff-top
 
 signoff-top: final-top
-	$(SIGNOFF_KEEP)$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) \
+	$(SIGNOFF_KEEP)$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(THREADS) --out $(ECO_SIGNOFF)/$(TOP) \
 	    2>&1 | tee $(TOP_DIR)/logs/signoff.log
