@@ -37,6 +37,11 @@ read_db $::env(STAGE_IN)
 # in the shift mode alone, with that uncertainty in place of the
 # constraints' own. The functional mode times the same links through the
 # same clock paths, and its padding would take the full hold margin.
+#
+# A repair stage that sets input_hold_offset (ps) times the hold of the
+# shader inputs with their minimum input delay moved by that much in their
+# favour, so that the repair's one hold margin leaves them only their own,
+# smaller margin. The constraints' reference register stays.
 proc read_modes {} {
     foreach mode {func shift} {
         set ::MODE $mode
@@ -48,6 +53,10 @@ proc read_modes {} {
             } else {
                 set_clock_uncertainty -hold $::scan_hold_uncertainty [get_clocks clk]
             }
+        }
+        if {[info exists ::input_hold_offset]} {
+            set_mode $mode
+            set_input_delay {*}$::outside -min $::input_hold_offset $::issue_in
         }
     }
     set_mode func

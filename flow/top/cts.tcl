@@ -289,6 +289,7 @@ puts "cts: [incr kept] clock cells kept"
 # The port budgets now count from the mean arrival at the registers.
 
 set ::clock_tree_built 1
+set ::input_hold_offset [expr {$top_hold_margin - $top_input_hold_margin}]
 read_modes
 estimate_parasitics -placement
 
@@ -359,6 +360,52 @@ foreach scene {slow fast} {
     tile_arrivals $tiles $scene
 }
 register_arrivals $ports
+
+# ============================================================================
+# Shader input padding
+# ============================================================================
+# Each shader input needs 40 to 52 ps of hold delay at FF behind its port
+# buffer, since its minimum input delay counts from a reference register on
+# another branch of the south tree. It gets one delay cell, the smallest
+# whose delay covers its miss, in place of the string of small cells that
+# the repair builds. The port buffers become the plain buffer with the least
+# energy and are kept from the repairs, whose area recovery would otherwise
+# make delay cells of them too.
+
+proc hold_slack {port} {
+    return [get_property [find_timing_paths -path_delay min -scenes fast -through $port] slack]
+}
+
+set sizes   [llength $top_pad_cells]
+set padded  [dict create]
+set buffers {}
+foreach port [get_ports issue_data*] {
+    set name   [get_full_name $port]
+    set buffer [[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst]
+    lappend buffers [$buffer getName]
+    replace_cell [get_cells [$buffer getName]] $top_input_buffer_cell
+
+    set miss [expr {$top_hold_margin - [hold_slack $port]}]
+    if {$miss <= 0} {
+        continue
+    }
+    set size 0
+    while {$size < $sizes - 1 && [lindex $top_pad_delays $size] < $miss} {
+        incr size
+    }
+    set index [llength $buffers]
+    set output [$buffer findITerm Y]
+    insert_buffer -net [[$output getNet] getName] -buffer_cell [lindex $top_pad_cells $size] \
+        -buffer_name input_pad_$index -net_name input_pad_${index}_net
+    set pad [[lindex [lsearch -inline -all -not -exact [[$output getNet] getITerms] $output] 0] getInst]
+    while {$size < $sizes - 1 && [hold_slack $port] < $top_hold_margin} {
+        incr size
+        replace_cell [get_cells [$pad getName]] [lindex $top_pad_cells $size]
+    }
+    dict incr padded [lindex $top_pad_cells $size]
+}
+set_dont_touch [get_cells $buffers]
+puts "cts: shader inputs padded by [join [lmap {master count} $padded {format "%d %s" $count $master}] {, }]"
 
 # ============================================================================
 # Repair

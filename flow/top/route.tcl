@@ -11,6 +11,7 @@ source tools/hooks.tcl
 # so the hold repairs may use them.
 unset_dont_use $top_hold_cells
 set ::clock_tree_built 1
+set ::input_hold_offset [expr {$top_hold_margin - $top_input_hold_margin}]
 read_modes
 
 set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
@@ -60,11 +61,13 @@ estimate_parasitics -global_routing
 report_stage "global routes before repair"
 
 # The design rule repairs cover the scan_en tree too, and run again after
-# timing repair, which may stretch it.
+# timing repair, which may stretch it. Hold is repaired on extracted wires
+# alone. Here it added 2,766 hold buffers for 317 endpoints, 1,673 of them
+# on shader inputs that the extraction then read up to 31 ps over their
+# margin, where the repair on extracted wires needed 159 (run B12-hold-a).
 global_route -start_incremental
 repair_design_all_nets $top_slew_margin
 repair_timing -setup -setup_margin $top_setup_margin
-repair_timing -hold -hold_margin $top_hold_margin
 repair_design_all_nets $top_slew_margin
 detailed_placement
 check_placement -verbose

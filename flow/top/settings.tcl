@@ -182,6 +182,18 @@ set top_hold_margin         20
 set top_slew_margin         20
 set top_hold_cells          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
+# The shader inputs run from a port buffer through one delay cell to a
+# register, and keep a margin of their own. On the routed tree of run
+# B12-hold, sign-off read their hold at FF 0.3 to 2.9 ps (median 1.0 ps)
+# worse than the flow, so 5 ps leaves 2 ps over the largest difference.
+set top_input_hold_margin   5
+
+# Delay cells for the shader inputs, each with its delay (ps) at FF with
+# the early derate and a register's load, as the specification tabulates
+set top_pad_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set top_pad_delays {14.5 24.7 33.5 41.0}
+set top_input_buffer_cell BUFx2_ASAP7_75t_R
+
 # Scan links are short nets between neighbouring flops, which the flow's
 # extraction reads as sign-off does. They are timed in the shift mode with
 # no hold uncertainty, so the margin keeps 12 ps over sign-off on them,
