@@ -174,6 +174,33 @@ def chain(stage, length, spacing, r, c):
     return chain_delay(stage, pieces, r, c), energy, len(pieces)
 
 
+# A stage driven by its twin at SS: the input edge is the far end of the
+# stage before, found by a few passes. The driver's delay and edge come from
+# the tables at that edge and the stage's whole load, and the wire adds its
+# Elmore terms and, by the sum of squares, ln 9 times its Elmore delay to
+# the edge.
+def steady_stage(stage, length, r, c):
+    model = stage["ss"]
+    load = c * length + stage["cin"]
+    rl = r * length / 1000.0
+    wire_delay = 0.38 * rl * c * length + 0.69 * rl * stage["cin"]
+    wire_edge = math.log(9) * rl * (c * length / 2 + stage["cin"])
+    slew = FIT_SLEW
+    for _ in range(8):
+        near = max(lookup(model[kind], slew, load) for kind in ("rise_transition", "fall_transition"))
+        slew = math.hypot(near, wire_edge)
+    delay = max(lookup(model[kind], slew, load) for kind in ("cell_rise", "cell_fall")) + wire_delay
+    return {"delay": delay, "near": near, "far": slew}
+
+
+def steady_chain(stage, length, spacing, r, c):
+    full = int(length // spacing)
+    pieces = [spacing] * full + ([length - full * spacing] if length - full * spacing > 1e-6 else [])
+    delay = sum(steady_stage(stage, piece, r, c)["delay"] for piece in pieces)
+    energy = sum(sum(stage_energy(stage, piece, c)) for piece in pieces)
+    return delay, energy, len(pieces)
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -190,6 +217,10 @@ def main():
                         help="internal power groups to sum")
     parser.add_argument("--vt", choices=list(FLAVOURS), nargs="+", default=list(FLAVOURS),
                         help="flavours allowed in the ranking")
+    parser.add_argument("--compare", nargs="+", default=[],
+                        help="cells (as BUFx6f/LVT) to set side by side at --spacings, with real edges")
+    parser.add_argument("--spacings", type=float, nargs="+", default=[SPACINGS[2], SPACINGS[3]],
+                        help="repeater spacings of the comparison, um")
     arguments = parser.parse_args()
     r, c = arguments.r, arguments.c
 
@@ -240,6 +271,25 @@ def main():
         wire = math.log(9) * r * spacing / 1000.0 * (c * spacing / 2 + stage["cin"])
         print("  %-8s %-4s %5.1f ps at the driver (%.1f fF), %5.1f ps at the far end"
               % (stage["cell"], stage["vt"], near, load, math.hypot(near, wire)))
+
+    # Side by side with real edges, against the budget on the longest chain
+    for name in arguments.compare:
+        base, _, flavour = name.partition("/")
+        chosen = [stage for stage in stages if stage["cell"] == base and stage["vt"] == (flavour or "LVT")]
+        if not chosen:
+            raise LibertyError("no stage %s" % name)
+        stage = chosen[0]
+        print("\n%s %s with real edges at SS, r %.2f ohm/um, c %.3f fF/um" % (stage["cell"], stage["vt"], r, c))
+        for spacing in arguments.spacings:
+            result = steady_stage(stage, spacing, r, c)
+            line = ("  %5.1f um: stage %5.1f ps, %.3f ps/um, edge %5.1f ps at the driver, %5.1f ps at the far end"
+                    % (spacing, result["delay"], result["delay"] / spacing, result["near"], result["far"]))
+            for length in arguments.lengths:
+                delay, energy, count = steady_chain(stage, length, spacing, r, c)
+                line += "\n           %4.0f um chain: %2d stages, %5.1f ps, %6.1f fJ" % (length, count, delay, energy)
+                if arguments.budget is not None:
+                    line += ", %+5.1f ps to the budget" % (arguments.budget - delay)
+            print(line)
 
     # Cheapest chain within the budget
     if arguments.budget is None:
