@@ -113,7 +113,7 @@ include flow/tile/backend.mk
 -include flow/top/top.mk
 
 # ============================================================================
-# Release 1.2 ECO
+# Release 1.2 ECO of the tile
 # ============================================================================
 
 include flow/eco/eco.mk
@@ -127,7 +127,7 @@ include scripts/checks.mk
 .PHONY: checks
 
 checks: check-floorplan-tile check-scan-tile check-scan-top check-reset check-flat \
-        check-insertion check-liberty check-slvt bad-inputs
+        check-insertion check-liberty check-slvt check-hold-cells bad-inputs
 
 # ============================================================================
 # Hand-off
@@ -138,24 +138,24 @@ include scripts/handoff.mk
 # ============================================================================
 # Release build
 # ============================================================================
-# Release 1.2 is the ECO of release 1.1. Both layouts of release 1.1 are
-# rebuilt side by side from the frozen scripts, two layout runs at a time,
-# and checked against their recorded sums. The ECO then changes the routed
-# tile, and the block keeps release 1.1's layout with the new tile views
-# and GDS. The block's sign-off follows the tile's, whose verdict it reads.
-# Both sign-off runs apply the release bars, so that an open item fails. A
+# Release 1.3 rebuilds the block top on the tile of release 1.2. Release
+# 1.1's tile is rebuilt from the frozen scripts and checked against its
+# recorded DEF sum, the ECO changes the routed tile, and the top is built on
+# the ECO's tile views and GDS, beside the tile, two layout runs at a time.
+# The block's sign-off follows the tile's, whose verdict it reads. Both
+# sign-off runs apply the release bars, so that an open item fails. A
 # sign-off miss is recorded and passed over, and the checks run whatever the
 # levels gave, so that one run shows every miss. The hand-off needs both
 # levels, so a level that failed to build leaves it out and a stage that
-# failed is not tried a second time. Release 1.1 is built the same way from
-# its own commit.
+# failed is not tried a second time. Releases 1.0 to 1.2 are built the same
+# way from their own commits.
 
 RELEASE_JOBS := 2
 RELEASE_DIR  := build/release
-RELEASE_LOGS := $(ECO_TILE_DIR)/logs/signoff.log $(ECO_TOP_DIR)/logs/signoff.log
+RELEASE_LOGS := $(ECO_TILE_DIR)/logs/signoff.log $(TOP_DIR)/logs/signoff.log
 
 ifdef RELEASE_RUN
-signoff-eco-top: | signoff-eco-tile
+signoff-top: | signoff-eco-tile
 SIGNOFF_KEEP := -
 SIGNOFF_RUN  += --release
 endif
@@ -165,7 +165,7 @@ endif
 signoff:
 	rm -rf $(RELEASE_DIR) $(RELEASE_LOGS)
 	mkdir -p $(RELEASE_DIR); \
-	$(MAKE) -k -j $(RELEASE_JOBS) RELEASE_RUN=1 signoff-eco-tile signoff-eco-top 2>&1 | tee $(RELEASE_DIR)/levels.log; \
+	$(MAKE) -k -j $(RELEASE_JOBS) RELEASE_RUN=1 signoff-eco-tile signoff-top 2>&1 | tee $(RELEASE_DIR)/levels.log; \
 	echo $$? > $(RELEASE_DIR)/levels.exit
 	$(MAKE) -k eco-checks 2>&1 | tee $(RELEASE_DIR)/checks.log; echo $$? > $(RELEASE_DIR)/checks.exit
 	if [ "$$(cat $(RELEASE_DIR)/levels.exit)" = 0 ]; then \

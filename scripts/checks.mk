@@ -142,6 +142,21 @@ check-slvt:
 	    -- LEVEL=$(CHECK_TOP) INPUT=$(CHECK_TOP_DEF) MACRO_LEFS=$(CHECK_TILE_LEF)
 
 # ============================================================================
+# Hold cells
+# ============================================================================
+# Delay cells in the block's final DEF, by driver and load, against the
+# count that the specification sets
+
+CHECK_HOLD_LIMIT ?= 6000
+
+.PHONY: check-hold-cells
+
+check-hold-cells:
+	$(CHECK_RUNS) hold_cells scripts/hold_cells.tcl $(CHECK_DIR)/hold \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CHECK_CELL_LEFS) $(CHECK_TILE_LEF)" LIMIT=$(CHECK_HOLD_LIMIT) \
+	    -- DEF_IN=$(CHECK_TOP_DEF) TABLE=$(CHECK_DIR)/hold/$(CHECK_TOP).tsv
+
+# ============================================================================
 # Bad inputs
 # ============================================================================
 # Each exit-criteria check is run once on an input that it must reject, and
@@ -153,9 +168,20 @@ check-slvt:
 
 BAD_DIR := $(CHECK_DIR)/bad
 
-.PHONY: bad-inputs bad-floorplan-tile bad-insertion bad-liberty
+.PHONY: bad-inputs bad-floorplan-tile bad-insertion bad-liberty bad-hold-cells
 
-bad-inputs: bad-floorplan-tile bad-insertion bad-liberty
+bad-inputs: bad-floorplan-tile bad-insertion bad-liberty bad-hold-cells
+
+# The block's final DEF with its BUFx6f lane repeaters made delay cells
+bad-hold-cells:
+	mkdir -p $(BAD_DIR)
+	sed -E 's/^( *- lane_[0-9]+_[0-9]+ )BUFx6f_ASAP7_75t_(L|SL) /\1HB1xp67_ASAP7_75t_R /' \
+	    $(CHECK_TOP_DEF) > $(BAD_DIR)/delay_repeaters.def
+	! cmp -s $(CHECK_TOP_DEF) $(BAD_DIR)/delay_repeaters.def
+	DEF_IN=$(BAD_DIR)/delay_repeaters.def TABLE=$(BAD_DIR)/hold.tsv LIMIT=$(CHECK_HOLD_LIMIT) \
+	    CELL_LEFS="$(CHECK_CELL_LEFS) $(CHECK_TILE_LEF)" \
+	    $(PNR_RUN) scripts/hold_cells.tcl > $(BAD_DIR)/hold.log 2>&1 || true
+	grep '^FAIL  hold_cells' $(BAD_DIR)/hold.log
 
 bad-floorplan-tile:
 	mkdir -p $(BAD_DIR)

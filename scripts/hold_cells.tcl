@@ -282,3 +282,12 @@ close $channel
 
 puts ""
 puts "By master: [join [lmap {master count} [lsort -stride 2 $masters] { format "%s %d" $master $count }] {, }]"
+
+# Count against a limit, where one is given
+if {[info exists ::env(LIMIT)]} {
+    if {![string is integer -strict $::env(LIMIT)]} {
+        fail "LIMIT '$::env(LIMIT)' is not a count"
+    }
+    puts [format "%s  %-34s %d hold buffers in %s, at most %d" \
+        [expr {$total <= $::env(LIMIT) ? "PASS" : "FAIL"}] hold_cells $total $design $::env(LIMIT)]
+}

@@ -3,9 +3,11 @@
 # ============================================================================
 
 include = "signoff/maracaibo_ta.limits.toml"
-design  = "designs/maracaibo_ta.json"
+design  = "designs/maracaibo_ta_eco.json"
 patience = 4
 
+# The top of release 1.3 on the tile of release 1.2, whose RTL has the
+# edge clamp of the ECO's patch
 [files]
 synth = "build/maracaibo_ta/synth/maracaibo_ta.v"
 def   = "build/maracaibo_ta/final/maracaibo_ta.def"
@@ -22,10 +24,11 @@ sdc  = ["constraints/maracaibo_ta.sdc"]
 vars = { MODE = "shift" }
 
 [[macro]]
-name = "ta_tile"
-lef  = "views/ta_tile.lef"
-gds  = "build/ta_tile/final/ta_tile.gds"
-lib  = { slow = "views/ta_tile_ss.lib", typical = "views/ta_tile_tt.lib", fast = "views/ta_tile_ff.lib" }
+name   = "ta_tile"
+lef    = "eco/views/ta_tile.lef"
+gds    = "build/eco/ta_tile/final/ta_tile.gds"
+lib    = { slow = "eco/views/ta_tile_ss.lib", typical = "eco/views/ta_tile_tt.lib", fast = "eco/views/ta_tile_ff.lib" }
+report = "build/eco/signoff/ta_tile/report.json"
 
 # Scan ports in the functional mode, where they are held still; timed as
 # distant inputs and outputs, like the shader port
@@ -41,21 +44,32 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# Goals of release 1.1: power at TT on the workload, and a static drop
+# Goals of release 1.3: power at TT on the workload run, and a static drop
 # that leaves 0.1 point of the top's 1.4% share on each rail
 [[goal]]
 figure = "power_mw"
-max = 92.0
+max = 89.5
 
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.30
+
+# ============================================================================
+# Faults of the edge clamp
+# ============================================================================
+
+# Seam remap of every tile without the clamp override
+[[fault]]
+name  = "clamp_override_off"
+build = "make eco-sources && sed -i 's/assign route     = clamp ? clamped : seam;/assign route     = seam;/' build/eco/src/rtl/ta_seam_remap.sv"
+fails = "bench:run/test=seams,seed=2"
 
 # Bump sites as feed points for the drop analysis, on each M9 strap under a
 # bump's pad where it crosses an M8 strap of its own net, or at the pad's
 # centre over the lane band where no M8 strap lies under it. The final
 # stage (flow/top/finish.tcl) writes the same points beside the layout.
 [power]
+workload = "test=workload"
 sources.VDD = [
     ["M9", 5.000, 3.440],
     ["M9", 5.000, 5.528],

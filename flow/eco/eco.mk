@@ -7,7 +7,6 @@ ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch)
 ECO_SOURCES  := $(wildcard rtl/*.sv tb/*.sv tb/cells/* model/*.sv)
 ECO_TILE_DIR := $(ECO_DIR)/$(TILE)
-ECO_TOP_DIR  := $(ECO_DIR)/$(TOP)
 
 eco_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1)_eco.json'))['files']))")
 
@@ -139,54 +138,19 @@ update-eco-views-tile: eco-views-tile
             $(ECO_TILE_VIEWS)/$(TILE)_ff.lib $(ECO_TILE_VIEWS)/$(TILE).spef
 
 # ============================================================================
-# Block of release 1.2
+# Start of the ECO
 # ============================================================================
-# The top's layout is release 1.1's as it stands. Its GDS is merged again
-# with the ECO's tile GDS, and its timing reads the ECO's tile views.
+# The frozen start must be the released tile: the final DEF of release 1.1
+# as its run record gives its sum. The block's scripts have changed since
+# release 1.2, whose block was release 1.1's layout, so release 1.2 builds
+# from its own commit.
 
-ECO_TOP_FINAL := $(ECO_TOP_DIR)/final/$(TOP)
-ECO_TOP_LEFS  := $(CELL_LEFS) eco/views/$(TILE).lef
+ECO_START_SUMS := $(TILE_FINAL).def=6a477b87694f06184b1e5aae099019bf74e040c767652e43c277a733878781aa
 
-.PHONY: eco-top
+.PHONY: check-eco-starts bad-eco-starts
 
-eco-top: $(ECO_TOP_FINAL).gds
-
-$(ECO_TOP_FINAL).def: $(TOP_FINAL).def
-	mkdir -p $(@D) $(ECO_TOP_DIR)/logs
-	cp $< $@
-
-$(ECO_TOP_FINAL).gds: $(ECO_TOP_FINAL).def $(ECO_TILE_FINAL).gds eco/views/$(TILE).lef flow/common/stream.py
-	DEF_IN=$< GDS_OUT=$@ LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    CELL_LEFS="$(ECO_TOP_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" \
-	    BLOCK_GDS="$(ECO_TILE_FINAL).gds" BLOCK_NAMES=$(TILE) \
-	    $(STREAM_RUN) flow/common/stream.py 2>&1 | tee $(ECO_TOP_DIR)/logs/stream.log
-
-$(ECO_TOP_FINAL).odb $(ECO_TOP_FINAL).v $(ECO_TOP_FINAL).spef: $(ECO_TOP_FINAL).%: $(TOP_FINAL).%
-	mkdir -p $(@D)
-	cp $< $@
-
-# ============================================================================
-# Starts of the ECO
-# ============================================================================
-# The frozen starts must be the released layouts: the final DEFs of release
-# 1.1 as its run record gives their sums. The block of release 1.2 keeps
-# release 1.1's layout whole, so its final DEF has the same sum: this is
-# the build's check that the block's layout is release 1.1's. The block's
-# sign-off configuration has no frozen table, since a level that the ECO
-# leaves unchanged has no change to judge; the ECO's frozen table is the
-# tile's.
-
-ECO_TOP_SUM    := ae3c3fc616dd8d10d439c360f5c8758163b4139032565c18cdd4cdd4d441f998
-ECO_START_SUMS := $(TILE_FINAL).def=6a477b87694f06184b1e5aae099019bf74e040c767652e43c277a733878781aa \
-                  $(TOP_FINAL).def=$(ECO_TOP_SUM)
-
-.PHONY: check-eco-starts check-eco-top bad-eco-starts
-
-check-eco-starts: $(TILE_FINAL).def $(TOP_FINAL).def
+check-eco-starts: $(TILE_FINAL).def
 	python3 scripts/check_sums.py $(ECO_START_SUMS)
-
-check-eco-top: $(ECO_TOP_FINAL).def
-	python3 scripts/check_sums.py $<=$(ECO_TOP_SUM)
 
 # A start with one line more must fail
 bad-eco-starts: $(TILE_FINAL).def
@@ -197,50 +161,45 @@ bad-eco-starts: $(TILE_FINAL).def
 	grep '^FAIL  $(ECO_DIR)/bad/$(TILE).def' $(ECO_DIR)/bad/sums.log
 
 # ============================================================================
-# Sign-off of release 1.2
+# Sign-off of the ECO's tile
 # ============================================================================
-# The ECO's levels keep their sign-off folders under the ECO's build folder,
-# so that the hand-off and the project checks read them as they read the
-# folders of release 1.1.
+# The tile keeps its sign-off folder under the ECO's build folder, where the
+# block's configuration, the hand-off and the project checks read it. The
+# block's sign-off (flow/top/top.mk) writes its folder beside it.
 
 ECO_SIGNOFF := $(ECO_DIR)/signoff
 
-.PHONY: eco-build signoff-eco-tile signoff-eco-top
+.PHONY: eco-build signoff-eco-tile
 
 eco-build: check-eco-starts eco-trial eco-trial-off eco-tile $(ECO_TILE_DIR)/final.png $(ECO_TILE_DIR)/eco.png \
-           eco-views-tile eco-top \
-           $(ECO_TOP_FINAL).odb $(ECO_TOP_FINAL).v $(ECO_TOP_FINAL).spef
+           eco-views-tile
 
 signoff-eco-tile: eco-build
 	$(SIGNOFF_KEEP)$(SIGNOFF_RUN) signoff/$(TILE)-eco.toml -j $(THREADS) --out $(ECO_SIGNOFF)/$(TILE) \
 	    2>&1 | tee $(ECO_TILE_DIR)/logs/signoff.log
 
-signoff-eco-top: eco-build
-	$(SIGNOFF_KEEP)$(SIGNOFF_RUN) signoff/$(TOP)-eco.toml -j $(THREADS) --out $(ECO_SIGNOFF)/$(TOP) \
-	    2>&1 | tee $(ECO_TOP_DIR)/logs/signoff.log
-
 # ============================================================================
-# Project checks and hand-off of release 1.2
+# Project checks and hand-off
 # ============================================================================
-# The same checks and hand-off as release 1.1, run on the ECO's tile inside
-# the block of release 1.1
+# The checks and hand-off of release 1.1, run on the ECO's tile inside the
+# block of release 1.3
 
 ECO_CHECKS := CHECK_DIR=$(ECO_DIR)/checks CHECK_VIEWS=eco/views \
               CHECK_TOP_DESIGN=designs/$(TOP)_eco.json \
-              CHECK_TILE_NETLIST=$(ECO_TILE_FINAL).v CHECK_TOP_NETLIST=$(ECO_TOP_FINAL).v \
-              CHECK_TILE_DEF=$(ECO_TILE_FINAL).def CHECK_TOP_DEF=$(ECO_TOP_FINAL).def \
+              CHECK_TILE_NETLIST=$(ECO_TILE_FINAL).v CHECK_TOP_NETLIST=$(TOP_FINAL).v \
+              CHECK_TILE_DEF=$(ECO_TILE_FINAL).def CHECK_TOP_DEF=$(TOP_FINAL).def \
               CHECK_TILE_SYNTH=$(ECO_TILE_DIR)/synth/$(TILE).v \
               CHECK_TILE_SIGNOFF=$(ECO_SIGNOFF)/$(TILE) CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF)/$(TOP)
 
 ECO_HANDOFF := HANDOFF=$(ECO_DIR)/handoff SIGNOFF_OUT=$(ECO_SIGNOFF) \
                HANDOFF_TILE_FINAL=$(ECO_TILE_FINAL) HANDOFF_TILE_VIEWS=$(ECO_TILE_VIEWS) \
-               HANDOFF_TOP_FINAL=$(ECO_TOP_FINAL) HANDOFF_TILE_LIB=eco/views/$(TILE)_ss.lib
+               HANDOFF_TOP_FINAL=$(TOP_FINAL) HANDOFF_TILE_LIB=eco/views/$(TILE)_ss.lib
 
 .PHONY: eco-checks eco-handoff
 
 eco-checks: eco-sources
-	$(MAKE) -k $(ECO_CHECKS) checks check-eco-starts check-eco-top bad-eco-starts bad-eco-trial \
-	    bad-eco-function
+	$(MAKE) -k $(ECO_CHECKS) checks check-eco-starts bad-eco-starts \
+	    bad-eco-trial bad-eco-function
 
 eco-handoff:
 	$(MAKE) $(ECO_HANDOFF) handoff
