@@ -72,9 +72,8 @@ set top_lane_least      64.0
 # (kohm), input capacitance (fF) and intrinsic delay (ps) at SS, and the M6
 # wire (kohm/um, fF/um), as the specification's stage table derives them.
 # Each chain takes the first repeater that keeps it within the delay of the
-# longest chain in the last, less the margin (ps), since the weaker cells'
-# slower edges lengthen the next stage beyond the model. SLVT stops at a
-# count that keeps the top's share well under its limit.
+# longest chain in the last, less the margin (ps). SLVT stops at a count
+# that keeps the top's share well under its limit.
 set top_lane_cells {
     BUFx6f_ASAP7_75t_L   {0.860 1.16 19.1}
     BUFx6f_ASAP7_75t_SL  {0.730 1.20 15.5}
@@ -82,7 +81,12 @@ set top_lane_cells {
     BUFx12f_ASAP7_75t_SL {0.384 2.34 15.8}
 }
 set top_lane_wire          {0.01186 0.176}
-set top_lane_budget_margin 10.0
+
+# With the edges that a chain carries and the routed wire, every repeater's
+# stage is 34 to 36% slower than the model, the smaller cells no more than
+# the largest, so their slower edges need no margin of their own. A margin
+# of 10 ps kept 1,165 BUFx12f repeaters where 490 serve (run B12-hold-e).
+set top_lane_budget_margin 0.0
 set top_lane_fast_cells    5400
 set top_lane_strip_sites   18
 
@@ -183,13 +187,16 @@ set top_slew_margin         20
 set top_hold_cells          {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # The shader inputs run from a port buffer through one delay cell to a
-# register, and keep a margin of their own. On the routed tree of run
-# B12-hold, sign-off read their hold at FF 0.3 to 2.9 ps (median 1.0 ps)
-# worse than the flow, so 5 ps leaves 2 ps over the largest difference.
+# register, and keep a margin of their own. On the routed trees of runs
+# B12-hold-c to B12-hold-e, sign-off read their hold at FF at most 3.1 ps
+# worse than the flow (medians -0.2 to 1.0 ps), so 5 ps leaves about 2 ps
+# over the largest difference.
 set top_input_hold_margin   5
 
 # Delay cells for the shader inputs, each with its delay (ps) at FF with
-# the early derate and a register's load, as the specification tabulates
+# the early derate as the timer read it in the routed block of release 1.2.
+# The padding takes a larger cell where one falls short, so these figures
+# only set the size that it tries first.
 set top_pad_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set top_pad_delays {14.5 24.7 33.5 41.0}
 set top_input_buffer_cell BUFx2_ASAP7_75t_R
