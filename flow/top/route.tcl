@@ -64,7 +64,8 @@ report_stage "global routes before repair"
 # timing repair, which may stretch it. Hold is repaired on extracted wires
 # alone. Here it added 2,766 hold buffers for 317 endpoints, 1,673 of them
 # on shader inputs that the extraction then read up to 31 ps over their
-# margin, where the repair on extracted wires needed 159 (run B12-hold-a).
+# margin, where the repair on extracted wires needed 159 (runs B12-hold-b
+# and B12-hold-c).
 global_route -start_incremental
 repair_design_all_nets $top_slew_margin
 repair_timing -setup -setup_margin $top_setup_margin
