@@ -1,36 +1,21 @@
 name,figure,value
+maracaibo_ta,bench_clamp_first_request_cycles,23
+maracaibo_ta,bench_clamp_pixels_per_cycle,8
 maracaibo_ta,bench_first_request_cycles,23
 maracaibo_ta,bench_pixels_per_cycle,8
 maracaibo_ta,bench_reload_cycles_lost,2
-maracaibo_ta,cell_area_um2,5087.59
+maracaibo_ta,cell_area_um2,4794.71
 maracaibo_ta,core_area_um2,180763
 maracaibo_ta,die_area_um2,181888
 maracaibo_ta,excepted_endpoints,0
 maracaibo_ta,exceptions,3
-maracaibo_ta,hold_slack_ns,0.011516
+maracaibo_ta,hold_slack_ns,0.003175
 maracaibo_ta,period_ns,0.888889
-maracaibo_ta,power_mw,90.2614
-maracaibo_ta,setup_slack_ns,0.021814
+maracaibo_ta,power_mw,89.0928
+maracaibo_ta,setup_slack_ns,0.024933
 maracaibo_ta,synth_cells,12432
 maracaibo_ta,timed_endpoints,32020
-maracaibo_ta,wire_length_um,1.47618e+06
-maracaibo_ta-eco,bench_clamp_first_request_cycles,23
-maracaibo_ta-eco,bench_clamp_pixels_per_cycle,8
-maracaibo_ta-eco,bench_first_request_cycles,23
-maracaibo_ta-eco,bench_pixels_per_cycle,8
-maracaibo_ta-eco,bench_reload_cycles_lost,2
-maracaibo_ta-eco,cell_area_um2,5087.59
-maracaibo_ta-eco,core_area_um2,180763
-maracaibo_ta-eco,die_area_um2,181888
-maracaibo_ta-eco,excepted_endpoints,0
-maracaibo_ta-eco,exceptions,3
-maracaibo_ta-eco,hold_slack_ns,0.011516
-maracaibo_ta-eco,period_ns,0.888889
-maracaibo_ta-eco,power_mw,90.383
-maracaibo_ta-eco,setup_slack_ns,0.022217
-maracaibo_ta-eco,synth_cells,12432
-maracaibo_ta-eco,timed_endpoints,32020
-maracaibo_ta-eco,wire_length_um,1.47618e+06
+maracaibo_ta,wire_length_um,1.47128e+06
 ta_tile,cell_area_um2,4798.28
 ta_tile,core_area_um2,7677.35
 ta_tile,die_area_um2,7677.35
