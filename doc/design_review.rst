@@ -293,3 +293,68 @@ build.
        1.1's.
      - second release build of release 1.2 (Release 1.2 record): block
        sign-off and the sum check
+
+4. Release 1.3 Review
+=====================
+
+The plan of release 1.3 (Maracaibo-TA Specification, Section 14) rebuilds
+the block top on the tile of release 1.2 to cut its hold padding and lane
+repeater energy. Its review findings are listed below, each with the run
+or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - Clocking the issue port registers early, to cut the shader inputs'
+       hold need, moves the block's mean arrival, which a flat analysis
+       takes over the tiles' flops as well. The flat and view means split
+       by about 20 ps, and the views-against-flat comparison at the ports
+       loses its common reference.
+     - high
+     - The port registers keep their place in the tree. The inputs are
+       padded behind the port buffer instead.
+     - views against flat and block skew in the release build (Release
+       1.3 record)
+   * - H2
+     - Early port registers make the 512 decoder buffer flops and the scan
+       links that they feed the new hold-critical paths, so the padding
+       only moves to other classes.
+     - high
+     - As H1. The padding is counted by class on the final DEF.
+     - hold cells by class (Specification, Section 14.3; project check of
+       at most 6,000)
+   * - H3
+     - The plan's longer lane spacing rested on an estimated far-end edge.
+       Counted with the edges that a chain carries and the routed wire,
+       ``BUFx6f`` at 171.1 um ends at 118 to 123 ps, past the 84 ps for which
+       ``BUFx4f`` was ruled out, and the longest chain slows by 19 ps.
+     - medium
+     - The spacing stays at 128.3 um. The characterization stands in the
+       stage table with the decision.
+     - stage table (Specification, Section 5.4), power goal in the
+       block's sign-off
+   * - H4
+     - A minimum input delay given as one number per mode cannot hold at
+       both corners of the flow's functional mode, since the reference
+       arrival differs by about 120 ps between SS and FF.
+     - medium
+     - The constraints keep the reference-pin form, right at every corner.
+       The shader inputs' own margin is applied in the flow's repair
+       stages only, by moving their minimum delay, and never in the
+       constraints.
+     - sign-off's sdc and constrained checks on the release build
+   * - H5
+     - With the top's scripts changed in place, a build of release 1.2 in
+       the new checkout would give a new block, not release 1.2's.
+     - medium
+     - Release 1.2 builds from its own commit, which the README names. The
+       new checkout keeps the sum check of release 1.1's tile, the ECO's
+       start.
+     - the build's sum check (``make check-eco-starts``)

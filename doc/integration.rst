@@ -345,4 +345,10 @@ release 1.2 figures                    block setup +22.2 ps and hold +11.5 ps; t
                                        flop 189.9 ps after its clk pin; block power
                                        90.38 mW at the workload; descriptor bit 396 must
                                        be 0 for seamless sampling (Section 3)
+release 1.3 figures                    the top rebuilt on the tile of release 1.2; block
+                                       setup +24.9 ps; hold +3.2 ps at FF, on a shader
+                                       input, which keeps a hold margin of 5 ps in the
+                                       flow against sign-off's reading; block power
+                                       89.09 mW at the workload; 3,978 delay cells in the
+                                       top
 =====================================  =====================================================

@@ -442,15 +442,50 @@ for 15% less energy. ``BUFx4f`` saves another 7%, but its far-end edge of
 about 84 ps at SS slows the next stage beyond what the model counts, so it
 is not used.
 
+A longer spacing of four tile pitches was characterized for release 1.3
+with the edges that a chain really carries and the routed wire. Each stage
+is driven by its twin, so its input edge is the far-end edge of the stage
+before, and the Liberty tables give the driver's delay and edge at that
+input edge and the stage's whole load. The wire is that of run B09-power's
+routed lane stages of 100 um or more, 70% on M6 and 30% on M7, read from
+its DEF and extracted parasitics (``scripts/lane_rc.py``): 13.71 ohm/um
+and 0.204 fF/um, 16% above the estimates in both. The table below gives
+the stage at SS and a 750 um chain, the longest lane, with its energy at
+TT (``scripts/lane_stages.py --compare``).
+
+=====================  ========  ==========  ========  ==========  =========  =========
+Repeater               Spacing   Stage, ps   ps/um     Far edge,   750 um     750 um
+                                                       ps          chain, ps  chain, fJ
+=====================  ========  ==========  ========  ==========  =========  =========
+``BUFx6f`` LVT         128.3 um  72.4        0.564     81.0        423.3      48.5
+``BUFx6f`` LVT         171.1 um  97.8        0.572     123.2       432.8      46.8
+``BUFx6f`` SLVT        128.3 um  63.2        0.492     76.0        368.9      50.5
+``BUFx6f`` SLVT        171.1 um  87.8        0.513     117.9       385.9      48.6
+``BUFx12f`` SLVT       128.3 um  56.0        0.436     68.3        326.6      61.9
+``BUFx12f`` SLVT       171.1 um  78.9        0.461     110.6       345.9      58.2
+=====================  ========  ==========  ========  ==========  =========  =========
+
+At 171.1 um every chain saves 3 to 6% of its energy, but its far-end
+edges of 111 to 123 ps lie well past the 84 ps for which ``BUFx4f`` was
+ruled out above, its delay per um rises by 1 to 6%, and the longest
+chain, which keeps ``BUFx12f`` SLVT, becomes 19 ps slower. That delay
+would come out of the lane budget below, whose worst lane path keeps
+about 23 ps at sign-off. The spacing therefore stays at 128.3 um.
+
 Every chain takes the first repeater of ``BUFx6f`` LVT, ``BUFx6f`` SLVT,
 ``BUFx12f`` LVT and ``BUFx12f`` SLVT whose chain delay, summed over the
 chain's own stage lengths with the model above, stays within the delay of
-the longest chain in ``BUFx12f`` SLVT less 10 ps. The margin covers the
-slower edges of the smaller cells. The longest chains keep ``BUFx12f``
+the longest chain in ``BUFx12f`` SLVT. The longest chains keep ``BUFx12f``
 SLVT as before, and SLVT stops at 5,400 repeaters, which keeps the top's
-SLVT share well under its 25% limit. Run B09-power placed 795 ``BUFx12f``
-SLVT, 370 ``BUFx12f`` LVT, 4,459 ``BUFx6f`` SLVT and 5,533 ``BUFx6f`` LVT
-in 2,909 chains. The strip repeaters are padded to the 18-site footprint
+SLVT share well under its 25% limit. Releases 1.1 and 1.2 took 10 ps off
+that delay for the slower edges of the smaller cells, and run B09-power
+placed 795 ``BUFx12f`` SLVT, 370 ``BUFx12f`` LVT, 4,459 ``BUFx6f`` SLVT
+and 5,533 ``BUFx6f`` LVT in 2,909 chains. The characterization with real
+edges above shows every repeater's stage 34 to 36% slower than the model,
+the smaller cells no more than the largest, so release 1.3 keeps no such
+margin. Its top (run B12-hold) places 340 ``BUFx12f`` SLVT, 150
+``BUFx12f`` LVT, 4,170 ``BUFx6f`` SLVT and 6,497 ``BUFx6f`` LVT in 2,910
+chains, which saves 0.8 mW at the workload. The strip repeaters are padded to the 18-site footprint
 of ``BUFx12f`` while the chains are legalized. Packed without it into the
 two rows below the pin band, they set the block's worst VDD drop (run
 B09-power-f). Every repeater is fixed after
@@ -1411,3 +1446,111 @@ so only the tile bench, which drives the chain port, can load word 0
 alone after a reset and show that the bit was cleared. The workload with
 the bit set in both slots runs apart from the workload run and prints its
 own figures.
+
+14. Release 1.3: Block Top Hold Padding
+=======================================
+
+Release 1.3 rebuilds the block top from its unchanged RTL on the tile of
+release 1.2, whose views, GDS and sign-off configuration stay as they
+are. Its aim is the top's hold padding, which in release 1.2 took 10,448
+delay cells against 12,432 synthesized cells, and its power.
+
+14.1 Shader Input Hold
+----------------------
+
+Each ``issue_data`` input runs from its port buffer to one issue port
+register. Its minimum input delay of 0 counts from the register nearest
+the mean clock arrival, which stands on another branch of the south tree.
+At FF the input must therefore be delayed by the capture register's late
+clock arrival less the reference register's early one, plus 8 ps of
+uncertainty and about 6 ps of hold time. The timer gives an input delay
+against a reference pin no credit for the clock path that the two
+registers share (0.0 ps, where an output path of the same tree is
+credited 11.7 ps), so the 5% derates fall on the whole of the roughly
+230 ps of FF insertion on both sides. Measured from the port pin to the
+register's D pin, the inputs need 40.5 to 51.4 ps at FF, 44.2 ps at the
+median, before any margin.
+
+The issue port registers are not clocked early to reduce this. That
+would move the need onto the 512 decoder buffer flops and the scan links
+that they feed, split the flat and view means by about 20 ps, and bring
+the block skew to about 90 of its 100 ps.
+
+14.2 Delay Cells
+----------------
+
+Each shader input gets one delay cell of the size it needs behind its
+port buffer, in place of the strings of the smallest cells that the
+repair builds. The kit's delay cells are listed below in RVT at a 15 ps
+input edge and a 1 fF load (``scripts/delay_cells.py``), with the faster
+edge at FF under the early derate and the slower at SS under the late
+derate, and the energy of one transition at TT, internal and input.
+
+=============  =========  ==========  =========  ==========  ========  ======
+Cell           FF, ps     FF early,   SS, ps     SS late,    Area,     Energy,
+                          ps                     ps          um2       fJ
+=============  =========  ==========  =========  ==========  ========  ======
+``HB1xp67``    17.6       16.4        33.7       36.2        0.0583    0.30
+``HB2xp67``    25.9       23.5        51.2       58.0        0.0729    0.36
+``HB3xp67``    34.8       30.9        70.9       82.8        0.0875    0.40
+``HB4xp67``    44.6       38.9        92.4       109.7       0.1021    0.45
+``BUFx2``      15.5       14.3        28.1       31.2        0.0729    0.62
+=============  =========  ==========  =========  ==========  ========  ======
+
+After the clock tree, each input's port buffer is made an RVT ``BUFx2``
+and kept from the repairs, whose area recovery would otherwise make it a
+delay cell too. The input's hold slack at FF is read, and the smallest
+delay cell whose delay covers the miss is inserted after the buffer and
+taken one size up while the miss remains. In release 1.3, 2,232 of the
+2,240 inputs take ``HB4xp67`` and 8 ``HB3xp67``, and the repair on
+extracted wires adds a second, small cell to 41 of them.
+
+The shader inputs keep a hold margin of their own, 5 ps, where the
+repairs keep 20 ps elsewhere (Section 9 and the block settings). On the
+routed trees of runs B12-hold-c to B12-hold-e, sign-off read the inputs'
+hold at FF at most 3.1 ps worse than the flow, with medians of -0.2 to
+1.0 ps, so the margin leaves about 2 ps over the largest difference. The flow
+applies it by moving the inputs' minimum input delay in the repair stages
+by the difference of the two margins. The padded inputs keep at least
+156 ps of setup slack at SS.
+
+Hold is repaired on extracted wires only. On global routes the repair
+added 2,766 delay cells for 317 endpoints, most of them on inputs and
+lanes that the extraction then read well over their margin, where the
+repair on extracted wires needed 159.
+
+14.3 Hold Cells by Class
+------------------------
+
+The top's delay cells are counted on the final DEF by the project's hold
+cell script, by the cell that drives each one and the loads at the end of
+its chain. The count must stay at 6,000 or fewer, which the project's
+checks hold. The classes of release 1.2 (runs B09-power and B11-eco, one
+layout) and of release 1.3 are listed below.
+
+=================================  =========  =========  =========================================
+Class                              1.2        1.3        Need at FF and cause
+=================================  =========  =========  =========================================
+after the ``issue_data`` inputs    7,764      2,281      40.5 to 51.4 ps behind the port buffer
+                                                         (Section 14.1); in 1.2 the 2,240 port
+                                                         buffers themselves were made ``HB1xp67``
+before the ``req_`` outputs        1,403      1,284      none; one ``HB1xp67`` port buffer an
+                                                         output, chosen by area recovery, with
+                                                         27 ps of hold slack at FF
+scan links into SI                 141        129        to the scan links' margin of 12 ps over
+                                                         sign-off (Section 9)
+other register outputs, such as    33         6          to the 20 ps margin
+port registers into the decoder
+and the top into tile pins
+``scan_en`` and the other inputs   56         59         to the 20 ps margin
+tile outputs into block registers  654        174        to the 20 ps margin, which covers
+                                                         sign-off's reading of the lanes into
+                                                         the quad skid registers
+block logic into registers         397        45         to the 20 ps margin
+all                                10,448     3,978
+=================================  =========  =========  =========================================
+
+The output port buffers are left as delay cells, because ``HB1xp67``
+costs half the energy of ``BUFx2`` at the outputs' high activity. The
+tile-output and logic classes fell with the global-route repair, whose
+estimate read their hold up to 25 ps worse than the extraction.

@@ -63,6 +63,11 @@ E01          tile        sign-off         +7.7      0          +10.5     n/a    
 B10-eco      block       sign-off         +22.2     0          +11.5     n/a         0        127,925
 E02          tile        sign-off         +7.7      0          +10.5     n/a         0        4,847
 B11-eco      block       sign-off         +22.2     0          +11.5     n/a         0        127,925
+B12-hold-a   block       clock tree       +7.8      0          +18.0     n/a         n/a      n/a
+B12-hold-b   block       detailed route   +34.7     0          +20.2     n/a         n/a      n/a
+B12-hold-c   block       sign-off, part   +23.2     0          +3.7      n/a         0 (r)    n/a
+B12-hold-d   block       sign-off, part   +19.3     0          +3.7      n/a         0 (r)    127,715
+B12-hold-e   block       sign-off, part   +24.9     0          +3.2      n/a         0 (r)    n/a
 ===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 was the first tile handed over: the layout of T04 with timing views
@@ -119,6 +124,13 @@ second release build of release 1.2, which rebuilt the layouts of E01 and
 B10-eco (equal DEF sums) and signed off the block with a configuration
 that has no frozen table (Release 1.2 record).
 
+B12-hold-a to B12-hold-e rebuilt the block top of release 1.2 on the tile
+of E01 for its hold padding and lane energy. B12-hold-a and B12-hold-b are
+the flow's own figures, at the clock tree and after routing. B12-hold-c
+went through sign-off's timing checks, and B12-hold-d and B12-hold-e
+through every check up to DRC, whose counts (r) are the router's.
+B12-hold-d passed all but the power goal.
+
 B08-clock-a to B08-clock-d balanced the block's clock tree for the port
 reference. B08-clock-a is a rehearsal build of the commit before that
 change, whose whole sign-off run at the block was stopped in its DRC step
@@ -159,4 +171,5 @@ R02 Tile Equivalence Coverage                      release 1.0 netlists
 Release 1.1                                        T08-power and B09-power
 E01 Edge Clamp ECO (1.2)                           E01-a to E01, B10-eco
 Release 1.2                                        E01 and B10-eco
+B12-hold Block Hold Padding Recovery               B12-hold-a to B12-hold
 =================================================  =========================
