@@ -1467,9 +1467,9 @@ uncertainty and about 6 ps of hold time. The timer gives an input delay
 against a reference pin no credit for the clock path that the two
 registers share (0.0 ps, where an output path of the same tree is
 credited 11.7 ps), so the 5% derates fall on the whole of the roughly
-230 ps of FF insertion on both sides. Measured from the port pin to the
-register's D pin, the inputs need 40.5 to 51.4 ps at FF, 44.2 ps at the
-median, before any margin.
+230 ps of FF insertion on both sides. Measured in release 1.2's routed
+block from the port pin to the register's D pin, the inputs need 40.5 to
+51.4 ps at FF, 44.2 ps at the median, before any margin.
 
 The issue port registers are not clocked early to reduce this. That
 would move the need onto the 512 decoder buffer flops and the scan links
