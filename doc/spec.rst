@@ -1525,32 +1525,12 @@ repair on extracted wires needed 159.
 The top's delay cells are counted on the final DEF by the project's hold
 cell script, by the cell that drives each one and the loads at the end of
 its chain. The count must stay at 6,000 or fewer, which the project's
-checks hold. The classes of release 1.2 (runs B09-power and B11-eco, one
-layout) and of release 1.3 are listed below.
-
-=================================  =========  =========  =========================================
-Class                              1.2        1.3        Need at FF and cause
-=================================  =========  =========  =========================================
-after the ``issue_data`` inputs    7,764      2,281      40.5 to 51.4 ps behind the port buffer
-                                                         (Section 14.1); in 1.2 the 2,240 port
-                                                         buffers themselves were made ``HB1xp67``
-before the ``req_`` outputs        1,403      1,284      none; one ``HB1xp67`` port buffer an
-                                                         output, chosen by area recovery, with
-                                                         27 ps of hold slack at FF
-scan links into SI                 141        129        to the scan links' margin of 12 ps over
-                                                         sign-off (Section 9)
-other register outputs, such as    33         6          to the 20 ps margin
-port registers into the decoder
-and the top into tile pins
-``scan_en`` and the other inputs   56         59         to the 20 ps margin
-tile outputs into block registers  654        174        to the 20 ps margin, which covers
-                                                         sign-off's reading of the lanes into
-                                                         the quad skid registers
-block logic into registers         397        45         to the 20 ps margin
-all                                10,448     3,978
-=================================  =========  =========  =========================================
+checks hold. Release 1.2's top had 10,448 and release 1.3's has 3,978.
+Each class with its need at FF and its cause is tabulated in the project's
+run records (B12-hold Block Hold Padding Recovery).
 
 The output port buffers are left as delay cells, because ``HB1xp67``
 costs half the energy of ``BUFx2`` at the outputs' high activity. The
-tile-output and logic classes fell with the global-route repair, whose
-estimate read their hold up to 25 ps worse than the extraction.
+tile-output and logic classes fell once hold was no longer repaired on
+global routes, whose estimate read their hold up to 25 ps worse than the
+extraction.

@@ -128,6 +128,34 @@ fell from 32.06 to 31.23 mW. Its inputs read -0.9 to 3.1 ps apart
 3. Results
 ==========
 
+The top's delay cells by class in release 1.2 and in B12-hold-e, the
+layout of release 1.3, are listed below with each class's need at FF and
+its cause.
+
+=================================  =========  =========  =========================================
+Class                              1.2        1.3        Need at FF and cause
+=================================  =========  =========  =========================================
+after the ``issue_data`` inputs    7,764      2,281      40.5 to 51.4 ps behind the port buffer
+                                                         (specification,
+                                                         Section 14.1); in 1.2 the 2,240 port
+                                                         buffers themselves were made ``HB1xp67``
+before the ``req_`` outputs        1,403      1,284      none; one ``HB1xp67`` port buffer an
+                                                         output, chosen by area recovery, with
+                                                         27 ps of hold slack at FF; 1.2 had 119
+                                                         hold buffers besides
+scan links into SI                 141        129        to the scan links' margin of 12 ps over
+                                                         sign-off (specification, Section 9)
+other register outputs, such as    33         6          to the 20 ps margin
+port registers into the decoder
+and the top into tile pins
+``scan_en`` and the other inputs   56         59         to the 20 ps margin
+tile outputs into block registers  654        174        to the 20 ps margin, which covers
+                                                         sign-off's reading of the lanes into
+                                                         the quad skid registers
+block logic into registers         397        45         to the 20 ps margin
+all                                10,448     3,978
+=================================  =========  =========  =========================================
+
 The top's power by class at TT on the workload, from sign-off's instance
 table (``scripts/power_classes.py``), is listed below for release 1.2
 (run B09-power, the same top, with the tiles of release 1.2 from run
