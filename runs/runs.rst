@@ -67,7 +67,9 @@ B12-hold-a   block       clock tree       +7.8      0          +18.0     n/a    
 B12-hold-b   block       detailed route   +34.7     0          +20.2     n/a         n/a      n/a
 B12-hold-c   block       sign-off, part   +23.2     0          +3.7      n/a         0 (r)    n/a
 B12-hold-d   block       sign-off, part   +19.3     0          +3.7      n/a         0 (r)    127,715
-B12-hold-e   block       sign-off, part   +24.9     0          +3.2      n/a         0 (r)    n/a
+B12-hold-e   block       sign-off, part   +24.9     0          +3.2      n/a         0 (r)    127,632
+E03          tile        sign-off         +7.7      0          +10.5     n/a         0        4,847
+B12-hold     block       sign-off         +24.9     0          +3.2      n/a         0        127,632
 ===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 was the first tile handed over: the layout of T04 with timing views
@@ -129,7 +131,10 @@ of E01 for its hold padding and lane energy. B12-hold-a and B12-hold-b are
 the flow's own figures, at the clock tree and after routing. B12-hold-c
 went through sign-off's timing checks, and B12-hold-d and B12-hold-e
 through every check up to DRC, whose counts (r) are the router's.
-B12-hold-d passed all but the power goal.
+B12-hold-d passed all but the power goal. E03 and B12-hold are the tile
+and block of the release build of release 1.3: E03 rebuilt E01's layout
+and B12-hold that of B12-hold-e (equal DEF sums), and both whole sign-off
+runs passed with the release bars.
 
 B08-clock-a to B08-clock-d balanced the block's clock tree for the port
 reference. B08-clock-a is a rehearsal build of the commit before that
@@ -172,4 +177,5 @@ Release 1.1                                        T08-power and B09-power
 E01 Edge Clamp ECO (1.2)                           E01-a to E01, B10-eco
 Release 1.2                                        E01 and B10-eco
 B12-hold Block Hold Padding Recovery               B12-hold-a to B12-hold
+Release 1.3                                        E03 and B12-hold
 =================================================  =========================
