@@ -126,8 +126,8 @@ include scripts/checks.mk
 
 .PHONY: checks
 
-checks: check-floorplan-tile check-scan-tile check-scan-top check-reset check-flat \
-        check-insertion check-liberty check-slvt check-hold-cells bad-inputs
+checks: check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top check-reset \
+        check-flat check-insertion check-liberty check-slvt check-hold-cells bad-inputs
 
 # ============================================================================
 # Hand-off
@@ -185,7 +185,7 @@ release-verdict:
 	done; \
 	for part in levels checks handoff; do \
 	    status=$$(cat $(RELEASE_DIR)/$$part.exit 2>/dev/null || echo none); \
-	    summary=$$(grep -E '^[a-z_]+: [0-9]+ passed, [0-9]+ failed$$' $(RELEASE_DIR)/$$part.log 2>/dev/null | tr '\n' ' '); \
+	    summary=$$(grep -E '^[a-z_]+( [a-z_]+)?: [0-9]+ passed, [0-9]+ failed$$' $(RELEASE_DIR)/$$part.log 2>/dev/null | tr '\n' ' '); \
 	    printf '%-14s exit %s %s\n' $$part "$$status" "$$summary"; \
 	    [ "$$status" = 0 ] || missed=1; \
 	done; \

@@ -120,9 +120,131 @@ foreach bterm [$block getBTerms] {
         lappend high_layer "$name on [pin_layer $bterm]"
     }
 }
-rule pins_placed [expr {![llength $unplaced]}] "[llength $unplaced] without a shape [lrange $unplaced 0 4]"
+set signal_pins [expr {[llength [$block getBTerms]] - [llength $unplaced]}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        incr signal_pins -1
+    }
+}
+set planned_pins [expr {$level eq "ta_tile" ? 0 : 3567}]
+rule pins_placed [expr {$signal_pins > 0 && ![llength $unplaced] && (!$planned_pins || $signal_pins == $planned_pins)}] \
+    "$signal_pins placed[expr {$planned_pins ? " of $planned_pins planned" : ""}], [llength $unplaced] without a shape [lrange $unplaced 0 4]"
 rule pin_sides [expr {![llength $wrong_side]}] "[llength $wrong_side] off their side [lrange $wrong_side 0 4]"
 rule pin_layers [expr {![llength $high_layer]}] "[llength $high_layer] above M$top_pin_layer [lrange $high_layer 0 4]"
+
+# ============================================================================
+# Block pin order and places
+# ============================================================================
+# South edge from the west end: bit b of lane l of issue_data at 16b + l,
+# the handshakes, then req_data the same way. Neighbours alternate between
+# M5 and M7, each on its own tracks, so they stand 0.188 or 0.196 um apart
+# and pins of one layer 0.384 um. The row is centred on the edge.
+
+proc pin_x {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc pin_y {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+if {$level eq "maracaibo_ta"} {
+    set lanes 16
+    set expected {}
+    for {set b 0} {$b < 140} {incr b} {
+        for {set l 0} {$l < $lanes} {incr l} {
+            lappend expected "issue_data\[[expr {140 * $l + $b}]\]"
+        }
+    }
+    lappend expected issue_valid issue_ready issue_kind issue_slot
+    for {set q 0} {$q < 4} {incr q} {
+        lappend expected "req_valid\[$q\]" "req_ready\[$q\]"
+    }
+    for {set b 0} {$b < 80} {incr b} {
+        for {set l 0} {$l < $lanes} {incr l} {
+            lappend expected "req_data\[[expr {80 * $l + $b}]\]"
+        }
+    }
+
+    set south {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] && [pin_edge $bterm] eq "south"} {
+            lappend south [list [pin_x $bterm] $bterm]
+        }
+    }
+    set south [lsort -integer -index 0 $south]
+
+    set misplaced {}
+    set index 0
+    foreach entry $south name $expected {
+        if {$entry eq "" || $name eq "" || [[lindex $entry 1] getName] ne $name} {
+            set found [expr {$entry eq "" ? "nothing" : [[lindex $entry 1] getName]}]
+            lappend misplaced "$index $found for $name"
+        }
+        incr index
+    }
+    rule south_pin_order [expr {[llength $south] == 3532 && ![llength $misplaced]}] \
+        "[llength $south] south pins against 3532, [llength $misplaced] out of order [lrange $misplaced 0 2]"
+
+    set bad_pitch {}
+    set index 0
+    foreach entry $south {
+        lassign $entry x bterm
+        set layer [lindex {M5 M7} [expr {$index % 2}]]
+        if {[pin_layer $bterm] ne $layer} {
+            lappend bad_pitch "[$bterm getName] on [pin_layer $bterm]"
+        }
+        if {$index >= 1} {
+            set step [expr {$x - [lindex $south [expr {$index - 1}] 0]}]
+            if {$step != 188 && $step != 196} {
+                lappend bad_pitch [format "%s %.3f um from its neighbour" [$bterm getName] [um $step]]
+            }
+        }
+        if {$index >= 2 && $x - [lindex $south [expr {$index - 2}] 0] != 384} {
+            lappend bad_pitch "[$bterm getName] off its layer's 0.384 um pitch"
+        }
+        incr index
+    }
+    if {[llength $south]} {
+        set span_low  [um [lindex $south 0 0]]
+        set span_high [um [lindex $south end 0]]
+    } else {
+        set span_low  0.0
+        set span_high 0.0
+    }
+    set off_centre [expr {($span_low + $span_high - $die_w) / 2}]
+    rule south_pin_pitch [expr {[llength $south] && ![llength $bad_pitch] && abs($off_centre) <= 0.024}] \
+        [format "%d pins from %.3f to %.3f um, centre %.3f um off the edge's, %d faults %s" \
+            [llength $south] $span_low $span_high $off_centre [llength $bad_pitch] [lrange $bad_pitch 0 2]]
+
+    # North edge: every pin on M7 at its listed x (um), on one y
+    set north_places {rst_n 346.576 clk 347.216 scan_en 347.856}
+    for {set k 0} {$k < 8} {incr k} {
+        dict set north_places "scan_in\[[expr {$k + 8}]\]"  [expr {24.272 + 0.64 * $k}]
+        dict set north_places "scan_in\[$k\]"                [expr {345.936 - 0.64 * $k}]
+        dict set north_places "scan_out\[$k\]"               [expr {348.496 + 0.64 * $k}]
+        dict set north_places "scan_out\[[expr {$k + 8}]\]" [expr {665.744 + 0.64 * $k}]
+    }
+    set off_place {}
+    set north_count 0
+    dict for {name x} $north_places {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+            lappend off_place "$name missing"
+            continue
+        }
+        incr north_count
+        set dx [expr {[um [pin_x $bterm]] - $x}]
+        set dy [expr {[um [pin_y $bterm]] - 261.804}]
+        if {abs($dx) > 0.0005 || abs($dy) > 0.0005 || [pin_layer $bterm] ne "M7"} {
+            lappend off_place [format "%s at %.3f, %.3f on %s" $name [um [pin_x $bterm]] [um [pin_y $bterm]] [pin_layer $bterm]]
+        }
+    }
+    rule north_pin_places [expr {$north_count == 35 && ![llength $off_place]}] \
+        "$north_count of 35 north pins found, [llength $off_place] off their place [lrange $off_place 0 2]"
+}
 
 # ============================================================================
 # Tile outline, utilization and west-east match
@@ -191,7 +313,9 @@ if {$level eq "ta_tile"} {
 
 if {$level eq "maracaibo_ta"} {
     set aspect [expr {$die_w / $die_h}]
-    rule aspect [expr {abs($aspect - 2.7) <= 0.27}] [format "%.2f (2.7 +- 0.27), %.3f x %.3f um" $aspect $die_w $die_h]
+    set die_area [expr {$die_w * $die_h}]
+    rule aspect [expr {abs($aspect - 2.7) <= 0.27 && $die_area <= 184000.0}] \
+        [format "%.2f (2.7 +- 0.27), %.3f x %.3f um, %.0f um2 (184,000 at most)" $aspect $die_w $die_h $die_area]
 
     set tiles {}
     foreach inst [$block getInsts] {
@@ -205,8 +329,13 @@ if {$level eq "maracaibo_ta"} {
     set bad_orient {}
     set bad_gap {}
     set previous ""
+    set position 0
     foreach entry $tiles {
         set inst [lindex $entry 1]
+        if {[string map {\\ {}} [$inst getName]] ne "gen_tile\[$position\].u_tile"} {
+            lappend bad_orient "[$inst getName] in place $position from the west"
+        }
+        incr position
         if {[$inst getOrient] ne "R0"} {
             lappend bad_orient "[$inst getName] [$inst getOrient]"
         }
@@ -225,7 +354,7 @@ if {$level eq "maracaibo_ta"} {
         }
         set previous $box
     }
-    rule tile_orientation [expr {[llength $tiles] && ![llength $bad_orient]}] "[llength $bad_orient] not R0 and fixed [lrange $bad_orient 0 2]"
+    rule tile_orientation [expr {[llength $tiles] && ![llength $bad_orient]}] "[llength $bad_orient] not R0, fixed and in lane order [lrange $bad_orient 0 2]"
     rule tile_gaps [expr {[llength $tiles] && ![llength $bad_gap]}] "[llength $bad_gap] gaps outside 0 to 10 um [lrange $bad_gap 0 2]"
 
     set covered 0
@@ -233,7 +362,7 @@ if {$level eq "maracaibo_ta"} {
         set box [[lindex $entry 1] getBBox]
         foreach blockage [$block getBlockages] {
             set keep [$blockage getBBox]
-            if {[$keep xMin] <= [$box xMin] && [$keep xMax] >= [$box xMax] &&
+            if {![$blockage isSoft] && [$keep xMin] <= [$box xMin] && [$keep xMax] >= [$box xMax] &&
                 [$keep yMin] <= [$box yMin] && [$keep yMax] >= [$box yMax]} {
                 incr covered
                 break
@@ -245,24 +374,42 @@ if {$level eq "maracaibo_ta"} {
         if {[[$inst getMaster] isBlock]} {
             continue
         }
-        lassign [$inst getLocation] x y
+        set cell [$inst getBBox]
         foreach entry $tiles {
             set box [[lindex $entry 1] getBBox]
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] &&
+                [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
                 incr inside
                 break
             }
         }
     }
-    rule tile_keepouts [expr {$covered == 16 && $inside == 0}] "$covered of 16 tiles under a blockage, $inside cells over a tile"
+    rule tile_keepouts [expr {$covered == 16 && $inside == 0}] "$covered of 16 tiles under a hard blockage, $inside cells over a tile"
 }
 
 # ============================================================================
 # Routing layers
 # ============================================================================
 
+# At the block, top wires on the tile layers may enter a tile only as far as
+# its pins reach, 0.192 um from the outline, so each tile's outline less 1 um
+# on every side is kept clear.
+
 set limit [expr {$level eq "ta_tile" ? 5 : 7}]
 set high_wires {}
+set routed 0
+set tile_wires {}
+set inner {}
+if {$level eq "maracaibo_ta"} {
+    set inset [expr {round(1.0 * $micron)}]
+    foreach entry $tiles {
+        set box [[lindex $entry 1] getBBox]
+        lappend inner [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+                            [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+}
+set shapes [odb::dbWireShapeItr]
+set shape  [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -271,11 +418,33 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [layer_number [[$shape getTechLayer] getName]] > $limit} {
-            lappend high_wires [$net getName]
-            break
+    incr routed
+    set high 0
+    set over 0
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
         }
+        set number [layer_number [[$shape getTechLayer] getName]]
+        if {$number > $limit} {
+            set high 1
+        }
+        if {$number <= 5 && !$over} {
+            foreach area $inner {
+                lassign $area x0 y0 x1 y1
+                if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+                    set over 1
+                    break
+                }
+            }
+        }
+    }
+    if {$high} {
+        lappend high_wires [$net getName]
+    }
+    if {$over} {
+        lappend tile_wires [$net getName]
     }
 }
 set settings [expr {$level eq "ta_tile" ? "flow/tile/settings.tcl" : "flow/top/settings.tcl"}]
@@ -284,8 +453,14 @@ set text [read $channel]
 close $channel
 set layers {}
 regexp {signal_layers\s+M\d+-M(\d+)} $text -> layers
-rule routing_layers [expr {$layers ne "" && $layers <= $limit && ![llength $high_wires]}] \
-    "flow top layer M$layers, [llength $high_wires] signal nets above M$limit"
+# The placed tile has no wires yet, so there only the flow's setting is judged
+set wires_needed [expr {$level eq "maracaibo_ta"}]
+rule routing_layers [expr {$layers ne "" && $layers <= $limit && ![llength $high_wires] && ($routed || !$wires_needed)}] \
+    "flow top layer M$layers, $routed routed signal nets, [llength $high_wires] above M$limit [lrange $high_wires 0 2]"
+if {$level eq "maracaibo_ta"} {
+    rule tile_route_keepouts [expr {$routed && ![llength $tile_wires]}] \
+        "$routed routed signal nets, [llength $tile_wires] with M1 to M5 wires inside a tile [lrange $tile_wires 0 2]"
+}
 
 # ============================================================================
 # Scan chains
@@ -361,11 +536,13 @@ proc reaches_port {net name} {
     return 0
 }
 
-# Tile on a net's scan input pin, with the pin's bit
+# Tile whose scan input pin the net reaches, with the pin's bit
 proc next_tile {net} {
-    foreach iterm [$net getITerms] {
-        if {[regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
-            return [list [$iterm getInst] $bit]
+    foreach reached [reached_nets $net] {
+        foreach iterm [$reached getITerms] {
+            if {[regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+                return [list [$iterm getInst] $bit]
+            }
         }
     }
     return ""
@@ -373,6 +550,7 @@ proc next_tile {net} {
 
 
 set chain_report {}
+set row_report {}
 set chain_faults {}
 set longest 0
 
@@ -401,6 +579,7 @@ if {$level eq "maracaibo_ta"} {
         if {$visited ne $order} {
             lappend chain_faults "row chain $k visits [llength $visited] tiles out of order"
         }
+        lappend row_report [llength $visited]
     }
 }
 
@@ -444,7 +623,7 @@ dict for {name seen} $scan_flops {
     if {$seen > 1} { incr repeated }
 }
 rule scan_chains [expr {![llength $chain_faults] && $orphans == 0 && $repeated == 0}] \
-    "lengths $chain_report, $orphans flops on no chain, $repeated on several [lrange $chain_faults 0 2]"
+    "lengths $chain_report[expr {[llength $row_report] ? ", row chains through $row_report tiles" : ""}], $orphans flops on no chain, $repeated on several [lrange $chain_faults 0 2]"
 
 # ============================================================================
 # Verdict

@@ -142,6 +142,18 @@ check-slvt:
 	    -- LEVEL=$(CHECK_TOP) INPUT=$(CHECK_TOP_DEF) MACRO_LEFS=$(CHECK_TILE_LEF)
 
 # ============================================================================
+# Block floorplan
+# ============================================================================
+# The block half of the floorplan and scan rules, on the final DEF
+
+.PHONY: check-floorplan-top
+
+check-floorplan-top:
+	mkdir -p $(CHECK_DIR)/floorplan
+	LEVEL=$(CHECK_TOP) DEF=$(CHECK_TOP_DEF) CELL_LEFS="$(CHECK_CELL_LEFS)" MACRO_LEFS=$(CHECK_TILE_LEF) \
+	    $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan/$(CHECK_TOP).log
+
+# ============================================================================
 # Hold cells
 # ============================================================================
 # Delay cells in the block's final DEF, by driver and load, against the
@@ -168,9 +180,9 @@ check-hold-cells:
 
 BAD_DIR := $(CHECK_DIR)/bad
 
-.PHONY: bad-inputs bad-floorplan-tile bad-insertion bad-liberty bad-hold-cells
+.PHONY: bad-inputs bad-floorplan-tile bad-floorplan-top bad-insertion bad-liberty bad-hold-cells
 
-bad-inputs: bad-floorplan-tile bad-insertion bad-liberty bad-hold-cells
+bad-inputs: bad-floorplan-tile bad-floorplan-top bad-insertion bad-liberty bad-hold-cells
 
 # The block's final DEF with its BUFx6f lane repeaters made delay cells
 bad-hold-cells:
@@ -191,6 +203,35 @@ bad-floorplan-tile:
 	LEVEL=$(TILE) DEF=$(BAD_DIR)/moved_pin.def \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(BAD_DIR)/floorplan.log 2>&1 || true
 	grep '^FAIL  west_east_match' $(BAD_DIR)/floorplan.log
+
+# The block's final DEF with rst_n on the south edge, clk on M8, lanes 0 and
+# 2 of issue_data bit 0 swapped, and the first tile's keep-out dropped, one
+# fault a file
+BAD_TOP_FLOORPLAN = LEVEL=$(CHECK_TOP) DEF=$(BAD_DIR)/$(1).def CELL_LEFS="$(CHECK_CELL_LEFS)" \
+                    MACRO_LEFS=$(CHECK_TILE_LEF) $(PNR_RUN) scripts/check_floorplan.tcl \
+                    > $(BAD_DIR)/$(1).log 2>&1 || true; \
+                    grep '^FAIL  $(2) ' $(BAD_DIR)/$(1).log
+
+bad-floorplan-top:
+	mkdir -p $(BAD_DIR)
+	awk '/^PINS/{s = 1} /^END PINS/{s = 0} s && /^ *- /{pin = $$2} s && pin == "rst_n" && /\+ FIXED/{$$5 = 96} {print}' \
+	    $(CHECK_TOP_DEF) > $(BAD_DIR)/south_reset.def
+	awk '/^PINS/{s = 1} /^END PINS/{s = 0} s && /^ *- /{pin = $$2} s && pin == "clk" {sub(/LAYER M7/, "LAYER M8")} {print}' \
+	    $(CHECK_TOP_DEF) > $(BAD_DIR)/high_clock.def
+	awk -v a='issue_data[0]' -v b='issue_data[280]' \
+	    '/^PINS/{s = 1} /^END PINS/{s = 0} s && /^ *- /{pin = $$2} \
+	     NR == FNR {if (s && /\+ FIXED/ && (pin == a || pin == b)) at[pin] = $$4 " " $$5; next} \
+	     s && /\+ FIXED/ && (pin == a || pin == b) {split(at[pin == a ? b : a], xy, " "); $$4 = xy[1]; $$5 = xy[2]} {print}' \
+	    $(CHECK_TOP_DEF) $(CHECK_TOP_DEF) > $(BAD_DIR)/swapped_lanes.def
+	awk '/^BLOCKAGES/{$$2 -= 1} !done && /^ *- PLACEMENT RECT/{done = 1; next} {print}' \
+	    $(CHECK_TOP_DEF) > $(BAD_DIR)/open_tile.def
+	for name in south_reset high_clock swapped_lanes open_tile; do \
+	    ! cmp -s $(CHECK_TOP_DEF) $(BAD_DIR)/$$name.def || exit 1; \
+	done
+	$(call BAD_TOP_FLOORPLAN,south_reset,pin_sides)
+	$(call BAD_TOP_FLOORPLAN,high_clock,pin_layers)
+	$(call BAD_TOP_FLOORPLAN,swapped_lanes,south_pin_order)
+	$(call BAD_TOP_FLOORPLAN,open_tile,tile_keepouts)
 
 bad-insertion:
 	mkdir -p $(BAD_DIR)
