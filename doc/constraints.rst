@@ -171,8 +171,10 @@ test        out    445     5000    4      ``scan_out``
 3. Exceptions
 =============
 
-Both levels hold ``scan_en`` by case analysis and have no other exception.
-There are no false paths, multicycle paths, clock groups or disabled arcs.
+Both levels hold ``scan_en`` by case analysis, and the block also holds the
+``scan_out`` pins of its 16 tile instances at 0 in the ``func`` mode. There
+are no other exceptions, and no false paths, multicycle paths, clock groups
+or disabled arcs.
 
 Table 3 lists the exceptions.
 
@@ -182,6 +184,11 @@ Mode   Exception                             Reason
 func   ``set_case_analysis 0 scan_en``       Functional operation never shifts, so only
                                              the D paths of the scan flops and the
                                              functional clock-gate enables are timed.
+func   ``set_case_analysis 0`` on the        Each tile drives ``scan_out`` through an
+       ``scan_out`` pins of the 16 tile      AND with its ``scan_en``, which the tile's
+       instances (block only)                timing view does not show, so the links
+                                             between tiles are held low as flat timing
+                                             finds them.
 shift  ``set_case_analysis 1 scan_en``       Shift only moves the chains, so every scan
                                              flop is timed through its SI pin with
                                              every clock gate open.

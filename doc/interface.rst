@@ -95,30 +95,37 @@ The source raises ``issue_valid`` with an item and holds the item and
 ``issue_valid`` unchanged until the edge that transfers it. ``issue_ready``
 is a register whose next value depends on the item offered in the current
 cycle, so an item that is withdrawn or changed before its transfer can be
-accepted under the wrong conditions. A beat (``issue_kind`` = 0) carries one
-pixel per lane and names the descriptor slot that it uses. A descriptor
-packet (``issue_kind`` = 1) writes slot ``issue_slot``.
+accepted under the wrong conditions. Outside reset, with ``issue_valid``
+low, ``issue_ready`` is high when every tile can take a beat and no packet
+is being loaded, and low otherwise, so an item offered to an idle block is
+accepted at the next edge. A beat (``issue_kind`` = 0) carries one pixel
+per lane and names the descriptor slot that it uses. A descriptor packet
+(``issue_kind`` = 1) writes slot ``issue_slot``.
 
 The block accepts items under these rules:
 
 * A beat is accepted only when every tile can take it. The sustained rate is
   one beat every two cycles.
 * A packet is accepted only while no other packet is being loaded. It takes
-  no beat credit.
+  no beat credit. A packet first offered in cycle *c* while no other packet
+  is being loaded is transferred at edge *c* + 1 or *c* + 2, whatever the
+  tiles hold.
 * While a packet for slot *s* is being loaded, a beat for slot *s* is not
   accepted. It is accepted no earlier than the cycle after the load is
   complete, so its latency counts from then.
-* While a packet is being loaded, ``issue_ready`` is raised only after the
-  offered item has been seen in an earlier cycle, and falls again after each
-  transfer. Beats for the other slot therefore pass at one every two cycles.
+* From the edge that transfers a packet until its load is complete,
+  ``issue_ready`` is raised only after the offered item has been seen in an
+  earlier cycle, and falls again after each transfer. Beats for the other
+  slot therefore pass at one every two cycles.
 
 A packet's load starts once no beat for its slot has been forwarded to the
 tiles in the last four cycles and no tile reports the slot busy. Its eight
 words then pass once along the row of tiles, and the load is complete two
 edges after tile 15 has written the last word. With the tiles idle, a beat
 for the loaded slot offered right after the packet is accepted 28 cycles
-after the packet. A beat for the other slot offered right after the packet
-is accepted 2 cycles after it.
+after the packet. A second packet offered right after a packet is accepted
+28 cycles after it in the same way. A beat for the other slot offered right
+after the packet is accepted 2 cycles after it.
 
 A beat always uses the descriptor of the last packet accepted before it for
 its slot. A slot that has not been written since reset reads as all zeros.
@@ -128,8 +135,11 @@ its slot. A slot that has not been written since reset reads as all zeros.
 
 Quad *q* carries lanes 4q to 4q+3. While ``req_valid[q]`` is high the four
 lanes' requests are held on ``req_data`` until the edge at which
-``req_ready[q]`` is high. A lane with no request in that transfer shows a
-tap map of zero, and its other bits are then undefined. The cache may hold
+``req_ready[q]`` is high. While ``req_valid[q]`` is high the quad's whole
+``req_data`` is held, so a lane without a request gains none before the
+transfer. ``req_valid[q]`` is high only while at least one lane of the quad
+holds a request. A lane with no request in that transfer shows a tap map of
+zero, and its other bits are then undefined. The cache may hold
 ``req_ready[q]`` low for any number of cycles. The quads are independent.
 
 Every request of a lane appears in exactly one transfer, in the order of
@@ -381,7 +391,9 @@ Bits       Field        Value
 [28:21]    v fraction   V[7:0] of the request's mip
 [20:13]    LOD          LOD fraction (Section 6.6)
 [12:6]     offset       byte offset of tap *i* in the line
-[5:2]      tag          beats before this one since reset, mod 16
+[5:2]      tag          beats before this one since reset, mod 16, a count,
+                        not an identifier: a lane can owe requests of more
+                        than 16 pixels at once
 [1]        mip          0 when tap *i* < 4, else 1
 [0]        last         the pixel has no further request
 =========  ===========  =====================================================
@@ -413,7 +425,10 @@ FIFO and its queue holds a pixel that waits behind one not yet started, or
 three pixels, the tile stops its pipeline. That withholds beat credits, so
 the block accepts fewer beats until the queue has drained. Beats in flight at that time may exceed the
 bound. Every beat accepted 64 or more cycles after the last such event, with
-the conditions of the previous paragraph holding since, meets it.
+the conditions of the previous paragraph holding since, meets it. An event
+is an edge at which ``req_valid[q]`` is high and ``req_ready[q]`` low, or
+the edge that transfers the last request of a pixel with more than one line
+per mip.
 
 7.3 Tile timing
 ---------------
@@ -471,6 +486,8 @@ domain. The shortest pulse is one cycle. Let *r* be the first edge at which
   ``rst_n`` is sampled low.
 * No transfer takes place on either port at an edge at which ``rst_n`` is
   low. The neighbours share the reset.
+* At an edge at which ``rst_n`` is sampled low, the source may withdraw or
+  change its item.
 * ``issue_ready`` rises at edge *r* + 4, so the first transfer can take place
   at edge *r* + 5.
 * Reset discards every beat, packet, pixel and request held in the block,

@@ -186,9 +186,10 @@ it passes. The output of tile 15 returns to the decoder, which frees the
 buffer when the last word has arrived, about 24 cycles after the first
 word left.
 
-Beats for the other slot flow on during a load. While a load is pending,
-``issue_ready`` is raised only for an item that has been offered for a
-cycle and can proceed, and it is lowered after each transfer. A beat for
+Beats for the other slot flow on during a load. From the edge that
+transfers a packet until its load is complete, ``issue_ready`` is raised
+only for an item that has been offered for a cycle and can proceed, and it
+is lowered after each transfer. A beat for
 the slot being loaded is therefore not accepted before the load ends, and
 its latency is counted from its acceptance. Taking it into the port
 register early would cost it about 47 cycles.
@@ -211,15 +212,17 @@ the FIFO is not popped. No credit returns, and the
 top accepts fewer beats until the queue has drained. Each held cycle delays
 later pixels by one cycle, which is the cost of one extra line or of one
 cycle of ``req_ready`` low. The bound is stated for beats accepted 64 or
-more cycles after the last such event.
+more cycles after the last such event. An event is an edge at which
+``req_valid[q]`` is high and ``req_ready[q]`` low, or the edge that
+transfers the last request of a pixel with more than one line per mip.
 
 4.5 Reset
 ---------
 
 The ``issue_ready`` and ``req_valid`` registers take ``rst_n`` directly
 from the pin, so no port accepts a transfer while logic behind it is in
-reset. ``rst_n`` is also registered twice at the north edge and once more
-at each tile's north edge. The top control stays in reset until the last
+reset. ``rst_n`` is also registered twice near the middle of the south
+strip, once more in the strip for each tile, and again inside each tile. The top control stays in reset until the last
 tile reset stage has acted, and it ignores credits, busy flags and requests
 from the tiles for one cycle after that, so nothing from before the reset
 survives.
@@ -283,7 +286,7 @@ Tile outline           33.102 x 231.930 um  T04          64.0% after the clock t
 Tile pitch, gap g      42.768 um, 9.612 um  B01          on the tracks of M3 and M5
 Block outline          694.494 x 261.900    B06-lanes-a  aspect 2.65, 181,888 um2
 South strip S          25.92 um             B06-lanes-a  lane repeaters in the gaps
-North strip N          4.05 um              B01          clock trunk and reset pipeline
+North strip N          4.05 um              B01          clock trunk
 =====================  ===================  ===========  ================================
 
 The block is 2.65 times as wide as tall, not 2.7, because the tile row and
@@ -304,12 +307,12 @@ y from the south edge.
 Region               x (um)                 y (um)       Contents
 ===================  =====================  ===========  ====================
 south strip          0 to 698               0 to 20      port, skid, credit,
-                                                         quad, decoder
+                                                         quad, decoder, reset
+                                                         pipeline
 tile *k*             10 + 43k to 43 + 43k   20 to 251    lane *k*
 gap after tile *k*   43 + 43k to 53 + 43k   20 to 251    repeaters, clock
                                                          buffers, straps
-north strip          0 to 698               251 to 258   clock trunk, reset
-                                                         pipeline
+north strip          0 to 698               251 to 258   clock trunk
 ===================  =====================  ===========  ====================
 
 In the south strip each port register stands below its own pin and each
@@ -767,10 +770,10 @@ draws it on the tile's straps at the middle of the tile.
 Region                     Power      Current/rail  Note
 =========================  =========  ============  =============================
 south strip                22.9 mW    32.7 mA       port, quad, credit, decoder
-                                                    logic and lane drivers
+                                                    and reset logic, lane drivers
 gap rows in the lane band  29.4 mW    42.0 mA       lane repeaters, up to 4.4 mA
                                                     in one gap
-north strip and the rest   0.4 mW     0.6 mA        clock trunk, reset pipeline
+north strip and the rest   0.4 mW     0.6 mA        clock trunk
 16 tiles                   43.2 mW    61.7 mA       3.86 mA each, at the middle
 =========================  =========  ============  =============================
 
