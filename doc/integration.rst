@@ -164,7 +164,9 @@ Ports                  Pins   x, um                Placement
 ``scan_out[8:15]``     8      665.744 to 670.224   above tile 15, from bit 8
 =====================  =====  ===================  ==============================
 
-The east and west edges carry no pins.
+The east and west edges carry no pins. The block's floorplan check holds
+the final layout of every release build to the order of Section 3 and to
+these places.
 
 5. Port Timing
 ==============

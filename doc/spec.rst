@@ -528,8 +528,9 @@ Maracaibo-TA Integration Notes, Section 3.
 =====  =======================  =====  ======  ================================
 Edge   Ports                    Pins   Layer   Placement
 =====  =======================  =====  ======  ================================
-south  ``issue_*``, ``req_*``   3,532  M5, M7  0.192 um pitch from x = 10.0 to
-                                               688.0 um, layers alternate
+south  ``issue_*``, ``req_*``   3,532  M5, M7  0.192 um mean pitch from x =
+                                               8.268 to 686.224 um, layers
+                                               alternate from M5
 north  ``clk``                  1      M7      middle of the edge, x = 347.216
                                                um
 north  ``rst_n``, ``scan_en``   2      M7      beside ``clk``
@@ -542,9 +543,11 @@ north  ``scan_out[15:8]``       8      M7      above tile 15
 The north pins stand at a pitch of 0.64 um. Their exact places are listed
 in Maracaibo-TA Integration Notes, Section 4.
 
-The pitch of 0.192 um is four M5 tracks or three M7 tracks, and the south
-pins span exactly the tile row. Alternating layers leave 0.384 um between
-pins on each layer. The east and west edges carry no pins.
+Each south pin stands on its own layer's tracks, so neighbours are 0.188 or
+0.196 um apart. Their mean of 0.192 um is four M5 tracks or three M7
+tracks, and alternating layers leave exactly 0.384 um between pins on each
+layer. The row is centred on the edge and overhangs the tile row by 1.7 um
+at each end. The east and west edges carry no pins.
 
 6.2 Tile pins
 -------------
@@ -1068,10 +1071,40 @@ tile Liberty                      top timing with the SS, TT and FF models
                                   port
 SLVT share                        cells of the ``_SL`` flavour at most 25%
                                   of each level
-floorplan and scan check          utilization, keep-outs, pin sides, tile
-                                  orientation, chains and routing layers
-                                  as specified
+tile floorplan and scan check     on the placed tile: pins on their sides
+                                  and at most M5, aspect 7 +- 0.7,
+                                  utilization 50 to 66%, the west-east pin
+                                  match above, the flow's routing layers up
+                                  to M5, every flop a scan flop, 8 chains
+                                  of at most 800 flops
+block floorplan and scan check    on the final DEF: the 3,567 pins on their
+                                  sides and at most M7, the south edge in
+                                  the order of Maracaibo-TA Integration
+                                  Notes, Section 3, with the pitch and
+                                  layers of Section 6.1, the north pins at
+                                  the places of Section 4 of those notes,
+                                  aspect 2.7 +- 0.27 within 184,000 um2,
+                                  16 tiles in R0, fixed, in lane order and
+                                  at most 10 um apart, each under a hard
+                                  placement blockage with no cell over it
+                                  and no top wire on M1 to M5 more than
+                                  1 um inside it, no wire above M7, every
+                                  flop a scan flop, 8 chains of at most 800
+                                  flops and 8 row chains through the tiles
+                                  from tile 0 to tile 15
+hold cell count                   at most 6,000 delay cells in the block's
+                                  final DEF (Section 14.3)
+starting layouts                  release 1.1's routed tile, which the ECO
+                                  changes, has its recorded SHA-256 sum
+                                  (Section 13.5)
 ================================  ==========================================
+
+The tile's rules read the placed tile, which has no wires yet, so for its
+routing layers they judge the flow's setting, and sign-off's routing check
+judges the routed tile's. The block has no utilization target of its own,
+so its rules hold the outline instead. The floorplan, insertion, tile
+Liberty and hold cell scripts and the starting sums are each run in every
+release build on a bad input that they must reject.
 
 The tile Liberty views are written with one corner per timing session and
 without a driving cell on ``clk``, because the model writer otherwise adds
