@@ -70,6 +70,8 @@ B12-hold-d   block       sign-off, part   +19.3     0          +3.7      n/a    
 B12-hold-e   block       sign-off, part   +24.9     0          +3.2      n/a         0 (r)    127,632
 E03          tile        sign-off         +7.7      0          +10.5     n/a         0        4,847
 B12-hold     block       sign-off         +24.9     0          +3.2      n/a         0        127,632
+E04          tile        sign-off         +7.7      0          +10.5     n/a         0        4,847
+B13          block       sign-off         +24.9     0          +3.2      n/a         0        127,632
 ===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 was the first tile handed over: the layout of T04 with timing views
@@ -134,7 +136,9 @@ through every check up to DRC, whose counts (r) are the router's.
 B12-hold-d passed all but the power goal. E03 and B12-hold are the tile
 and block of the release build of release 1.3: E03 rebuilt E01's layout
 and B12-hold that of B12-hold-e (equal DEF sums), and both whole sign-off
-runs passed with the release bars.
+runs passed with the release bars. E04 and B13 are the second release
+build of release 1.3, which rebuilt the same layouts (equal DEF sums) with
+the block's floorplan rules added to the project checks (R03).
 
 B08-clock-a to B08-clock-d balanced the block's clock tree for the port
 reference. B08-clock-a is a rehearsal build of the commit before that
@@ -177,5 +181,7 @@ Release 1.1                                        T08-power and B09-power
 E01 Edge Clamp ECO (1.2)                           E01-a to E01, B10-eco
 Release 1.2                                        E01 and B10-eco
 B12-hold Block Hold Padding Recovery               B12-hold-a to B12-hold
-Release 1.3                                        E03 and B12-hold
+R03 Block Floorplan Rules                          B13 and its final DEF
+Release 1.3                                        E03 and B12-hold, E04 and
+                                                   B13
 =================================================  =========================

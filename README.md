@@ -22,7 +22,7 @@ lane band are in `doc/images/maracaibo_ta_final.png` and
 
 ## Releases
 
-Release 1.3 is commit da98bf9, signed off at both levels. It rebuilds the block
+Release 1.3 is commit 6158416, signed off at both levels. It rebuilds the block
 top from its unchanged RTL on the tile of release 1.2, whose views, GDS
 and sign-off configuration stay as they are, to cut the top's hold
 padding and power. Each shader input now gets one delay cell of the size
@@ -36,24 +36,30 @@ characterized and not taken (specification, Section 5.4). The record is
 `runs/release-1.3.rst`, the run's own record `runs/b12-hold.rst`, and
 excerpts are in `runs/excerpts/release-1.3/`.
 
-One `make signoff` from a clean checkout of da98bf9, at the pinned thread
-count, gave the verdicts below in 132 minutes (run E03 for the tile,
-B12-hold for the block); the block's sign-off took about 100 minutes of
-it, 90 in its DRC step.
+One `make signoff` from a clean checkout of 6158416, at the pinned thread
+count, gave the verdicts below in 77 minutes (run E04 for the tile, B13
+for the block); the block's sign-off took 55 minutes of it.
 
 ```
 build/eco/ta_tile/logs/signoff.log SIGNOFF PASS ta_tile-eco: 31 passed; not applicable: macros, antenna, levels
 build/maracaibo_ta/logs/signoff.log SIGNOFF PASS maracaibo_ta: 31 passed; not applicable: frozen, antenna, rebuilt
 levels         exit 0 sums: 1 passed, 0 failed
-checks         exit 0 scan_shift: 18 passed, 0 failed scan_shift: 34 passed, 0 failed reset_xcheck: 12 passed, 0 failed flat_timing: 12 passed, 0 failed clock_insertion: 51 passed, 0 failed liberty_vs_flat: 228 passed, 0 failed slvt_share: 6 passed, 0 failed hold_cells: 1 passed, 0 failed sums: 1 passed, 0 failed
+checks         exit 0 check_floorplan ta_tile: 9 passed, 0 failed check_floorplan maracaibo_ta: 15 passed, 0 failed scan_shift: 18 passed, 0 failed scan_shift: 34 passed, 0 failed reset_xcheck: 12 passed, 0 failed flat_timing: 12 passed, 0 failed clock_insertion: 51 passed, 0 failed liberty_vs_flat: 228 passed, 0 failed slvt_share: 6 passed, 0 failed hold_cells: 1 passed, 0 failed sums: 1 passed, 0 failed
 handoff        exit 0
 release: every level signed off, every check passed
 ```
 
+The block's floorplan rules hold its final DEF to the south pin order and
+north pin places of the integration notes, its tiles to their row,
+orientation and keep-outs, its wires to M7 and its scan chains (record
+`runs/r03-block-floorplan.rst`). The first build of release 1.3, of
+da98bf9 (runs E03 and B12-hold), made the same layouts (equal DEF sums)
+and passed every part that it ran, but did not yet run those rules.
+
 The block keeps the same figures as release 1.2 but for those in the
 table's last column: 3,978 delay cells in the top, 89.1 mW, and hold slack
 of 3.2 ps at FF on a shader input, which the flow now pads to its own
-5 ps margin. The commits after da98bf9 change documents and records
+5 ps margin. The commits after 6158416 change documents and records
 only.
 
 Releases 1.2 and earlier build from their own commits: release 1.2's
@@ -131,9 +137,11 @@ signoff`, which there builds and signs off the release of that commit.
 
 ## Targets and results
 
-Every figure of release 1.3 comes from its release build of da98bf9:
-the sign-off runs E03 (tile, the layout of E01) and B12-hold (block) and
-the project's own checks in the same build. Every figure of release 1.2
+Every figure of release 1.3 comes from its release build of 6158416:
+the sign-off runs E04 (tile, the layout of E01) and B13 (block) and the
+project's own checks in the same build; its first build of da98bf9 (E03,
+B12-hold) gave the same figures but for the block's floorplan rules,
+which it did not run. Every figure of release 1.2
 comes from its release build of 277ba4e: the
 sign-off runs E02 (tile) and B11-eco (block) and the project's own checks
 in the same build, with the ECO's cell count from the tile's frozen check;
@@ -168,6 +176,7 @@ project's sign-off configurations as goals.
 | Block outline                           | at most 184,000 um2    | 181,888 um2, 2.65:1          | 181,888 um2, 2.65:1           | 181,888 um2, 2.65:1           | 181,888 um2, 2.65:1           |
 | SLVT share, tile / block                | at most 25%            | 1.7% / 8.5%                  | 0.5% / 15.0%                  | 0.4% / 15.0%                  | 0.4% / 14.6%                  |
 | DRC                                     | no marker              | 0 in the sampled windows     | 0 in the sampled windows      | 0 in the sampled windows      | 0 in the sampled windows      |
+| Block floorplan rules (pin order and places, tile row and keep-outs, layers, chains) | as the specification, Section 11.2, lists them | not run | not run | not run | 15 of 15 passed |
 | Scan chains                             | at most 800 flops a segment | tile 761, top 687       | tile 761, top 687             | tile 761 (every chain), top 687 | tile 761 (every chain), top 687 |
 | Coverage, lines / branches              | at least 90%           | tile 99.75 / 99.37%, block 99.81 / 99.54% | the same       | tile 99.75 / 99.38%, block 99.82 / 99.54% | passed, benches of 1.2        |
 | Mutants caught, all / control           | 85% / 70%              | tile 96.7 / 100%, block 93.3 / 100% | the same                | tile 96.7 / 100%, block 93.3 / 100% | tile 96.7 / 100%, block 93.3 / 100% |
@@ -175,7 +184,7 @@ project's sign-off configurations as goals.
 ## Status
 
 Both levels of release 1.3 are signed off with the release bars, with
-every project check and the hand-off from one clean build of da98bf9.
+every project check and the hand-off from one clean build of 6158416.
 Nothing is pending. After the build, `signoff run --record` of the
 block's configuration, with every check but coverage, mutants, gate-level
 runs, equivalence and the decks, left `runs/signoff.csv` byte for byte as
@@ -256,6 +265,7 @@ versions and steps. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `python3 scripts/lane_rc.py DEF SPEF` | the routed resistance and capacitance per um of the lane stages |
 | `python3 scripts/delay_cells.py` with `PLATFORM_DIR` set | the kit's delay cells at FF and SS, with area and energy at TT |
 | `make check-hold-cells` | the block's delay cells by class on its final DEF, against at most 6,000 |
+| `make check-floorplan-top` | the block's floorplan and scan rules on its final DEF; `make bad-floorplan-top` runs them on four faulty copies |
 
 ## Documents
 
