@@ -129,8 +129,10 @@ foreach bterm [$block getBTerms] {
 set planned_pins [expr {$level eq "ta_tile" ? 0 : 3567}]
 rule pins_placed [expr {$signal_pins > 0 && ![llength $unplaced] && (!$planned_pins || $signal_pins == $planned_pins)}] \
     "$signal_pins placed[expr {$planned_pins ? " of $planned_pins planned" : ""}], [llength $unplaced] without a shape [lrange $unplaced 0 4]"
-rule pin_sides [expr {![llength $wrong_side]}] "[llength $wrong_side] off their side [lrange $wrong_side 0 4]"
-rule pin_layers [expr {![llength $high_layer]}] "[llength $high_layer] above M$top_pin_layer [lrange $high_layer 0 4]"
+rule pin_sides [expr {$signal_pins > 0 && ![llength $wrong_side]}] \
+    "$signal_pins judged, [llength $wrong_side] off their side [lrange $wrong_side 0 4]"
+rule pin_layers [expr {$signal_pins > 0 && ![llength $high_layer]}] \
+    "$signal_pins judged, [llength $high_layer] above M$top_pin_layer [lrange $high_layer 0 4]"
 
 # ============================================================================
 # Block pin order and places
@@ -198,11 +200,11 @@ if {$level eq "maracaibo_ta"} {
         }
         if {$index >= 1} {
             set step [expr {$x - [lindex $south [expr {$index - 1}] 0]}]
-            if {$step != 188 && $step != 196} {
+            if {round(1000 * [um $step]) ni {188 196}} {
                 lappend bad_pitch [format "%s %.3f um from its neighbour" [$bterm getName] [um $step]]
             }
         }
-        if {$index >= 2 && $x - [lindex $south [expr {$index - 2}] 0] != 384} {
+        if {$index >= 2 && round(1000 * [um [expr {$x - [lindex $south [expr {$index - 2}] 0]}]]) != 384} {
             lappend bad_pitch "[$bterm getName] off its layer's 0.384 um pitch"
         }
         incr index
@@ -458,7 +460,7 @@ set wires_needed [expr {$level eq "maracaibo_ta"}]
 rule routing_layers [expr {$layers ne "" && $layers <= $limit && ![llength $high_wires] && ($routed || !$wires_needed)}] \
     "flow top layer M$layers, $routed routed signal nets, [llength $high_wires] above M$limit [lrange $high_wires 0 2]"
 if {$level eq "maracaibo_ta"} {
-    rule tile_route_keepouts [expr {$routed && ![llength $tile_wires]}] \
+    rule tile_route_keepouts [expr {$routed && [llength $inner] == 16 && ![llength $tile_wires]}] \
         "$routed routed signal nets, [llength $tile_wires] with M1 to M5 wires inside a tile [lrange $tile_wires 0 2]"
 }
 
@@ -609,6 +611,9 @@ for {set k 0} {$k < $chains} {incr k} {
     }
     if {!$ended} {
         lappend chain_faults "chain $k stops after $count flops"
+    }
+    if {$count == 0} {
+        lappend chain_faults "chain $k holds no flop"
     }
     if {$count > 800} {
         lappend chain_faults "chain $k holds $count flops"
