@@ -315,8 +315,8 @@ check (runs T08-power and B09-power). Release 1.2 (commit 277ba4e) did the
 same in its release build (runs E02 and B11-eco); its block configuration
 has no frozen table, since the block's layout is release 1.1's, which the
 build shows by the SHA-256 sum of the block's final DEF. Release 1.3
-(commit 6158416), a new top on release 1.2's tile, did the same in its
-release build (runs E04 and B13), with the block's floorplan rules. Nothing is waived or pending. What an integrator should know of its margins and limits is
+(commit 50a1903), a new top on release 1.2's tile, did the same in its
+release build (runs E05 and B14), with the block's floorplan rules. Nothing is waived or pending. What an integrator should know of its margins and limits is
 listed below; the figures are release 1.1's, and those that release 1.2
 changes are given in its own rows.
 

@@ -1346,7 +1346,7 @@ layout is release 1.1's (the project's run records, Release 1.2).
 Release 1.3 rebuilds the block top of Section 14 on the tile of release
 1.2, from the same RTL. Its top scripts changed in place, so release 1.2
 and the earlier releases build from their own commits. The release build
-of release 1.3 (commit 6158416, run B13 for the block) is recorded in
+of release 1.3 (commit 50a1903, run B14 for the block) is recorded in
 the project's run records (Release 1.3).
 
 13. Release 1.2: Edge Clamp

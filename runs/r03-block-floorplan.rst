@@ -36,13 +36,14 @@ The wires are now read through a shape iterator, the row chains are
 followed through buffers and inverters as the block's own chains are, and
 the rules of the specification's list were added. With those changes
 every rule passed on the DEF of release 1.3, so no layout change was
-needed:
+needed. The lines below are those of the third release build of Section
+3, whose pin rules also give the count they judged:
 
 .. code-block:: text
 
    PASS  pins_placed                  3567 placed of 3567 planned, 0 without a shape
-   PASS  pin_sides                    0 off their side
-   PASS  pin_layers                   0 above M7
+   PASS  pin_sides                    3567 judged, 0 off their side
+   PASS  pin_layers                   3567 judged, 0 above M7
    PASS  south_pin_order              3532 south pins against 3532, 0 out of order
    PASS  south_pin_pitch              3532 pins from 8.268 to 686.224 um, centre -0.001 um off the edge's, 0 faults
    PASS  north_pin_places             35 of 35 north pins found, 0 off their place
@@ -68,8 +69,8 @@ tile row"), and now gives the row as laid.
 ``make bad-floorplan-top``, part of ``make bad-inputs``, makes four copies
 of the block's final DEF with one fault each and passes only on the
 expected FAIL line. Five more copies were run by hand once, outside the
-build, to see the other new rules fail. The lines below are from those
-runs on the DEF of Section 1.
+build, to see the other new rules fail. The first four lines below are
+from the third release build, the others from the runs by hand.
 
 ==========================================  ====================  =========
 Fault                                       Rule that failed      Where
@@ -92,8 +93,8 @@ one ``req_data`` pin moved 4 nm east        south_pin_pitch       by hand
 
 .. code-block:: text
 
-   FAIL  pin_sides                    1 off their side {rst_n on south}
-   FAIL  pin_layers                   1 above M7 {clk on M8}
+   FAIL  pin_sides                    3567 judged, 1 off their side {rst_n on south}
+   FAIL  pin_layers                   3567 judged, 1 above M7 {clk on M8}
    FAIL  south_pin_order              3532 south pins against 3532, 2 out of order {0 issue_data[280] for issue_data[0]} {2 issue_data[0] for issue_data[280]}
    FAIL  tile_keepouts                15 of 16 tiles under a hard blockage, 0 cells over a tile
    FAIL  tile_route_keepouts          35602 routed signal nets, 1 with M1 to M5 wires inside a tile {scan_in[8]}
@@ -109,9 +110,22 @@ One ``make signoff`` from a clean checkout of commit 6158416, which adds
 the block's target to ``make checks`` and its bad inputs to ``make
 bad-inputs``, rebuilt both layouts of release 1.3 (block DEF
 ``4caa881f...``, ECO tile ``8933fe34...``) and ran the block's rules in
-its checks. They gave the 15 lines of Section 1 to the letter, and each
-of the four bad inputs failed its rule. The build's verdict, tile run E04
-and block run B13, is in the Release 1.3 record. Its checks line now
+its checks (tile run E04, block run B13). They gave the 15 lines of
+Section 1 to the letter, and each of the four bad inputs failed its
+rule.
+
+A reading of the script after that build found rules that passed with
+nothing to judge: ``pin_sides`` and ``pin_layers`` with no placed pin
+(only ``pins_placed`` failed then), ``scan_chains`` with a chain of no
+flop from ``scan_in`` to ``scan_out``, and ``tile_route_keepouts`` with no
+tile. Each now fails in those cases. On a copy of the block's DEF with
+every pin shape removed, ``pins_placed``, ``pin_sides``, ``pin_layers``,
+``south_pin_order``, ``south_pin_pitch`` and ``north_pin_places`` failed
+(9 passed, 6 failed), run once by hand. The third release build, of
+50a1903 (tile run E05, block run B14), gave the same 15 passes, the pin
+rules now with the count they judged (``3567 judged, 0 off their side``),
+and the same four failures of the bad inputs. Its verdict is in the
+Release 1.3 record. Its checks line now
 carries both floorplan summaries:
 
 .. code-block:: text

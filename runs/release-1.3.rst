@@ -6,11 +6,11 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit 6158416. It rebuilds the block top from its
+Release 1.3 is commit 50a1903. It rebuilds the block top from its
 unchanged RTL on the tile of release 1.2 to cut its hold padding and power
 (Maracaibo-TA Specification, Section 14, and run record B12-hold). It was
-built twice by ``make signoff``, each time from a clean checkout into an
-empty build folder, with the thread count that make pins (6 for each
+built three times by ``make signoff``, each time from a clean checkout into
+an empty build folder, with the thread count that make pins (6 for each
 layout and sign-off run, two layout runs side by side).
 
 - The first build, of da98bf9 (tile run E03, block run B12-hold), took
@@ -22,21 +22,28 @@ layout and sign-off run, two layout runs side by side).
 - The second build, of 6158416 (tile run E04, block run B13), adds those
   rules to the checks (run record R03) and took 77 minutes: the layouts
   3, the tile's sign-off 13, the block's 55, and the own checks and the
-  hand-off 7. For its first 14 minutes it shared the
-  machine with a CI run of the same commit.
+  hand-off 7. For its first 14 minutes it shared the machine with a CI
+  run. Every part passed, but some of the rules then passed where they
+  found nothing to judge.
+- The third build, of 50a1903 (tile run E05, block run B14), where every
+  rule fails with nothing to judge, took 88 minutes: the layouts 3, the
+  tile's sign-off 15, the block's 63, and the own checks and the hand-off
+  7. For 14 minutes it shared the machine with a CI run of the same
+  commit.
 
-Both builds rebuilt release 1.1's tile with the sum of its record
+All three builds rebuilt release 1.1's tile with the sum of its record
 (``6a477b87...``) and the ECO's tile with that of release 1.2
-(``8933fe34...``), so the tile is release 1.2's. Both gave the block's
-final DEF the sum ``4caa881f...``, the same as run B12-hold-e, whose
+(``8933fe34...``), so the tile is release 1.2's. All three gave the
+block's final DEF the sum ``4caa881f...``, the same as run B12-hold-e, whose
 whole sign-off part run wrote the block's record figures before the
 first build.
 
 1. Verdict
 ==========
 
-The verdict lines that the second build wrote at its end are below, as
-the excerpts of that build (``runs/excerpts/release-1.3``) hold them.
+The verdict lines that the third build wrote at its end are below, as the
+excerpts of that build (``runs/excerpts/release-1.3``) hold them. The
+second build wrote the same lines.
 
 .. code-block:: text
 
@@ -57,7 +64,7 @@ pending list was empty. The block's configuration sets the goals of
 release 1.3, at most 89.5 mW at the workload and 1.30% static drop. The
 tile's is release 1.2's, with its frozen table against release 1.1's
 routed tile. The record check passed at both
-levels in both builds (14 of 14 items at the tile, 19 of 19 at the
+levels in every build (14 of 14 items at the tile, 19 of 19 at the
 block). After the first build, ``signoff run --record`` of the block's configuration with every
 check but coverage, mutants, gate-level runs, equivalence and the decks
 (17 checks passed) left ``runs/signoff.csv`` byte for byte as committed.
@@ -66,7 +73,7 @@ check but coverage, mutants, gate-level runs, equivalence and the decks
 ==========
 
 The sign-off figures of the block in releases 1.2 and 1.3 are listed
-below, the same in both builds of release 1.3; the tile's are release
+below, the same in every build of release 1.3; the tile's are release
 1.2's in every figure. Slack is the worst
 over both modes, setup at SS and hold at FF, and power is at TT on the
 workload run.
@@ -109,7 +116,7 @@ padded shader inputs                           +156.8 ps       SS
 =============
 
 ``make eco-checks`` ran the project's checks on the ECO's tile inside the
-block of release 1.3, with the sign-off parasitics of the second build:
+block of release 1.3, with the sign-off parasitics of the third build:
 
 .. code-block:: text
 
@@ -138,7 +145,8 @@ DEF with its ``BUFx6f`` lane repeaters made delay cells (13,996 counted),
 and four copies of the block's DEF with a north pin on the south edge, a
 pin on M8, two lanes' pins swapped and a tile keep-out dropped. The first
 build gave the same lines but for the block's floorplan rules and their
-bad inputs, which it did not run. The hand-off wrote its files
+bad inputs, which it did not run, and the second build the same lines as
+the third. The hand-off wrote its files
 and manifest into ``build/eco/handoff``.
 
 4. Not Run or Not Judged
@@ -148,8 +156,8 @@ and manifest into ``build/eco/handoff``.
   die of either level.
 - The tile floorplan rules read release 1.1's placed tile, since the ECO
   changes no floorplan and the rules' script reads a placed DEF.
-- The layouts were built in two release builds and in the checkout of run
-  B12-hold-e, each time with the same DEF sums.
+- The layouts were built in three release builds and in the checkout of
+  run B12-hold-e, each time with the same DEF sums.
 - The shader inputs' margin rests on three routed trees of release 1.3
   (runs B12-hold-c to B12-hold-e), where sign-off read their hold at FF
   at most 3.1 ps worse than the flow; a later tree may differ.

@@ -72,6 +72,8 @@ E03          tile        sign-off         +7.7      0          +10.5     n/a    
 B12-hold     block       sign-off         +24.9     0          +3.2      n/a         0        127,632
 E04          tile        sign-off         +7.7      0          +10.5     n/a         0        4,847
 B13          block       sign-off         +24.9     0          +3.2      n/a         0        127,632
+E05          tile        sign-off         +7.7      0          +10.5     n/a         0        4,847
+B14          block       sign-off         +24.9     0          +3.2      n/a         0        127,632
 ===========  ==========  ===============  ========  =========  ========  ==========  =======  ==========
 
 T05 was the first tile handed over: the layout of T04 with timing views
@@ -138,7 +140,8 @@ and block of the release build of release 1.3: E03 rebuilt E01's layout
 and B12-hold that of B12-hold-e (equal DEF sums), and both whole sign-off
 runs passed with the release bars. E04 and B13 are the second release
 build of release 1.3, which rebuilt the same layouts (equal DEF sums) with
-the block's floorplan rules added to the project checks (R03).
+the block's floorplan rules added to the project checks (R03), and E05
+and B14 the third, once no rule passed with nothing to judge.
 
 B08-clock-a to B08-clock-d balanced the block's clock tree for the port
 reference. B08-clock-a is a rehearsal build of the commit before that
@@ -181,7 +184,8 @@ Release 1.1                                        T08-power and B09-power
 E01 Edge Clamp ECO (1.2)                           E01-a to E01, B10-eco
 Release 1.2                                        E01 and B10-eco
 B12-hold Block Hold Padding Recovery               B12-hold-a to B12-hold
-R03 Block Floorplan Rules                          B13 and its final DEF
+R03 Block Floorplan Rules                          B13, B14 and their final
+                                                   DEF
 Release 1.3                                        E03 and B12-hold, E04 and
-                                                   B13
+                                                   B13, E05 and B14
 =================================================  =========================

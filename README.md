@@ -22,7 +22,7 @@ lane band are in `doc/images/maracaibo_ta_final.png` and
 
 ## Releases
 
-Release 1.3 is commit 6158416, signed off at both levels. It rebuilds the block
+Release 1.3 is commit 50a1903, signed off at both levels. It rebuilds the block
 top from its unchanged RTL on the tile of release 1.2, whose views, GDS
 and sign-off configuration stay as they are, to cut the top's hold
 padding and power. Each shader input now gets one delay cell of the size
@@ -36,9 +36,9 @@ characterized and not taken (specification, Section 5.4). The record is
 `runs/release-1.3.rst`, the run's own record `runs/b12-hold.rst`, and
 excerpts are in `runs/excerpts/release-1.3/`.
 
-One `make signoff` from a clean checkout of 6158416, at the pinned thread
-count, gave the verdicts below in 77 minutes (run E04 for the tile, B13
-for the block); the block's sign-off took 55 minutes of it.
+One `make signoff` from a clean checkout of 50a1903, at the pinned thread
+count, gave the verdicts below in 88 minutes (run E05 for the tile, B14
+for the block); the block's sign-off took 63 minutes of it.
 
 ```
 build/eco/ta_tile/logs/signoff.log SIGNOFF PASS ta_tile-eco: 31 passed; not applicable: macros, antenna, levels
@@ -52,14 +52,16 @@ release: every level signed off, every check passed
 The block's floorplan rules hold its final DEF to the south pin order and
 north pin places of the integration notes, its tiles to their row,
 orientation and keep-outs, its wires to M7 and its scan chains (record
-`runs/r03-block-floorplan.rst`). The first build of release 1.3, of
-da98bf9 (runs E03 and B12-hold), made the same layouts (equal DEF sums)
-and passed every part that it ran, but did not yet run those rules.
+`runs/r03-block-floorplan.rst`). The earlier builds of release 1.3 made
+the same layouts (equal DEF sums) and passed every part that they ran:
+that of da98bf9 (runs E03 and B12-hold) did not yet run those rules, and
+that of 6158416 (runs E04 and B13) ran them while some still passed with
+nothing to judge.
 
 The block keeps the same figures as release 1.2 but for those in the
 table's last column: 3,978 delay cells in the top, 89.1 mW, and hold slack
 of 3.2 ps at FF on a shader input, which the flow now pads to its own
-5 ps margin. The commits after 6158416 change documents and records
+5 ps margin. The commits after 50a1903 change documents and records
 only.
 
 Releases 1.2 and earlier build from their own commits: release 1.2's
@@ -137,11 +139,11 @@ signoff`, which there builds and signs off the release of that commit.
 
 ## Targets and results
 
-Every figure of release 1.3 comes from its release build of 6158416:
-the sign-off runs E04 (tile, the layout of E01) and B13 (block) and the
-project's own checks in the same build; its first build of da98bf9 (E03,
-B12-hold) gave the same figures but for the block's floorplan rules,
-which it did not run. Every figure of release 1.2
+Every figure of release 1.3 comes from its release build of 50a1903:
+the sign-off runs E05 (tile, the layout of E01) and B14 (block) and the
+project's own checks in the same build; its earlier builds of da98bf9
+(E03, B12-hold) and 6158416 (E04, B13) gave the same figures, the first
+without the block's floorplan rules. Every figure of release 1.2
 comes from its release build of 277ba4e: the
 sign-off runs E02 (tile) and B11-eco (block) and the project's own checks
 in the same build, with the ECO's cell count from the tile's frozen check;
@@ -184,7 +186,7 @@ project's sign-off configurations as goals.
 ## Status
 
 Both levels of release 1.3 are signed off with the release bars, with
-every project check and the hand-off from one clean build of 6158416.
+every project check and the hand-off from one clean build of 50a1903.
 Nothing is pending. After the build, `signoff run --record` of the
 block's configuration, with every check but coverage, mutants, gate-level
 runs, equivalence and the decks, left `runs/signoff.csv` byte for byte as
