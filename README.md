@@ -52,11 +52,8 @@ release: every level signed off, every check passed
 The block's floorplan rules hold its final DEF to the south pin order and
 north pin places of the integration notes, its tiles to their row,
 orientation and keep-outs, its wires to M7 and its scan chains (record
-`runs/r03-block-floorplan.rst`). The earlier builds of release 1.3 made
-the same layouts (equal DEF sums) and passed every part that they ran:
-that of da98bf9 (runs E03 and B12-hold) did not yet run those rules, and
-that of 6158416 (runs E04 and B13) ran them while some still passed with
-nothing to judge.
+`runs/r03-block-floorplan.rst`). The release record also gives the
+earlier builds of the same layouts.
 
 The block keeps the same figures as release 1.2 but for those in the
 table's last column: 3,978 delay cells in the top, 89.1 mW, and hold slack
@@ -141,9 +138,7 @@ signoff`, which there builds and signs off the release of that commit.
 
 Every figure of release 1.3 comes from its release build of 50a1903:
 the sign-off runs E05 (tile, the layout of E01) and B14 (block) and the
-project's own checks in the same build; its earlier builds of da98bf9
-(E03, B12-hold) and 6158416 (E04, B13) gave the same figures, the first
-without the block's floorplan rules. Every figure of release 1.2
+project's own checks in the same build. Every figure of release 1.2
 comes from its release build of 277ba4e: the
 sign-off runs E02 (tile) and B11-eco (block) and the project's own checks
 in the same build, with the ECO's cell count from the tile's frozen check;
