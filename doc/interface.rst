@@ -100,7 +100,8 @@ low, ``issue_ready`` is high when every tile can take a beat and no packet
 is being loaded, and low otherwise, so an item offered to an idle block is
 accepted at the next edge. A beat (``issue_kind`` = 0) carries one pixel
 per lane and names the descriptor slot that it uses. A descriptor packet
-(``issue_kind`` = 1) writes slot ``issue_slot``.
+(``issue_kind`` = 1) writes slot ``issue_slot``. A packet is being loaded
+from the edge that transfers it until its load is complete.
 
 The block accepts items under these rules:
 
@@ -113,10 +114,9 @@ The block accepts items under these rules:
 * While a packet for slot *s* is being loaded, a beat for slot *s* is not
   accepted. It is accepted no earlier than the cycle after the load is
   complete, so its latency counts from then.
-* From the edge that transfers a packet until its load is complete,
-  ``issue_ready`` is raised only after the offered item has been seen in an
-  earlier cycle, and falls again after each transfer. Beats for the other
-  slot therefore pass at one every two cycles.
+* While a packet is being loaded, ``issue_ready`` is raised only after the
+  offered item has been seen in an earlier cycle, and falls again after each
+  transfer. Beats for the other slot therefore pass at one every two cycles.
 
 A packet's load starts once no beat for its slot has been forwarded to the
 tiles in the last four cycles and no tile reports the slot busy. Its eight
